@@ -1,0 +1,35 @@
+# Path monitor: implementation settings
+include = "signoff/pds_pathmon.limits.toml"
+design = "designs/pds_pathmon.json"
+
+[files]
+synth = "build/pds_pathmon/synth.v"
+odb = "build/pds_pathmon/final.odb"
+gds = "build/pds_pathmon/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pds_pathmon/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pds_pathmon/shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/models/fakeram_256x64.sv"]
+
+# partition budgets, derived in the plan under "Port budgets"
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.588]
+output_ns = [0.0, 0.588]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in at the floorplan and stitched by location after placement"
