@@ -229,31 +229,38 @@ Checks are made in this order. The first that applies decides.
    work request.
 3. ``open`` set on an open connection: dropped, counted in ``DROP_FORMAT``.
 4. Connection closed: dropped and counted in ``DROP_CLOSED``. If ``first`` is
-   set, a completion with status 3 (closed) leaves for that work request.
+   set, a completion with status 3 (closed) leaves for that work request. It
+   carries the sequence and peer held for the connection (0 and 0 for one
+   never opened since reset) and advances the sequence.
 5. Packet of a refused work request (not ``first``, while the latest work
    request is refused): dropped, counted in ``DROP_REFUSED``.
 6. Not ``first`` while no work request is in progress: dropped, counted in
    ``DROP_FORMAT``.
-7. ``psn`` differs from next, or ``psn`` is at or beyond base +
+7. ``first`` while all 8 tracker entries are taken: dropped, counted in
+   ``LOST_WR`` (below). Its later packets fall under rule 5.
+8. ``psn`` differs from next, or ``psn`` is at or beyond base +
    ``PSN_WINDOW``, or ``first`` while 7 work requests are outstanding, or
    ``first`` while the latest work request has not sent its last packet: the
    work request is refused (below), and the packet is counted in
-   ``DROP_REFUSED``.
-8. Otherwise the packet is recorded: next = ``psn + 1``. If nothing was
+   ``DROP_REFUSED``. In the last case the unfinished request ends at its last
+   recorded PSN and completes normally.
+9. Otherwise the packet is recorded: next = ``psn + 1``. If nothing was
    outstanding before it, the timer restarts. With ``first`` a work request
    starts. With ``last`` it ends at this PSN.
 
-A refused work request gets exactly one completion, with status 1, in its
-place in the order. A request refused at its first packet takes no PSN and
-completes as soon as every older request has completed. A request refused part
+A work request is outstanding from its first packet until its completion
+leaves, refused ones included, and each takes one tracker entry. A refused
+work request gets exactly one completion, with status 1, in its place in the
+order. A request refused at its first packet takes no PSN, so the transmit
+engine gives that PSN to its next packet, and the request completes as soon as
+every older request has completed. A request refused part
 way through completes once its packets already recorded are acknowledged.
 Later packets of a refused request are dropped (rule 5) until the next
 ``first``.
 
 The tracker has 8 entries per connection, so a request refused as the eighth
-still gets its entry. A ``first`` that finds all 8 entries taken is dropped,
-counted in ``LOST_WR`` and gets no completion, because the transmit engine has
-then broken its limit twice.
+still gets its entry. A ``first`` that finds all 8 entries taken gets no
+completion, because the transmit engine has then broken its limit twice.
 
 ACK and NACK events
 ~~~~~~~~~~~~~~~~~~~
@@ -274,13 +281,15 @@ An ACK with cumulative PSN ``c`` is checked against the base ``b`` and next
 The base then moves to the first PSN not marked received, or to ``n`` if all
 are. Every work request whose last PSN is now before the base completes with
 status 0 (or 1 if refused), in order. When the base moves, the retry count
-returns to 0 and the timer restarts. When the base moves across a multiple of
-32, a window update (retransmit kind 2) carries the new base, so the transmit
+returns to 0 and the timer restarts. When the base moves from ``b`` to ``b'``
+and some multiple of 32 lies in ``b + 1`` to ``b'``, one window update (retransmit kind 2) carries the new base, so the transmit
 engine never waits for window room that has been freed for more than 31 PSNs.
 
 A NACK for a PSN from ``b`` to ``n - 1`` not yet marked received makes one
 retransmit request of kind 1 for that PSN, and a path report with the echoed
-entropy value. Any other NACK is dropped and counted in ``DROP_ACK``. The
+entropy value. Any other NACK is dropped and counted in ``DROP_ACK``. A NACK
+leaves the retry count and the timer alone. The SACK field of a NACK and the
+entropy field of an ACK are ignored. The
 NACK-to-retransmit latency, from the NACK's transfer at ``ack_evt`` to
 ``rtx_req_valid`` with that request, is at most 9 cycles while the slice and
 the retransmit path are otherwise idle.
@@ -290,6 +299,8 @@ Timers
 
 A timer sweep visits each of the slice's connections in turn, one check every
 ``SWEEP_INTERVAL`` cycles, and a pass over 256 connections is one timer tick.
+Ticks and deadlines are 12 bits and compare modulo 4096. No ticks pass while
+the sweep is stopped.
 A check on an open connection with PSNs outstanding and its deadline reached
 retransmits up to 8 PSNs that are not marked received, oldest first (kind 0),
 increments the retry count (it stops at 15), sends a path report with the new
@@ -301,7 +312,8 @@ Unreachable peers
 The path monitor sends each unreachable notice to the owning slice with the
 connection's open count from the report that caused it. The slice records it
 in a pending bit per connection, and a walk op serves the lowest pending
-connection. If the connection is open and its open count matches, every work
+connection. A second notice for a connection before its walk replaces the
+stored open count. If the connection is open and its open count matches, every work
 request that it holds completes, in order, with status 2 (or 1 where refused),
 and the connection closes. Otherwise the notice is discarded, so that a late
 notice can't close a connection that has been opened again.
@@ -319,7 +331,8 @@ of a blacklisted value, releasing it with a count of 0 when the age reaches
 
 A timeout report whose retry count is at least ``RETRY_LIMIT``, or a NACK report
 that arrives while fewer than ``MIN_CLEAN`` values are clean, makes an
-unreachable notice for its connection.
+unreachable notice for its connection. ``MIN_CLEAN`` is compared with the
+clean count before the report's own blacklisting.
 
 Clean values are read from the failure tables in cycles that reports and
 aging leave free and queued for ``ent_data``. A value blacklisted while queued
@@ -352,7 +365,10 @@ with an ERROR response and no effect. ``ahb_hburst``, ``ahb_hprot`` and
 ``ahb_hmastlock`` are ignored. Every access crosses to the core domain, with
 ``ahb_hreadyout`` low until it completes. Address bits 12:10 select a block,
 bits 9:2 the register. Block 6 and 7 answer ERROR. Unlisted registers read 0
-and ignore writes. Counters are 16 bits, wrap, and clear on core reset.
+and ignore writes, and so do read-only registers. A write keeps only the
+register's field width. Address bits above 12 are not decoded. Counters are
+16 bits, wrap, and clear on core reset. ``EVT_COUNT`` counts every event the
+slice serves, dropped ones included.
 
 .. list-table::
    :header-rows: 1
@@ -503,7 +519,7 @@ Where requests meet
        the one before.
    * - A transmit and an ACK for one connection in the slice together
      - The order between the two ports is free. An ACK that covers a PSN whose
-       transmit has not been served yet is dropped (``DROP_ACK``). A transmit is
+       transmit has not been served yet is dropped (``DROP_ACK``). Any event is
        served within 64 cycles of its transfer while its slice keeps up with
        two events in five cycles.
    * - A timer check and an event on one connection

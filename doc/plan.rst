@@ -1,0 +1,273 @@
+Pickerel-PDS implementation plan
+================================
+
+Pickerel-PDS is the packet-delivery failure handler of an 800G NIC. It tracks
+1,024 reliable-unordered connections whose packets are sprayed over many paths
+by entropy value. For every connection it records the packets that the transmit
+engine sends, merges the cumulative ACKs and SACK bitmaps that the receive
+parser passes on, asks for retransmission when a timer expires or a NACK
+arrives, and completes work requests in order. A path monitor counts failures
+per entropy value, blacklists bad paths, hands out clean values for new packets,
+and declares a peer unreachable when its retries or its clean paths run out. The
+owning slice then walks the connection's work requests and fails each one.
+
+The block is built in ASAP7 at 850 MHz (1.176 ns) as four hardened slices
+(``pds_slice``), one hardened path monitor (``pds_pathmon``) and a top level
+(``pds_top``) that holds the port registers, the event hub, the output merges
+and the AHB-Lite registers. The ports and registers are specified in
+:doc:`interface`. This document explains how the design meets them.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Instances
+     - Macros
+     - Planned cells (first revision / final drop)
+   * - ``pds_slice``
+     - ``u_slice0`` to ``u_slice3``
+     - ``u_ctx_ram``, ``u_bitmap_lo_ram``, ``u_bitmap_hi_ram`` (256x128),
+       ``u_tracker_ram`` (256x64)
+     - 20,400 / 22,000
+   * - ``pds_pathmon``
+     - ``u_pathmon``
+     - ``u_fail_ram0`` to ``u_fail_ram3`` (256x64)
+     - 17,600 / 19,000
+   * - ``pds_top``
+     - the block
+     - none of its own
+     - 8,300 / 9,000
+
+A slice owns the connections whose ``conn[9:8]`` equals its number and uses
+``conn[7:0]`` as the address of all four of its macros, so one read fetches
+everything known about a connection. The macros sit behind the wrappers
+``pds_sram_256x128`` and ``pds_sram_256x64``, each holding one macro as
+``u_macro``. Clock gates are ``pds_clock_gate`` (an ICGx1 whose test enable is
+``scan_en``), and synchronizers are ``pds_sync`` and ``pds_reset_sync``.
+
+Data flow
+---------
+
+A transmit event enters at the north edge, is registered at the port, and the
+hub in the central channel queues it for its slice (4 entries per slice and
+port, so one busy slice never blocks the others). The slice records the packet
+in its outstanding bitmap and tracker. An ACK enters at the south edge and
+takes the same route. The slice merges it into the bitmap, moves the base and
+completes every work request that the base has passed. Completions,
+retransmit requests and path reports leave each slice through small queues,
+and round-robin merges in the hub insert the slice number. Completions leave on
+the west edge and retransmit requests on the north edge. Path reports go to the
+path monitor, whose notices come back to the owning slice. Clean entropy values
+leave the path monitor on the north edge.
+
+Slice pipeline
+--------------
+
+A slice serves one operation (op) every two cycles through a single pipeline
+that reads and writes all four macros at the connection's address. Reads are
+issued on even cycles and writes on odd cycles, so each single-port macro sees
+at most one access a cycle. Events, timer checks, retransmit selection and
+unreachable walks all go through this pipeline, so nothing reads a bitmap
+behind its back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cycle of op i
+     - Work
+   * - IN
+     - before
+     - ingress FIFOs (4 entries for each event port) and format checks
+   * - ARB
+     - 0
+     - choose one op and issue the read of all four macros
+   * - M1
+     - 1
+     - macro data, or op i-1's result when it names the same connection;
+       window checks modulo 2^32; SACK alignment and merge; marking below the
+       cumulative ACK; context and tracker updates
+   * - M2
+     - 2
+     - find-first-zero, base advance, bitmap shift, selection of completions
+       and retransmits
+   * - WB
+     - 3
+     - write all four macros and push outputs into their queues
+
+Op i+1 reads in cycle 2, before op i writes in cycle 3, so it would miss op i's
+result. M1 therefore takes the result from the M2 register whenever the two ops
+name the same connection. Op i+2 reads after op i's write, so this one
+forwarding source covers every case. The bitmap recurrence runs through M1 and
+M2 and closes in exactly two cycles, which is why a slice takes an op every
+other cycle and no faster.
+
+Maintenance ops (timer checks and unreachable walks) earn one credit every five
+slots, up to eight. The arbiter gives a slot to maintenance when it has work and
+credit, and every other slot to events, alternating between the two ingress
+FIFOs. Maintenance may also take any slot that no event wants. The timer sweep
+is paced by ``SWEEP_INTERVAL`` (13 cycles by default, 3,328 cycles or 3.9 us
+for 256 connections), below its share, so events keep about 6% of headroom over
+two in five.
+
+The arbiter grants an op only when every output queue it can write has room for
+its worst case (8 completions, 8 retransmit requests, 1 report), counting the
+room already promised to ops issued and not yet written back. Room is released
+at WB. An op therefore never stalls once issued, and the pipeline needs no
+stall logic past ARB.
+
+Hazards
+~~~~~~~
+
+* Back-to-back ops to one connection: covered by the forwarding above.
+* A transmit and an ACK for the same connection in the two ingress FIFOs: the
+  arbiter serves them in either order. An ACK covering a PSN whose transmit is
+  still queued is dropped as beyond next, which the receive parser can't cause
+  because the peer never saw the packet.
+* A timer check and an event on one connection: both are ops, so forwarding
+  orders them.
+* A notice for a connection that has been closed and reopened: the notice
+  carries the open count of the report that caused it, and the walk discards it
+  when the counts differ.
+* Output back-pressure: reservation at grant, so queues never overflow.
+
+Unreachable walk
+~~~~~~~~~~~~~~~~
+
+Notices arrive at most one a cycle and are always accepted into a 256-bit
+pending vector with a 2-bit open count per connection. A walk op serves the
+lowest pending connection, completes each of its work requests with status
+unreachable and closes it. A closed connection drops every event until a
+transmit with the open flag arrives. Each first packet that meets a closed
+connection gets a completion with status closed, so no work request is left
+waiting.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Functional
+     - Scan shift
+     - Use
+   * - ``core_clk``
+     - 850 MHz (1,176 ps)
+     - 100 MHz
+     - everything but the AHB-Lite interface
+   * - ``hclk``
+     - 400 MHz (2,500 ps), asynchronous
+     - 100 MHz
+     - AHB-Lite subordinate and its side of the crossing
+
+Setup is signed off at SS (0.63 V, 100 C) with 5% OCV and 35 ps of
+uncertainty, hold at SS and FF with 8 ps. The fakeram macros have only a
+typical view, so their arcs carry a 10% derate and every figure that depends on
+them is an estimate.
+
+``core_clk`` enters at the south-west corner, far from the slices. A trunk of
+LVT BUFx12f buffers, placed by script about every 140 um, runs on M7 up the west
+edge and on M6 with a double-width rule along the central channel to the hub,
+where it splits to the four slice clock pins. The budget at SS is 200 ps for the
+trunk (about 380 um), 60 ps from the hub to a partition clock pin and 240 ps
+inside a partition, 500 ps in all against the limit of 590 ps. Branches to the
+path monitor and the top's register groups are delayed to the same arrival with
+the same wire and buffers, so they track the trunk across corners. Skew over
+every ``core_clk`` register and macro clock pin, measured flat through the
+hierarchy, must stay within 100 ps. ``hclk`` has its own small tree near the
+west edge, held to the same figures.
+
+The only crossings are the AHB-Lite request and acknowledge of the four-phase
+handshake, each through a two-stage ``pds_sync``. Address, direction and write
+data are held stable by the request, and read data by the acknowledge.
+
+Resets
+------
+
+``core_rst_n`` asserts asynchronously and releases through ``pds_reset_sync``.
+It then reaches the partitions through two registered stages as the synchronous
+``rst_n``. Everything else uses synchronous resets, because the kit's scan flop
+has none. A core reset alone clears every connection, the path monitor tables
+and all configuration. The event ports drop ready and every output valid falls.
+After release each slice and the path monitor write zero to all 256 words of
+every macro, one a cycle, and the event ports become ready only when all
+partitions have finished. The gate-level simulation starts memories at all ones,
+which this sweep clears.
+
+``hresetn`` is released synchronously to ``hclk`` by the fabric and is timed as
+an input, so the subordinate decodes a transfer in the first cycle after it. A
+reset of ``hclk`` alone returns the AHB-Lite interface to idle and leaves all
+configuration and traffic untouched. If it cut an access short, the core side
+may still hold its acknowledge, so the first new access waits with
+``ahb_hreadyout`` low until the acknowledge, seen through a synchronizer that
+``hresetn`` does not clear, has fallen. A core reset during an access ends it
+with ERROR. The core side accepts a new request only after it has seen the
+request low since its reset, and the reset indication to the ``hclk`` side is
+held until the acknowledge is low, so a late acknowledge can't complete another
+access.
+
+Power grid
+----------
+
+Partitions route signals and supplies on M1 to M6. Their grid has M1 and M2
+rails, M5 straps over the macros down to the macros' M4 supply stripes and over
+the logic, and M6 straps that are the partition's supply pins. The top adds M7
+straps over the whole die, joined to the partitions' M6 pins, and these are its
+supply pins.
+
+The static drop limit of 3% per rail is shared as 2.0% inside each partition
+and 1.0% in the top, because the drops add. Each level is measured from the
+points where the level above joins it: a partition from its M6 straps under the
+top's M7 straps, the top from its M7 straps under the chip's M8 straps. Power is
+taken at TT on the workload with 9 mW per 256x128 and 5 mW per 256x64 macro.
+
+Port budgets
+------------
+
+Top-level budgets are the specification's, counted from the mean clock arrival
+at the registers, with a ``BUFx4_ASAP7_75t_R`` driver and a 5 fF load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Edge
+     - Input and output delay (max)
+   * - ``ack_evt_*``
+     - south
+     - 640 ps
+   * - ``tx_evt_*``, ``rtx_req_*``, ``ent_*``
+     - north
+     - 470 ps
+   * - ``cpl_*``
+     - west
+     - 530 ps
+   * - ``ahb_*``, ``hresetn``
+     - west
+     - 1,250 ps on ``hclk``
+
+Every partition port is registered at the partition edge, and so is its
+partner in the hub. A path between them is one register's clock-to-output
+(about 60 ps at SS), the wire across the channel (at most about 150 um, about
+60 ps with a repeater), and the input setup of the far register. We give each
+partition port half the period on each side: an input and output delay of
+588 ps, with a minimum of 0. The partition then has about 500 ps from its pin to
+its first register after buffering, and the top has the same from its register
+to the partition pin.
+
+Scan
+----
+
+Full scan uses SDFHx1 flops, swapped in at the floorplan so that placement sees
+their width, and stitched by location after placement. The kit's scan flop has
+only QN and no asynchronous reset, so chains invert and logic uses synchronous
+resets. Chains never mix ``core_clk`` and ``hclk`` and never end on a
+synchronizer's first stage. Each partition has 4 chains and the top has 3
+``core_clk`` chains and 1 ``hclk`` chain, 24 in all. In ``shift`` both clocks run
+at 100 MHz with ``scan_en`` and ``test_mode`` held at 1. In test mode the reset
+synchronizer passes ``core_rst_n`` straight through, so the reset is
+controllable from the pin.
