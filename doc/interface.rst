@@ -539,7 +539,11 @@ Partition interfaces
 Inside the block, each slice sees the top's payloads with ``conn[9:8]``
 removed, so every field above ``conn`` sits two bits lower (``tx_evt_data``
 94 bits, ``ack_evt_data`` 126, ``rtx_req_data`` 62, ``cpl_data`` 62). The hub
-removes the slice number on the way in and the merges insert it on the way out.
+removes the slice number on the way in and the merges insert it on the way out. The
+hub also folds each event's reserved bits into the lowest reserved bit (the OR
+of all of them, bit 55 of the slice's transmit event and bit 122 of its ACK
+event) and passes zeros above it, because the slice only needs to know whether
+any is set.
 
 Path reports (``rpt_valid``, ``rpt_ready``, ``rpt_data``) run from each slice
 (33 bits) through the report merge to the path monitor (35 bits):
