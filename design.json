@@ -1,0 +1,112 @@
+{
+  "top": "pds_top",
+  "files": [
+    "rtl/pds_pkg.sv",
+    "rtl/pds_sram_256x128.sv",
+    "rtl/pds_sram_256x64.sv",
+    "rtl/pds_clock_gate.sv",
+    "rtl/pds_sync.sv",
+    "rtl/pds_reset_sync.sv",
+    "rtl/pds_slice_align.sv",
+    "rtl/pds_slice_arb.sv",
+    "rtl/pds_slice_cplq.sv",
+    "rtl/pds_slice_ffz.sv",
+    "rtl/pds_slice_fifo.sv",
+    "rtl/pds_slice_m1.sv",
+    "rtl/pds_slice_m2.sv",
+    "rtl/pds_slice_outq.sv",
+    "rtl/pds_slice_pending.sv",
+    "rtl/pds_slice_regs.sv",
+    "rtl/pds_slice_rtxq.sv",
+    "rtl/pds_slice_therm.sv",
+    "rtl/pds_slice_timer.sv",
+    "rtl/pds_slice.sv",
+    "rtl/pds_pathmon_bank.sv",
+    "rtl/pds_pathmon_fifo.sv",
+    "rtl/pds_pathmon_regs.sv",
+    "rtl/pds_pathmon.sv",
+    "rtl/pds_top_ahb.sv",
+    "rtl/pds_top_cfg.sv",
+    "rtl/pds_top_ent_out.sv",
+    "rtl/pds_top_hub.sv",
+    "rtl/pds_top_merge.sv",
+    "rtl/pds_top_notice.sv",
+    "rtl/pds_top_port_in.sv",
+    "rtl/pds_top_port_out.sv",
+    "rtl/pds_top_queue.sv",
+    "rtl/pds_top_reset.sv",
+    "rtl/pds_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    },
+    {
+      "port": "hclk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "pds_tb",
+    "files": [
+      "tb/pds_tb_model.sv",
+      "tb/pds_tb_traffic.sv",
+      "tb/pds_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=edges",
+      "+test=retransmit",
+      "+test=unreachable",
+      "+test=core_reset",
+      "+test=hclk_reset",
+      "+test=registers",
+      "+test=stall",
+      "+test=entropy"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/pds_ref.py",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "pds_slice",
+    "pds_pathmon"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow.mk",
+    "sdc": [
+      "constraints/pds_top/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": true
+    }
+  ]
+}
