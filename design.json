@@ -66,7 +66,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 6,
     "plusargs": [
       "+test=workload",
       "+test=edges",
@@ -76,7 +76,8 @@
       "+test=hclk_reset",
       "+test=registers",
       "+test=stall",
-      "+test=entropy"
+      "+test=entropy",
+      "+test=vec"
     ]
   },
   "spec": "doc/interface.rst",

@@ -61,7 +61,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 6,
     "instance": "dut.u_slice0",
     "plusargs": [
       "+test=workload",
@@ -72,7 +72,8 @@
       "+test=hclk_reset",
       "+test=registers",
       "+test=stall",
-      "+test=entropy"
+      "+test=entropy",
+      "+test=vec"
     ]
   },
   "spec": "doc/interface.rst",

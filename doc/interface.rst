@@ -299,6 +299,10 @@ Timers
 
 A timer sweep visits each of the slice's connections in turn, one check every
 ``SWEEP_INTERVAL`` cycles, and a pass over 256 connections is one timer tick.
+A slice serves one op every two cycles, so an interval of 1 acts as 2, and a
+pass then takes 512 cycles when nothing else needs the slice. A check also
+waits while the slice is still sending the retransmit run of an earlier
+expiry, which stretches that pass.
 Ticks and deadlines are 12 bits and compare modulo 4096. No ticks pass while
 the sweep is stopped.
 A check on an open connection with PSNs outstanding and its deadline reached
@@ -345,7 +349,8 @@ Resets
 
 A core reset (``core_rst_n`` low) clears all connection state, path monitor
 state and configuration. ``tx_evt_ready`` and ``ack_evt_ready`` fall, and
-every output valid falls. After release, each slice and the path monitor clear
+every output valid falls, at the first ``core_clk`` rising edge with
+``core_rst_n`` low. After release, each slice and the path monitor clear
 all 256 words of each memory, one a cycle, and the event ports stay not ready
 and ``ent_valid`` stays low until that has ended (about 270 cycles). All
 connections are then closed. An AHB access to core registers that starts or is

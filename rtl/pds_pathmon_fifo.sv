@@ -3,6 +3,7 @@
 // The generator writes up to four packed values at the tail in one cycle, and the head moves into
 // the output register whenever it is empty or being taken. A blacklist from any bank clears the
 // matching entry's flag, and an entry without its flag is dropped at the head instead of presented.
+// A blacklisted value in the output register is withdrawn as well.
 module pds_pathmon_fifo (
   input  logic             core_clk,
   input  logic             rst_n,
@@ -86,21 +87,40 @@ module pds_pathmon_fifo (
   end
 
   // output register
+
+  // The top holds the presented value in its own port register, so a value
+  // waiting here has not been handed out yet. A blacklist withdraws it, and
+  // the serial number counts transfers only, so a withdrawn value takes none.
+  logic [11:0] out_value;
+  logic        out_hit;
+  logic        handed;
+
+  assign out_hit = drop_valid[out_value[1:0]] && out_value[11:2] == drop_key[out_value[1:0]];
+  assign handed = ent_valid && ent_ready;
+
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       ent_valid <= 1'b0;
-      ent_data <= 16'd0;
       serial <= 4'd0;
     end else begin
       if (load) begin
         ent_valid <= 1'b1;
-        ent_data <= {serial, value[head]};
-        serial <= serial + 4'd1;
-      end else if (ent_ready) begin
+      end else if (ent_ready || out_hit) begin
         ent_valid <= 1'b0;
+      end
+      if (handed) begin
+        serial <= serial + 4'd1;
       end
     end
   end
+
+  always_ff @(posedge core_clk) begin
+    if (load) begin
+      out_value <= value[head];
+    end
+  end
+
+  assign ent_data = {serial, out_value};
 
   always_ff @(posedge core_clk) begin
     if (rst_n) begin

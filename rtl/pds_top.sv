@@ -63,6 +63,7 @@ module pds_top
 
   // core reset and port readiness
   logic       rst_n;
+  logic       port_rst_n;
   logic       ports_ready;
   logic [3:0] slice_tx_ready;
 
@@ -72,6 +73,7 @@ module pds_top
     .test_mode      (test_mode),
     .slice_tx_ready (slice_tx_ready),
     .rst_n          (rst_n),
+    .port_rst_n     (port_rst_n),
     .ports_ready    (ports_ready)
   );
 
@@ -88,7 +90,7 @@ module pds_top
     .WIDTH (TX_HEAD_W)
   ) u_tx_port (
     .clk       (core_clk),
-    .rst_n     (rst_n),
+    .rst_n     (port_rst_n),
     .enable    (ports_ready),
     .in_valid  (tx_evt_valid),
     .in_ready  (tx_evt_ready),
@@ -102,7 +104,7 @@ module pds_top
     .WIDTH (ACK_HEAD_W)
   ) u_ack_port (
     .clk       (core_clk),
-    .rst_n     (rst_n),
+    .rst_n     (port_rst_n),
     .enable    (ports_ready),
     .in_valid  (ack_evt_valid),
     .in_ready  (ack_evt_ready),
@@ -405,7 +407,7 @@ module pds_top
     .WIDTH (RTX_FIELD_W)
   ) u_rtx_port (
     .clk       (core_clk),
-    .rst_n     (rst_n),
+    .rst_n     (port_rst_n),
     .in_valid  (rtx_merged_valid),
     .in_ready  (rtx_merged_ready),
     .in_data   (rtx_merged_data),
@@ -418,7 +420,7 @@ module pds_top
     .WIDTH (CPL_FIELD_W)
   ) u_cpl_port (
     .clk       (core_clk),
-    .rst_n     (rst_n),
+    .rst_n     (port_rst_n),
     .in_valid  (cpl_merged_valid),
     .in_ready  (cpl_merged_ready),
     .in_data   (cpl_merged_data),
@@ -434,7 +436,7 @@ module pds_top
     .WIDTH (ENT_W)
   ) u_ent_port (
     .clk       (core_clk),
-    .rst_n     (rst_n),
+    .rst_n     (port_rst_n),
     .in_valid  (pathmon_ent_valid),
     .in_ready  (pathmon_ent_ready),
     .in_data   (pathmon_ent_data),

@@ -5,6 +5,7 @@ module pds_top_reset (
   input  logic       test_mode,
   input  logic [3:0] slice_tx_ready,
   output logic       rst_n,
+  output logic       port_rst_n,
   output logic       ports_ready
 );
 
@@ -18,6 +19,11 @@ module pds_top_reset (
     .test_mode (test_mode),
     .rst_n_out (sync_rst_n)
   );
+
+  // The port registers take the synchronizer's output itself, so ready and
+  // valid fall at the first clock edge of a reset, two edges before the
+  // partitions see it.
+  assign port_rst_n = sync_rst_n;
 
   // two registered stages to the partitions
   always_ff @(posedge core_clk) begin
