@@ -23,14 +23,17 @@ before ``b`` when ``b - a``, taken as a signed 32-bit number, is positive.
 
 Each open connection has a base (the oldest PSN not yet acknowledged) and a next
 PSN (one past the newest packet recorded). The outstanding PSNs are base to
-next - 1, at most ``PSN_WINDOW`` of them. ``PSN_WINDOW`` is 256 in this revision.
+next - 1, at most ``PSN_WINDOW`` of them. ``PSN_WINDOW`` is 128 in this revision.
+A SACK bitmap covers 64 PSNs, so an ACK near the end of a full window can carry
+bits for PSNs that have not been sent yet. Those bits are ignored, and a PSN
+sent later is outstanding like any other.
 
 Work requests
 ~~~~~~~~~~~~~
 
 The transmit engine sends a work request as one or more packets with
 consecutive PSNs, marking the first and the last. Per connection it must keep at
-most 256 PSNs (``PSN_WINDOW``) and 7 work requests outstanding. Every work
+most ``PSN_WINDOW`` PSNs and 7 work requests outstanding. Every work
 request that the block accepts gets exactly one completion. Completions of one
 connection leave in the order the work requests started, numbered by a 12-bit
 sequence that starts at 0 when the connection opens and wraps.

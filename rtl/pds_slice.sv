@@ -6,7 +6,7 @@
 module pds_slice
   import pds_pkg::*;
 #(
-  parameter int PSN_WINDOW = 256
+  parameter int PSN_WINDOW = 128
 ) (
   input  logic         core_clk,
   input  logic         rst_n,
@@ -210,7 +210,7 @@ module pds_slice
   logic        op_open;
   logic        op_nack;
   logic        op_bad;
-  logic        op_fwd;
+  logic [2:0]  op_fwd;
   logic [8:0]  op_shift;
   logic [RES_W-1:0] op_reserve;
 
@@ -273,6 +273,7 @@ module pds_slice
     .m2_valid      (m2_valid),
     .m2_conn       (m2_conn),
     .m2_fire       (m2_fire),
+    .m2_write      (m2_write),
     .wb_valid      (wb_valid),
     .wb_reserve    (wb_reserve),
     .grant         (grant),
@@ -361,6 +362,16 @@ module pds_slice
     .wdata (tracker_wdata),
     .rdata (tracker_rdata)
   );
+
+  // An op that follows one on the same connection takes a memory from the
+  // macro only when that op does not write it, so the two copies must agree.
+  always_ff @(posedge core_clk) begin
+    if (rst_n && op_valid && wb_valid && wb_conn == op_conn) begin
+      assert (op_fwd[0] || ctx_rdata[CTX_USED_W-1:0] == wb_ctx);
+      assert (op_fwd[1] || bitmap_rdata[PSN_WINDOW-1:0] == wb_bitmap);
+      assert (op_fwd[2] || tracker_rdata == wb_tracker);
+    end
+  end
 
   // M1 and M2
 

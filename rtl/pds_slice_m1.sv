@@ -24,7 +24,7 @@ module pds_slice_m1
   input  logic                  op_open,
   input  logic                  op_nack,
   input  logic                  op_bad,
-  input  logic                  op_fwd,
+  input  logic [2:0]            op_fwd,
   input  logic [8:0]            op_shift,
   input  logic [RES_W-1:0]      op_reserve,
 
@@ -72,9 +72,12 @@ module pds_slice_m1
   logic [PSN_WINDOW-1:0] bitmap;
   logic [63:0]           tracker;
 
-  assign ctx = op_fwd ? wb_ctx : ram_ctx;
-  assign bitmap = op_fwd ? wb_bitmap : ram_bitmap;
-  assign tracker = op_fwd ? wb_tracker : ram_tracker;
+  // Each memory is forwarded only when the op ahead writes it. Otherwise the
+  // macro already holds what that op saw, and the select of the critical
+  // context mux drives fewer loads.
+  assign ctx = op_fwd[0] ? wb_ctx : ram_ctx;
+  assign bitmap = op_fwd[1] ? wb_bitmap : ram_bitmap;
+  assign tracker = op_fwd[2] ? wb_tracker : ram_tracker;
 
   logic [31:0] base;
   logic [8:0]  count;
@@ -132,12 +135,20 @@ module pds_slice_m1
   assign tx_wr_open = !opening && wr_open;
   assign tx_wr_refused = !opening && wr_refused;
 
-  logic [31:0] tx_next;
+  // psn == base + count, checked without a carry chain: with the sum equal to
+  // psn, the carry into each bit is the XOR of the three operand bits, and the
+  // carry out of it then follows from that bit alone. An opening op always
+  // matches, since it starts at its own PSN.
+  logic [31:0] sum_carry;
+  logic [30:0] carry_out;
+  logic        psn_match;
   logic        refuse_check;
 
-  assign tx_next = tx_base + 32'(tx_count);
-  assign refuse_check = op_psn != tx_next || tx_count >= WINDOW
-                        || (op_first && (tx_wr_count >= 4'(WR_LIMIT) || tx_wr_open));
+  assign sum_carry = base ^ 32'(count) ^ op_psn;
+  assign carry_out = (base[30:0] & 31'(count)) | ((base[30:0] | 31'(count)) & ~op_psn[30:0]);
+  assign psn_match = sum_carry == {carry_out, 1'b0};
+  assign refuse_check = !opening && (!psn_match || count >= WINDOW
+                                     || (op_first && (wr_count >= 4'(WR_LIMIT) || wr_open)));
 
   // rule chain
   logic [2:0] tx_drop;
@@ -225,24 +236,76 @@ module pds_slice_m1
   logic        event_ok;
   logic        ack_ok;
   logic        nack_ok;
-  logic [31:0] offset;
-  logic        small_offset;
-  logic        after_next;
-  logic        cumulative;
-  logic        sack_on;
 
   assign event_ok = is_ack && !op_bad && is_open;
   assign ack_ok = event_ok && !op_nack;
   assign nack_ok = event_ok && op_nack;
-  assign offset = op_psn - base;
-  assign small_offset = offset[30:9] == 22'd0;
 
-  // c - n > 0 taken as signed, from c - b alone: with c - b non-negative it is
-  // c - b > count, and with c - b negative only c - b < -2^31 + count wraps.
-  assign after_next = offset[31] ? small_offset && offset[8:0] < count
-                                 : !small_offset || offset[8:0] > count;
-  assign cumulative = ack_ok && !after_next && !offset[31];
-  assign sack_on = ack_ok && !after_next && (!offset[31] || &offset[30:6]);
+  // Offset c - b of the event's PSN from the base. The bitmap masks only need
+  // to know whether it lies in 0 to 511, in -512 to -1, or 2^31 above either,
+  // so the upper 23 bits are compared with a few fixed values without a carry
+  // chain, choosing by the borrow out of the low 9 bits. The full difference
+  // is kept for the sign, which only decides drops and completions.
+  logic [9:0]  low_offset;
+  logic [8:0]  offset_low;
+  logic        borrow;
+  logic [22:0] psn_high;
+  logic [22:0] base_high;
+  logic [22:0] psn_high_flip;
+  logic        high_equal;
+  logic        high_plus_one;
+  logic        high_minus_one;
+  logic        flip_equal;
+  logic        flip_plus_one;
+  logic        in_window;
+  logic        below_window;
+  logic        far_window;
+  logic        behind;
+  logic        after_next;
+  logic        cumulative;
+  logic        sack_on;
+
+  assign low_offset = {1'b0, op_psn[8:0]} - {1'b0, base[8:0]};
+  assign offset_low = low_offset[8:0];
+  assign borrow = low_offset[9];
+  assign psn_high = op_psn[31:9];
+  assign base_high = base[31:9];
+  assign psn_high_flip = psn_high ^ 23'h400000;
+
+  // x == y + 1 holds exactly when x ^ y equals ((y & ~x) << 1) | 1.
+  assign high_equal = psn_high == base_high;
+  assign high_plus_one = (psn_high ^ base_high) == {base_high[21:0] & ~psn_high[21:0], 1'b1};
+  assign high_minus_one = (psn_high ^ base_high) == {psn_high[21:0] & ~base_high[21:0], 1'b1};
+  assign flip_equal = psn_high_flip == base_high;
+  assign flip_plus_one = (psn_high_flip ^ base_high) == {base_high[21:0] & ~psn_high_flip[21:0], 1'b1};
+
+  assign in_window = borrow ? high_plus_one : high_equal;
+  assign below_window = borrow ? high_equal : high_minus_one;
+  assign far_window = borrow ? flip_plus_one : flip_equal;
+  assign behind = (op_psn - base) > 32'h7FFF_FFFF;
+
+  // The low offset is compared with count without first forming it: the sum
+  // count + b - c + 512 is reduced to two vectors and added once, and its top
+  // bits give both compares, shifted by 512 where the low subtraction borrows.
+  logic [8:0]  sum_bits;
+  logic [8:0]  carry_bits;
+  logic [10:0] reach;
+  logic [10:0] reach_short;
+  logic        up_to_count;
+  logic        below_count;
+
+  assign sum_bits = count ^ base[8:0] ^ ~op_psn[8:0];
+  assign carry_bits = (count & base[8:0]) | ((count | base[8:0]) & ~op_psn[8:0]);
+  assign reach = 11'(sum_bits) + {1'b0, carry_bits, 1'b1};
+  assign reach_short = 11'(sum_bits) + {1'b0, carry_bits, 1'b0};
+  assign up_to_count = borrow ? reach >= 11'd1024 : reach >= 11'd512;
+  assign below_count = borrow ? reach_short >= 11'd1024 : reach_short >= 11'd512;
+
+  // c - n > 0 taken as signed: with c - b non-negative it is c - b > count,
+  // and with c - b negative only c - b < -2^31 + count wraps.
+  assign after_next = behind ? far_window && below_count : !(in_window && up_to_count);
+  assign cumulative = ack_ok && in_window && up_to_count;
+  assign sack_on = cumulative || (ack_ok && below_window && &offset_low[8:6]);
 
   logic [8:0]            sack_shift;
   logic [PSN_WINDOW-1:0] sack_bits;
@@ -269,7 +332,7 @@ module pds_slice_m1
   pds_slice_therm #(
     .WIDTH (PSN_WINDOW)
   ) u_below_ack (
-    .limit (offset[8:0]),
+    .limit (offset_low),
     .mask  (below_ack)
   );
 
@@ -281,7 +344,7 @@ module pds_slice_m1
 
   logic nack_in_range;
 
-  assign nack_in_range = offset[31:9] == 23'd0 && offset[8:0] < count;
+  assign nack_in_range = in_window && below_count;
 
   // timer check and walk
 
@@ -301,7 +364,11 @@ module pds_slice_m1
   // M2 completes the leading entries that are done. An entry is done now when
   // its last PSN is outside base to next - 1, and movable when M2's base advance
   // passes it. The newest entry never completes while its request is still open.
-  // For ops other than transmits the tx_ values equal the state as read.
+  // Only a refusal, an ACK or a walk retires entries. None of them records a
+  // packet, so the candidates are worked out from the state as read, and the
+  // slow retire decision gates them last. A refusal rewrites the last PSN of
+  // the entry it ends (next - 1), so that entry is done only with nothing
+  // outstanding.
   logic retire;
 
   assign retire = (is_tx && tx_refuse) || (ack_ok && !after_next) || walk_match;
@@ -311,23 +378,40 @@ module pds_slice_m1
   logic [7:0]  order_movable;
   logic [7:0]  order_refused;
 
+  // distances are taken per physical entry, so the rotation by head only
+  // selects finished results
+  logic [63:0] entry_distance;
+  logic [7:0]  entry_outside;
+
+  always_comb begin
+    for (int k = 0; k < TRK_ENTRIES; k++) begin
+      entry_distance[8*k +: 8] = tracker[8*k +: 8] - base[7:0];
+      entry_outside[k] = {1'b0, entry_distance[8*k +: 8]} >= count;
+    end
+  end
+
   always_comb begin
     for (int i = 0; i < TRK_ENTRIES; i++) begin
       logic [2:0] k;
-      logic [7:0] distance;
       logic       held;
-      k = tx_head + 3'(i);
-      distance = tracker[8*k +: 8] - base[7:0];
-      held = 4'(i) < tx_wr_count_new && !(tx_wr_open_new && 4'(i) == tx_wr_count_new - 4'd1);
-      order_offset[8*i +: 8] = distance;
+      logic       rewritten;
+      logic       done;
+      k = head + 3'(i);
+      if (is_tx) begin
+        held = 4'(i) < wr_count + 4'(op_first);
+        rewritten = (op_first && 4'(i) == wr_count) || ((!op_first || wr_open) && 4'(i) == wr_count - 4'd1);
+      end else begin
+        held = 4'(i) < wr_count && !(wr_open && 4'(i) == wr_count - 4'd1);
+        rewritten = 1'b0;
+      end
+      done = held && (rewritten ? count == 9'd0 : entry_outside[k]);
+      order_offset[8*i +: 8] = entry_distance[8*k +: 8];
       order_refused[i] = tx_refused[k];
       order_movable[i] = retire && held;
       if (is_walk) begin
-        order_done[i] = walk_match && 4'(i) < tx_wr_count_new;
-      end else if (entry_write[k]) begin
-        order_done[i] = retire && held && tx_count == 9'd0;
+        order_done[i] = walk_match && 4'(i) < wr_count;
       end else begin
-        order_done[i] = retire && held && {1'b0, distance} >= tx_count_new;
+        order_done[i] = retire && done;
       end
     end
   end
@@ -423,7 +507,7 @@ module pds_slice_m1
     m2_ack <= ack_ok && !after_next;
     m2_closed <= tx_closed;
     m2_nack <= nack_ok && nack_in_range;
-    m2_nack_offset <= offset[NACK_W-1:0];
+    m2_nack_offset <= offset_low[NACK_W-1:0];
     m2_psn <= op_psn;
     m2_entropy <= op_aux;
     m2_fire <= fire;

@@ -15,6 +15,7 @@ module pds_slice_timer
 
   logic [15:0] wait_count;
   logic        due;
+  logic        wrapped;
 
   // The count holds at its end while a check is still waiting, so the pace
   // recovers after a busy stretch instead of losing the period.
@@ -25,6 +26,7 @@ module pds_slice_timer
       wait_count <= '0;
       pending <= 1'b0;
       conn <= '0;
+      wrapped <= 1'b0;
       tick <= '0;
     end else begin
       if (interval == 16'd0) begin
@@ -39,11 +41,14 @@ module pds_slice_timer
       end else if (take) begin
         pending <= 1'b0;
       end
+      // The tick steps a cycle after the last connection's check is taken,
+      // so that check still sees the pass it belongs to in M1.
       if (take) begin
         conn <= conn + 8'd1;
-        if (conn == 8'hFF) begin
-          tick <= tick + 1'b1;
-        end
+      end
+      wrapped <= take && conn == 8'hFF;
+      if (wrapped) begin
+        tick <= tick + 1'b1;
       end
     end
   end

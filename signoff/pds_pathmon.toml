@@ -15,6 +15,11 @@ sdc = ["constraints/pds_pathmon/func.sdc"]
 name = "shift"
 sdc = ["constraints/pds_pathmon/shift.sdc"]
 
+# the bench runs the whole top, so the slices' macros need their models too
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/models/fakeram_256x128.sv"]
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["sim/models/fakeram_256x64.sv"]

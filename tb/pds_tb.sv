@@ -1211,26 +1211,33 @@ module pds_tb;
       int        conn;
       bit [31:0] start;
       bit [31:0] next;
+      bit [63:0] sack;
+      int        size;
       int        waited;
 
       conn  = 'h1f0;
       start = 32'h7fff_fff0;
 
-      // 256 PSNs in six work requests fill the window
-      send_work(conn, start, 50, 1, 12'h155);
+      // WINDOW PSNs in six work requests fill the window
+      size = WINDOW / 5;
+      send_work(conn, start, size, 1, 12'h155);
       for (int k = 1; k < 5; k++) begin
-        send_work(conn, start + 50 * k, 50);
+        send_work(conn, start + size * k, size);
       end
-      send_work(conn, start + 250, 6);
+      send_work(conn, start + size * 5, WINDOW - size * 5);
 
-      // a seventh request at base + 256 is refused at its first packet
-      send_work(conn, start + 256, 4);
+      // a seventh request at base + WINDOW is refused at its first packet
+      send_work(conn, start + WINDOW, 4);
       wait_served(conn);
 
-      // The transmit engine sends at the new edge as soon as the window update
-      // shows the new base, so the transmit lands right behind the ACK's op.
+      // The ACK's SACK bits run past next. Bit 0 is clear, so the base stops at
+      // start + 100. The transmit engine sends at the new edge as soon as the
+      // window update shows the new base, so the transmit lands right behind
+      // the ACK's op.
+      sack    = '1;
+      sack[0] = 0;
       window_base.delete(conn);
-      send_ack(ack_word(conn, start + 100));
+      send_ack(ack_word(conn, start + 100, sack));
       waited = 0;
       while (!window_base.exists(conn)) begin
         @(posedge core_clk);
@@ -1240,16 +1247,21 @@ module pds_tb;
         end
       end
       check(window_base[conn] == start + 100, $sformatf("window update base %h, expected %h", window_base[conn], start + 100));
-      send_work(conn, start + 256, 20);
+      send_work(conn, start + WINDOW, 20);
 
       // a request that runs past the window is refused part way
-      send_work(conn, start + 276, 90);
+      send_work(conn, start + WINDOW + 20, 90);
       wait_served(conn);
-      send_ack(ack_word(conn, start + 356));
+
+      // The PSNs at the old edge were sent after the SACK bits that named them,
+      // so they are still outstanding. The base stops exactly at the old edge.
+      send_ack(nack_word(conn, start + WINDOW + 1, 16'h1f01));
+      send_ack(ack_word(conn, start + 102));
+      send_ack(ack_word(conn, start + WINDOW + 100));
       wait_conn(conn);
 
       // PSN gaps: refused at the first packet, and part way
-      next = start + 356;
+      next = start + WINDOW + 100;
       send_work(conn, next + 5, 3);
       send_work(conn, next, 1);
       send_tx(tx_word(conn, next + 1, 1, 0));
@@ -1367,8 +1379,7 @@ module pds_tb;
 
       conn = 'h0e0;
       send_work(conn, 32'h100, 64, 1, 12'h0e0);
-      send_work(conn, 32'h140, 64);
-      send_work(conn, 32'h180, 64);
+      send_work(conn, 32'h140, WINDOW - 64);
       wait_served(conn);
       sack     = 0;
       sack[63] = 1;
@@ -1376,10 +1387,20 @@ module pds_tb;
       send_ack(ack_word(conn, 32'h120, sack));
       send_ack(ack_word(conn, 32'h150));
       send_ack(ack_word(conn, 32'h160));
+      wait_conn(conn);
+
+      // With the window full again, SACK bits 0 to 47 of a stale ACK at 0x130
+      // lie before the base 0x161. Taken modulo the window they would mark the
+      // last request, and the next ACK would complete it early.
+      send_work(conn, 32'h100 + WINDOW, 'h31);
+      send_work(conn, 32'h131 + WINDOW, 'h30);
+      wait_served(conn);
+      send_ack(ack_word(conn, 32'h130, '1));
+      send_ack(ack_word(conn, 32'h131 + WINDOW));
 
       // just under half the PSN space ahead: beyond next, dropped
       send_ack(ack_word(conn, 32'h8000_0100));
-      send_ack(ack_word(conn, 32'h1c0));
+      send_ack(ack_word(conn, 32'h161 + WINDOW));
       wait_conn(conn);
     endtask
 

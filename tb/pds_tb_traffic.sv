@@ -70,7 +70,7 @@ package pds_tb_traffic_pkg;
       max_burst       = 2;
       max_packets     = 4;
       max_step        = 3;
-      window_use      = 160;
+      window_use      = WINDOW * 5 / 8;
       work_use        = 5;
       near_wrap       = 1;
       fill_acks       = 1;

@@ -9,6 +9,7 @@ import gen_cases
 from pds_ref import (
     AhbResult,
     Block,
+    PSN_WINDOW,
     Report,
     RPT_KIND_NACK,
     RPT_KIND_TIMEOUT,
@@ -19,7 +20,8 @@ from pds_ref import (
     psn_before,
 )
 
-CASES = pathlib.Path(__file__).resolve().parent / "cases"
+REPOSITORY = pathlib.Path(__file__).resolve().parent.parent
+CASES = REPOSITORY / "tests" / "cases"
 
 OK, REFUSED, UNREACHABLE, CLOSED = 0, 1, 2, 3
 TIMER, NACK, WINDOW = 0, 1, 2
@@ -172,29 +174,74 @@ def test_refused_first_with_nothing_outstanding_completes_at_once(block):
     assert tx(block, 0x020, 10, last=True).drop == "DROP_REFUSED"
 
 
+def test_window_matches_the_interface_specification():
+    text = (REPOSITORY / "doc" / "interface.rst").read_text()
+    stated = re.findall(r"``PSN_WINDOW`` is (\d+)", text)
+    assert stated == [str(PSN_WINDOW)]
+
+
 def test_request_running_past_the_window(block):
     conn = 0x021
-    request(block, conn, 0, 250, open_flag=True)
-    request(block, conn, 250, 10)
+    request(block, conn, 0, PSN_WINDOW - 6, open_flag=True)
+    request(block, conn, PSN_WINDOW - 6, 10)
     assert counters(block)["DROP_REFUSED"] == 4
-    assert connection(block, conn).next == 256
-    assert completions(ack(block, conn, 200)) == []
-    assert completions(ack(block, conn, 256)) == [(conn, 0, OK, 0), (conn, 1, REFUSED, 0)]
-    assert tx(block, conn, 256, first=True, last=True).drop == ""
+    assert connection(block, conn).next == PSN_WINDOW
+    assert completions(ack(block, conn, PSN_WINDOW // 2)) == []
+    assert completions(ack(block, conn, PSN_WINDOW)) == [(conn, 0, OK, 0), (conn, 1, REFUSED, 0)]
+    assert tx(block, conn, PSN_WINDOW, first=True, last=True).drop == ""
 
 
 def test_transmit_at_the_edge_after_a_base_advance(block):
     conn = 0x022
-    request(block, conn, 1000, 256, open_flag=True, last=False)
-    assert tx(block, conn, 1256, last=True).drop == "DROP_REFUSED"
+    request(block, conn, 1000, PSN_WINDOW, open_flag=True, last=False)
+    assert tx(block, conn, 1000 + PSN_WINDOW, last=True).drop == "DROP_REFUSED"
 
 
 def test_transmit_at_the_edge_accepted_once_the_base_moves(block):
     conn = 0x022
-    request(block, conn, 1000, 256, open_flag=True, last=False)
+    request(block, conn, 1000, PSN_WINDOW, open_flag=True, last=False)
     ack(block, conn, 1001)
-    assert tx(block, conn, 1256, last=True).drop == ""
-    assert completions(ack(block, conn, 1257)) == [(conn, 0, OK, 0)]
+    assert tx(block, conn, 1000 + PSN_WINDOW, last=True).drop == ""
+    assert completions(ack(block, conn, 1001 + PSN_WINDOW)) == [(conn, 0, OK, 0)]
+
+
+def test_full_window_refuses_a_first_packet_at_its_edge(block):
+    conn = 0x027
+    start = 0xFFFFFFF0
+    request(block, conn, start, PSN_WINDOW, open_flag=True, peer=0x0EE)
+    edge = (start + PSN_WINDOW) & 0xFFFFFFFF
+    assert tx(block, conn, edge, first=True).drop == "DROP_REFUSED"
+    assert tx(block, conn, edge + 1, last=True).drop == "DROP_REFUSED"
+    result = ack(block, conn, edge)
+    assert completions(result) == [(conn, 0, OK, 0x0EE), (conn, 1, REFUSED, 0x0EE)]
+    assert connection(block, conn).next == edge
+
+
+def test_sack_past_the_end_of_a_full_window_is_ignored(block):
+    conn = 0x028
+    request(block, conn, 0, PSN_WINDOW, open_flag=True)
+    near_end = PSN_WINDOW - 16
+    # bit 0 clear leaves PSNs near_end and near_end + 1 outstanding
+    ack(block, conn, near_end, sack=((1 << 64) - 1) & ~1)
+    state = connection(block, conn)
+    assert (state.base, state.received) == (near_end, ((1 << 14) - 1) << 2)
+    request(block, conn, PSN_WINDOW, 32)
+    assert retransmits(nack(block, conn, PSN_WINDOW + 1)) == [(conn, PSN_WINDOW + 1, NACK)]
+    result = ack(block, conn, near_end + 2)
+    assert (state.base, state.received) == (PSN_WINDOW, 0)
+    assert retransmits(result) == [(conn, PSN_WINDOW, WINDOW)]
+
+
+def test_stale_sack_before_the_base_of_a_full_window_is_ignored(block):
+    conn = 0x029
+    request(block, conn, 0x100, PSN_WINDOW, open_flag=True)
+    ack(block, conn, 0x150)
+    request(block, conn, 0x100 + PSN_WINDOW, 0x50)
+    state = connection(block, conn)
+    assert state.outstanding() == PSN_WINDOW
+    # bits 0 to 46 are PSNs 0x121 to 0x14F, before the base
+    ack(block, conn, 0x120, sack=(1 << 64) - 1)
+    assert (state.base, state.received) == (0x161, 0)
 
 
 def test_psn_gap_refuses_the_request_part_way(block):
