@@ -79,6 +79,7 @@
   "spec": "doc/interface.rst",
   "model": "model/pds_ref.py",
   "macros": [
+    "fakeram_256x128",
     "fakeram_256x64"
   ],
   "platform": "asap7",

@@ -191,15 +191,29 @@ module pds_pathmon_bank (
   end
 
   // Age stays 0 while a value is clean, so a newly blacklisted value keeps its age field as read.
+  // Each field position is compared as a constant. Yosys turns a part-select
+  // written at a variable offset into a shift by a negative amount, and its
+  // Verilog output of that shift reads as zero in Verilator.
   always_comb begin
-    selected_count = m2_data[16*m2_field +: 8];
-    selected_blacklisted = m2_data[16*m2_field+8];
-    selected_age = m2_data[16*m2_field+10 +: 6];
+    selected_count = '0;
+    selected_blacklisted = 1'b0;
+    selected_age = '0;
+    for (int f = 0; f < 4; f++) begin
+      if (m2_field == 2'(f)) begin
+        selected_count = m2_data[16*f +: 8];
+        selected_blacklisted = m2_data[16*f+8];
+        selected_age = m2_data[16*f+10 +: 6];
+      end
+    end
     count_step = (selected_count == 8'hFF) ? 8'hFF : selected_count + 8'd1;
     reached = count_step >= blacklist_threshold;
     report_blacklist = reached && !selected_blacklisted;
     report_data = m2_data;
-    report_data[16*m2_field +: 16] = {selected_age, 1'b0, selected_blacklisted || reached, count_step};
+    for (int f = 0; f < 4; f++) begin
+      if (m2_field == 2'(f)) begin
+        report_data[16*f +: 16] = {selected_age, 1'b0, selected_blacklisted || reached, count_step};
+      end
+    end
   end
 
   // M2 to WB

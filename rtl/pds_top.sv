@@ -77,6 +77,21 @@ module pds_top
     .ports_ready    (ports_ready)
   );
 
+  // The handshake pins are also gated by the synchronizer output, which a
+  // core reset clears at once. The port registers themselves clear one edge
+  // later, and from a random power-up state they would show for that edge.
+  logic tx_port_ready;
+  logic ack_port_ready;
+  logic rtx_port_valid;
+  logic cpl_port_valid;
+  logic ent_port_valid;
+
+  assign tx_evt_ready = tx_port_ready && port_rst_n;
+  assign ack_evt_ready = ack_port_ready && port_rst_n;
+  assign rtx_req_valid = rtx_port_valid && port_rst_n;
+  assign cpl_valid = cpl_port_valid && port_rst_n;
+  assign ent_valid = ent_port_valid && port_rst_n;
+
   // Reserved bits reach a slice only as their OR, in the lowest reserved
   // position, because the slice does nothing with them but drop the event.
   logic         tx_head_valid;
@@ -93,7 +108,7 @@ module pds_top
     .rst_n     (port_rst_n),
     .enable    (ports_ready),
     .in_valid  (tx_evt_valid),
-    .in_ready  (tx_evt_ready),
+    .in_ready  (tx_port_ready),
     .in_data   ({|tx_evt_data[TX_W-1:TX_RSVD_LO], tx_evt_data[TX_RSVD_LO-1:0]}),
     .out_valid (tx_head_valid),
     .out_ready (tx_head_ready),
@@ -107,7 +122,7 @@ module pds_top
     .rst_n     (port_rst_n),
     .enable    (ports_ready),
     .in_valid  (ack_evt_valid),
-    .in_ready  (ack_evt_ready),
+    .in_ready  (ack_port_ready),
     .in_data   ({|ack_evt_data[ACK_W-1:ACK_RSVD_LO], ack_evt_data[ACK_RSVD_LO-1:0]}),
     .out_valid (ack_head_valid),
     .out_ready (ack_head_ready),
@@ -411,7 +426,7 @@ module pds_top
     .in_valid  (rtx_merged_valid),
     .in_ready  (rtx_merged_ready),
     .in_data   (rtx_merged_data),
-    .out_valid (rtx_req_valid),
+    .out_valid (rtx_port_valid),
     .out_ready (rtx_req_ready),
     .out_data  (rtx_port_data)
   );
@@ -424,7 +439,7 @@ module pds_top
     .in_valid  (cpl_merged_valid),
     .in_ready  (cpl_merged_ready),
     .in_data   (cpl_merged_data),
-    .out_valid (cpl_valid),
+    .out_valid (cpl_port_valid),
     .out_ready (cpl_ready),
     .out_data  (cpl_port_data)
   );
@@ -440,7 +455,7 @@ module pds_top
     .in_valid  (pathmon_ent_valid),
     .in_ready  (pathmon_ent_ready),
     .in_data   (pathmon_ent_data),
-    .out_valid (ent_valid),
+    .out_valid (ent_port_valid),
     .out_ready (ent_ready),
     .out_data  (ent_data)
   );

@@ -672,7 +672,11 @@ module pds_tb;
       ahb_htrans  <= 2'b00;
       if (hreset_release) begin
         hreset_release = 0;
-        hresetn <= 1;
+        // The fabric's reset register changes after the edge, so the release
+        // is driven off the edge to keep every flop of the design on one side of it.
+        fork
+          #0.3 hresetn = 1;
+        join_none
         drive_address();
         data_ours_q <= 0;
       end
