@@ -1,0 +1,123 @@
+# Physical-design flow: synthesis, floorplan and placement of each level
+#
+# Each stage saves its result under build/LEVEL/ and runs again only when the content
+# of its inputs changes: a stage's .hash file lists the checksums of its inputs and is
+# rewritten only when one of them differs, so a touched but unchanged file starts nothing.
+
+flow_default_goal := $(.DEFAULT_GOAL)
+
+FLOW_LEVELS := pds_slice pds_pathmon pds_top
+FLOW_THREADS ?= 4
+OPENROAD := openroad -no_init -exit
+FLOW_LIB := $(wildcard flow/lib/*.tcl)
+
+# RTL of each level; the top sees the partitions as black boxes
+RTL_COMMON := rtl/pds_pkg.sv rtl/pds_sram_256x128.sv rtl/pds_sram_256x64.sv rtl/pds_clock_gate.sv \
+	rtl/pds_sync.sv rtl/pds_reset_sync.sv
+RTL_pds_slice ?= $(RTL_COMMON) $(wildcard rtl/pds_slice*.sv)
+RTL_pds_pathmon ?= $(RTL_COMMON) $(wildcard rtl/pds_pathmon*.sv)
+RTL_pds_top ?= $(RTL_COMMON) $(wildcard rtl/pds_top*.sv rtl/pds_slice*.sv rtl/pds_pathmon*.sv)
+
+# views that a level's floorplan reads besides its netlist: the top reads the
+# partitions' placed abstracts
+PARTITIONS := pds_slice pds_pathmon
+VIEWS_pds_top := $(foreach part,$(PARTITIONS),build/$(part)/views/$(part).lef build/$(part)/views/$(part)_SS.lib build/$(part)/views/$(part)_FF.lib)
+
+# constraints the flow times with
+SDC_pds_slice ?= constraints/pds_slice/func.sdc
+SDC_pds_pathmon ?= constraints/pds_pathmon/func.sdc
+SDC_pds_top ?= constraints/pds_top/func.sdc
+
+# $(call refresh_hash,FILES,EXTRA): checksums of FILES and the text EXTRA into $@, kept if unchanged
+define refresh_hash
+	@mkdir -p $(@D)
+	@{ md5sum $(1); echo "$(2)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+define level_rules
+build/$(1)/synth.hash: FORCE
+	$$(call refresh_hash,$$(RTL_$(1)) flow/synth.tcl flow/lib/platform.tcl flow/$(1)/setup.tcl,$$(RTL_$(1)))
+
+build/$(1)/synth.v: build/$(1)/synth.hash
+	DESIGN=$(1) BUILD_DIR=build/$(1) RTL_FILES="$$(RTL_$(1))" yosys -q -c flow/synth.tcl -l build/$(1)/synth.log
+
+build/$(1)/floorplan.hash: build/$(1)/synth.v $$(VIEWS_$(1)) FORCE
+	$$(call refresh_hash,build/$(1)/synth.v $$(VIEWS_$(1)) $$(SDC_$(1)) $$(FLOW_LIB) flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl,$$(SDC_$(1)))
+
+build/$(1)/floorplan.odb: build/$(1)/floorplan.hash
+	SDC=$$(SDC_$(1)) THREADS=$$(FLOW_THREADS) $$(OPENROAD) -log build/$(1)/floorplan.log flow/$(1)/floorplan.tcl
+
+build/$(1)/place.hash: build/$(1)/floorplan.odb FORCE
+	$$(call refresh_hash,build/$(1)/floorplan.odb $$(SDC_$(1)) $$(FLOW_LIB) flow/$(1)/setup.tcl flow/$(1)/place.tcl,$$(SDC_$(1)) $$(FLOW_THREADS))
+
+build/$(1)/gpl.odb: build/$(1)/place.hash
+	SDC=$$(SDC_$(1)) THREADS=$$(FLOW_THREADS) STOP_AFTER=gpl $$(OPENROAD) -log build/$(1)/gpl.log flow/$(1)/place.tcl
+
+build/$(1)/gpl_legal.odb: build/$(1)/gpl.odb flow/legalize.tcl
+	DESIGN=$(1) THREADS=$$(FLOW_THREADS) $$(OPENROAD) -log build/$(1)/gpl_legal.log flow/legalize.tcl
+
+build/$(1)/place.odb: build/$(1)/place.hash
+	SDC=$$(SDC_$(1)) THREADS=$$(FLOW_THREADS) $$(OPENROAD) -log build/$(1)/place.log flow/$(1)/place.tcl
+
+.PHONY: synth-$(1) floorplan-$(1) gpl-$(1) place-$(1) check-floorplan-$(1) check-gpl-$(1)
+synth-$(1): build/$(1)/synth.v
+floorplan-$(1): build/$(1)/floorplan.odb
+gpl-$(1): build/$(1)/gpl.odb
+place-$(1): build/$(1)/place.odb
+
+check-floorplan-$(1): build/$(1)/place.odb
+	$$(OPENROAD) -python scripts/check_floorplan.py $(1) build/$(1)/place.odb
+
+check-gpl-$(1): build/$(1)/gpl_legal.odb
+	$$(OPENROAD) -python scripts/check_floorplan.py $(1) build/$(1)/gpl_legal.odb
+
+# the picture is reduced to 16 colours, which keeps it near 100 KB
+.PHONY: picture-$(1)
+picture-$(1): build/$(1)/place.odb
+	QT_QPA_PLATFORM=offscreen PICTURE_DB=$$< PICTURE_PNG=build/$(1)/place.png $$(OPENROAD) flow/picture.tcl
+	convert build/$(1)/place.png -colors 16 PNG8:runs/$(1)_place.png
+endef
+
+$(foreach level,$(FLOW_LEVELS),$(eval $(call level_rules,$(level))))
+
+# Abstracts of a placed partition: its LEF, and its Liberty at SS, TT and FF, one session a corner
+define abstract_rules
+build/$(1)/views/abstract.hash: build/$(1)/place.odb FORCE
+	$$(call refresh_hash,build/$(1)/place.odb $$(SDC_$(1)) flow/abstract.tcl flow/lib/platform.tcl,$$(SDC_$(1)))
+
+build/$(1)/views/$(1)_%.lib: build/$(1)/views/abstract.hash
+	DESIGN=$(1) CORNER=$$* SDC=$$(SDC_$(1)) $$(OPENROAD) -log build/$(1)/views/abstract_$$*.log flow/abstract.tcl
+
+build/$(1)/views/$(1).lef: build/$(1)/views/$(1)_SS.lib
+
+.PHONY: abstract-$(1)
+abstract-$(1): build/$(1)/views/$(1).lef build/$(1)/views/$(1)_SS.lib build/$(1)/views/$(1)_TT.lib build/$(1)/views/$(1)_FF.lib
+endef
+
+$(foreach part,$(PARTITIONS),$(eval $(call abstract_rules,$(part))))
+
+# Early sign-off of each level: the slice on its global placement, the other levels on
+# their synthesized netlists, since CI places only the slice. Give a placed database
+# on the command line to judge its taps too (EARLY_pds_pathmon=build/pds_pathmon/place.odb).
+EARLY_pds_slice ?= build/pds_slice/gpl_legal.odb
+EARLY_pds_pathmon ?= build/pds_pathmon/synth.v
+EARLY_pds_top ?= build/pds_top/synth.v
+
+define early_rules
+.PHONY: early-$(1)
+early-$(1): $$(EARLY_$(1))
+	signoff run signoff/$(1).toml -j $$(FLOW_THREADS) --early $$< --out build/signoff/early-$(1)
+endef
+
+$(foreach level,$(FLOW_LEVELS),$(eval $(call early_rules,$(level))))
+
+# CI: the main partition through global placement, held to its floorplan targets, and
+# every level's constraints held to the specification's limits
+.PHONY: flow-ci
+flow-ci: check-gpl-pds_slice $(foreach level,$(FLOW_LEVELS),early-$(level))
+
+.DEFAULT_GOAL := $(flow_default_goal)
