@@ -55,6 +55,7 @@ module pds_pathmon (
 
   // report intake
   logic                report_taken;
+  logic                report_counted;
   logic [1:0]          intake_count;
   logic [1:0]          intake_count_next;
   logic [30:0]         intake_head;
@@ -361,6 +362,16 @@ module pds_pathmon (
     end
   end
 
+  // The report counter counts a registered copy of the transfer, so the
+  // rpt_valid pin sees one gate and not a 16-bit incrementer.
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      report_counted <= 1'b0;
+    end else begin
+      report_counted <= report_taken;
+    end
+  end
+
   // registers
   pds_pathmon_regs u_regs (
     .core_clk            (core_clk),
@@ -372,7 +383,7 @@ module pds_pathmon (
     .cfg_rvalid          (cfg_rvalid),
     .cfg_rdata           (cfg_rdata),
     .clean_count         (clean_count),
-    .report_taken        (report_taken),
+    .report_taken        (report_counted),
     .notice_sent         (notice),
     .blacklist_threshold (blacklist_threshold),
     .min_clean           (min_clean),

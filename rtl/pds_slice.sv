@@ -210,7 +210,7 @@ module pds_slice
   logic        op_open;
   logic        op_nack;
   logic        op_bad;
-  logic [2:0]  op_fwd;
+  logic [3:0]  op_fwd;
   logic [8:0]  op_shift;
   logic [RES_W-1:0] op_reserve;
 
@@ -234,6 +234,7 @@ module pds_slice
   logic [2:0]            m2_drop;
   logic                  m2_event;
   logic [2:0]            m2_write;
+  logic                  m2_window;
   logic [RES_W-1:0]      m2_reserve;
 
   logic                   wb_valid;
@@ -274,6 +275,7 @@ module pds_slice
     .m2_conn       (m2_conn),
     .m2_fire       (m2_fire),
     .m2_write      (m2_write),
+    .m2_window     (m2_window),
     .wb_valid      (wb_valid),
     .wb_reserve    (wb_reserve),
     .grant         (grant),
@@ -365,10 +367,12 @@ module pds_slice
 
   // An op that follows one on the same connection takes a memory from the
   // macro only when that op does not write it, so the two copies must agree.
+  // An ACK dropped past next leaves a context and bitmap that are never used.
   always_ff @(posedge core_clk) begin
     if (rst_n && op_valid && wb_valid && wb_conn == op_conn) begin
-      assert (op_fwd[0] || ctx_rdata[CTX_USED_W-1:0] == wb_ctx);
-      assert (op_fwd[1] || bitmap_rdata[PSN_WINDOW-1:0] == wb_bitmap);
+      assert (op_fwd[0] || wb_drop == DROP_IS_ACK || ctx_rdata[CTX_USED_W-1:0] == wb_ctx);
+      assert (op_fwd[3] || wb_drop == DROP_IS_ACK || ctx_rdata[CTX_COUNT_LO+8:0] == wb_ctx[CTX_COUNT_LO+8:0]);
+      assert (op_fwd[1] || wb_drop == DROP_IS_ACK || bitmap_rdata[PSN_WINDOW-1:0] == wb_bitmap);
       assert (op_fwd[2] || tracker_rdata == wb_tracker);
     end
   end
@@ -423,6 +427,7 @@ module pds_slice
     .m2_drop        (m2_drop),
     .m2_event       (m2_event),
     .m2_write       (m2_write),
+    .m2_window      (m2_window),
     .m2_reserve     (m2_reserve)
   );
 

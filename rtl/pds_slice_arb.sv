@@ -36,6 +36,7 @@ module pds_slice_arb
   input  logic [7:0]          m2_conn,
   input  logic                m2_fire,
   input  logic [2:0]          m2_write,
+  input  logic                m2_window,
   input  logic                wb_valid,
   input  logic [RES_W-1:0]    wb_reserve,
 
@@ -59,7 +60,7 @@ module pds_slice_arb
   output logic                op_open,
   output logic                op_nack,
   output logic                op_bad,
-  output logic [2:0]          op_fwd,
+  output logic [3:0]          op_fwd,
   output logic [8:0]          op_shift,
   output logic [RES_W-1:0]    op_reserve
 );
@@ -217,7 +218,7 @@ module pds_slice_arb
     op_open <= tx_head[TXQ_OPEN];
     op_nack <= ack_is_nack;
     op_bad <= pick_tx ? tx_head[TXQ_BAD] : ack_head[ACKQ_BAD];
-    op_fwd <= {3{m2_valid && m2_conn == read_conn}} & m2_write;
+    op_fwd <= {4{m2_valid && m2_conn == read_conn}} & {m2_window, m2_write};
     op_shift <= {ack_head[ACKQ_PSN_LO+6 +: 3] + 3'd1, ack_head[ACKQ_PSN_LO +: 6]};
     op_reserve <= reserve;
   end

@@ -24,7 +24,7 @@ module pds_slice_m1
   input  logic                  op_open,
   input  logic                  op_nack,
   input  logic                  op_bad,
-  input  logic [2:0]            op_fwd,
+  input  logic [3:0]            op_fwd,
   input  logic [8:0]            op_shift,
   input  logic [RES_W-1:0]      op_reserve,
 
@@ -61,6 +61,7 @@ module pds_slice_m1
   output logic [2:0]            m2_drop,
   output logic                  m2_event,
   output logic [2:0]            m2_write,
+  output logic                  m2_window,
   output logic [RES_W-1:0]      m2_reserve
 );
 
@@ -74,8 +75,14 @@ module pds_slice_m1
 
   // Each memory is forwarded only when the op ahead writes it. Otherwise the
   // macro already holds what that op saw, and the select of the critical
-  // context mux drives fewer loads.
-  assign ctx = op_fwd[0] ? wb_ctx : ram_ctx;
+  // context mux drives fewer loads. Base and count, where the deepest logic
+  // starts, have a select of their own that is set only when the op ahead
+  // changes them.
+  always_comb begin
+    ctx = op_fwd[0] ? wb_ctx : ram_ctx;
+    ctx[CTX_COUNT_LO+8:0] = op_fwd[3] ? wb_ctx[CTX_COUNT_LO+8:0] : ram_ctx[CTX_COUNT_LO+8:0];
+  end
+
   assign bitmap = op_fwd[1] ? wb_bitmap : ram_bitmap;
   assign tracker = op_fwd[2] ? wb_tracker : ram_tracker;
 
@@ -304,22 +311,25 @@ module pds_slice_m1
   // c - n > 0 taken as signed: with c - b non-negative it is c - b > count,
   // and with c - b negative only c - b < -2^31 + count wraps.
   assign after_next = behind ? far_window && below_count : !(in_window && up_to_count);
-  assign cumulative = ack_ok && in_window && up_to_count;
+
+  // The bitmap merge does not wait for the compare with count. An ACK past
+  // next is dropped and writes nothing, and an op ahead is forwarded only what
+  // it writes, so the marks it makes in M1 and the base M2 derives from them
+  // never reach a macro or another op.
+  assign cumulative = ack_ok && in_window;
   assign sack_on = cumulative || (ack_ok && below_window && &offset_low[8:6]);
 
-  logic [8:0]            sack_shift;
   logic [PSN_WINDOW-1:0] sack_bits;
   logic [PSN_WINDOW-1:0] below_next;
   logic [PSN_WINDOW-1:0] below_ack;
 
-  assign sack_shift = op_shift - base[8:0];
-
   pds_slice_align #(
     .WIDTH (PSN_WINDOW)
   ) u_align (
-    .sack    (op_sack),
-    .shift   (sack_shift),
-    .aligned (sack_bits)
+    .sack     (op_sack),
+    .position (op_shift),
+    .base     (base[8:0]),
+    .aligned  (sack_bits)
   );
 
   pds_slice_therm #(
@@ -514,6 +524,7 @@ module pds_slice_m1
     m2_drop <= nack_ok && !nack_in_range ? DROP_IS_ACK : drop;
     m2_event <= is_tx || is_ack;
     m2_write <= write;
+    m2_window <= opening || tx_record || (ack_ok && !after_next);
     m2_reserve <= op_reserve;
   end
 
