@@ -239,6 +239,9 @@ module pds_tb;
   bit [95:0]  tx_queue[$];
   bit [127:0] ack_queue[$];
   int         polite_percent = 30;
+  int         gap_percent    = 0;
+  bit         tx_resting     = 0;
+  bit         ack_resting    = 0;
   int         tx_taken_at    = -1;
   int         ack_taken_at   = -1;
   int         tx_stalled     = 0;
@@ -483,13 +486,30 @@ module pds_tb;
     return ready || ($urandom % 100) >= percent_polite;
   endfunction
 
+  // After some transfers the source rests until it sees ready, so that its
+  // next event can reach the port registers one cycle late against the
+  // slices' two-cycle rhythm and wait an even number of cycles in the skid.
+  function bit gap(bit done);
+    if (!done || gap_percent == 0) begin
+      return 0;
+    end
+    return ($urandom % 100) < gap_percent;
+  endfunction
+
   function void drive_sources(bit tx_done, bit ack_done);
     bit [95:0]  tx_next;
     bit [127:0] ack_next;
 
     if (tx_evt_valid && !tx_done) begin
       tx_stalled++;
+    end else if (gap(tx_done) || (tx_resting && !tx_evt_ready)) begin
+      if (tx_resting && tx_queue.size() > 0) begin
+        tx_stalled++;
+      end
+      tx_resting   = 1;
+      tx_evt_valid <= 0;
     end else if (present(polite_percent, tx_evt_ready) && core_rst_n) begin
+      tx_resting = 0;
       if (tx_queue.size() > 0) begin
         tx_evt_data  <= tx_queue.pop_front();
         tx_evt_valid <= 1;
@@ -505,7 +525,14 @@ module pds_tb;
 
     if (ack_evt_valid && !ack_done) begin
       ack_stalled++;
+    end else if (gap(ack_done) || (ack_resting && !ack_evt_ready)) begin
+      if (ack_resting && ack_queue.size() > 0) begin
+        ack_stalled++;
+      end
+      ack_resting   = 1;
+      ack_evt_valid <= 0;
     end else if (present(polite_percent, ack_evt_ready) && core_rst_n) begin
+      ack_resting = 0;
       if (ack_queue.size() > 0) begin
         ack_evt_data  <= ack_queue.pop_front();
         ack_evt_valid <= 1;
@@ -1474,6 +1501,58 @@ module pds_tb;
       wait_conn(conn);
     endtask
 
+    // -------------------------------------------------------------------------
+    // a cumulative ACK of a whole window (every slice)
+    // -------------------------------------------------------------------------
+
+    // The ACK lies exactly PSN_WINDOW past the base, the largest offset a
+    // cumulative ACK can have. The second round sets every SACK bit as well,
+    // all of them beyond next.
+    task edges_full_window(int slice);
+      int        conn;
+      bit [31:0] start;
+
+      conn  = slice * 256 + 'h5b;
+      start = 32'h1234_5f90 + 32'h0101_0000 * slice;
+      for (int round = 0; round < 2; round++) begin
+        for (int k = 0; k < 4; k++) begin
+          send_work(conn, start + (WINDOW / 4) * k, WINDOW / 4, round == 0 && k == 0, 12'h5b0 + 12'(slice));
+        end
+        wait_served(conn);
+        send_ack(ack_word(conn, start + WINDOW, round == 0 ? 64'd0 : '1));
+        wait_conn(conn);
+        start += WINDOW;
+      end
+    endtask
+
+    // -------------------------------------------------------------------------
+    // cumulative ACKs about half the PSN space away (slice 0)
+    // -------------------------------------------------------------------------
+
+    // With 24 PSNs outstanding, an ACK 2^31 + k past the base is after next for
+    // k below 24 and before the base from k = 24. The base sits 16 below a
+    // multiple of 512, so that the low nine bits of the ACK wrap for some k
+    // and not for others. An ACK 492 behind the base is a plain stale ACK.
+    task edges_far();
+      int        conn;
+      bit [31:0] start;
+      int        offsets[$];
+
+      conn  = 'h0d5;
+      start = 32'h4000_01f0;
+      send_work(conn, start, 24, 1, 12'h0d5);
+      wait_served(conn);
+      offsets = '{0, 4, 15, 16, 20, 23, 24, 25, 40};
+      foreach (offsets[i]) begin
+        send_ack(ack_word(conn, start + 32'h8000_0000 + offsets[i]));
+      end
+      send_ack(ack_word(conn, start + 32'h7fff_ffff));
+      send_ack(ack_word(conn, start - 32'd492));
+      send_ack(ack_word(conn, start - 32'd500, 64'h0000_0000_ffff_ffff));
+      send_ack(ack_word(conn, start + 24));
+      wait_conn(conn);
+    endtask
+
     task run_edges();
       max_cycles = 40000;
       power_up();
@@ -1493,6 +1572,11 @@ module pds_tb;
       fork
         edges_stale();
         edges_long_request();
+        edges_far();
+        edges_full_window(0);
+        edges_full_window(1);
+        edges_full_window(2);
+        edges_full_window(3);
       join
       wait_quiet();
 
@@ -1632,7 +1716,7 @@ module pds_tb;
       $display("FIGURE nack_latency_cycles %0d", nack_latency);
       group_done("NACK-to-retransmit latency");
 
-      // outstanding PSNs for the timers: many, holes across the wrap, few, none, and one acknowledged
+      // outstanding PSNs for the timers on every slice: many, holes across the wrap, few, none, and one acknowledged
       send_work('h011, 32'h9000, 5, 1, 12'h011);
       for (int k = 1; k < 4; k++) begin
         send_work('h011, 32'h9000 + 5 * k, 5);
@@ -1642,6 +1726,7 @@ module pds_tb;
       send_work('h122, 32'h0000_0000, 4);
       send_work('h233, 32'h100, 3, 1, 12'h233);
       send_work('h344, 32'h200, 5, 1, 12'h344);
+      send_work('h366, 32'h8000_0ffe, 6, 1, 12'h366);
       send_work('h255, 32'h4000_0000, 10, 1, 12'h255);
       send_work('h255, 32'h4000_000a, 10);
       send_work('h255, 32'h4000_0014, 10);
@@ -1665,8 +1750,8 @@ module pds_tb;
       reg_write(A_RETRY, 15);
       set_slices('h4, 1);
       set_slices('h0, 2);
-      watched = '{'h011, 'h122, 'h233, 'h255};
-      spacing = '{512, 512, 512, 512};
+      watched = '{'h011, 'h122, 'h233, 'h255, 'h366};
+      spacing = '{512, 512, 512, 512, 512};
       watch_expiries(watched, 3, spacing, 1, 4000);
 
       // RTO 3 on slice 0, and a long one elsewhere
@@ -1709,6 +1794,7 @@ module pds_tb;
       send_ack(ack_word('h122, 32'h0000_0004));
       send_ack(ack_word('h233, 32'h103));
       send_ack(ack_word('h255, 32'h4000_001e));
+      send_ack(ack_word('h366, 32'h8000_1004));
       send_ack(ack_word('h021, 32'h00c0_0064));
       finish_run();
     endtask
@@ -1971,6 +2057,85 @@ module pds_tb;
       check(made > 0, "bench: in no trial did the second NACK of the first opening make a notice");
     endtask
 
+    // Every connection is open with one packet outstanding. Round m sends a
+    // NACK, and so a notice, to each connection whose entry is a multiple of
+    // 2^m, from m = 8 (entry 0 alone) down to m = 1 (every even entry), so that
+    // the pending bits of each round leave the upper half of every aligned
+    // group of 2^m entries empty. Walked connections open again for the next
+    // round. The others must never be walked, and notices lost or sent to the
+    // wrong entry show as missing or unexpected completions.
+    task unreachable_many();
+      bit [31:0] psn[CONNS];
+      int        entries[$];
+      int        value;
+      int        walks;
+
+      reg_write(A_MIN_CLEAN, 8191);
+
+      // Connections that the cases above left open carry on from their next PSN
+      for (int e = 0; e < 256; e++) begin
+        for (int s = 0; s < 4; s++) begin
+          int conn;
+          conn = s * 256 + e;
+          if (!model.is_open[conn]) begin
+            wait_settled(conn);
+            psn[conn] = $urandom;
+            send_work(conn, psn[conn], 1, 1, 12'(conn));
+          end else if (model.in_progress[conn] || model.tracker[conn].size() > 0
+                       || model.next[conn] != model.base[conn]) begin
+            bench_fail($sformatf("bench: connection %0d still busy before the notices on every slice", conn));
+          end else begin
+            psn[conn] = model.next[conn];
+            send_work(conn, psn[conn], 1);
+          end
+        end
+      end
+      wait_sent();
+      cycles(SERVED_AFTER + 20);
+
+      value = 'h100;
+      walks = model.walks;
+      for (int m = 8; m > 0; m--) begin
+        entries.delete();
+        for (int e = 0; e < 256; e += 1 << m) begin
+          entries.push_back(e);
+        end
+        entries.shuffle();
+        foreach (entries[i]) begin
+          for (int s = 0; s < 4; s++) begin
+            send_ack(nack_word(s * 256 + entries[i], psn[s * 256 + entries[i]], 16'(value)));
+            value++;
+          end
+        end
+        foreach (entries[i]) begin
+          for (int s = 0; s < 4; s++) begin
+            wait_settled(s * 256 + entries[i]);
+          end
+        end
+        wait_quiet(50);
+        check(model.walks - walks == value - 'h100, $sformatf("bench: %0d walks after %0d notices", model.walks - walks,
+                                                              value - 'h100));
+        group_done($sformatf("walks of every entry that is a multiple of %0d", 1 << m));
+
+        foreach (entries[i]) begin
+          for (int s = 0; s < 4; s++) begin
+            int conn;
+            conn = s * 256 + entries[i];
+            psn[conn] += 32'h0001_0000;
+            send_work(conn, psn[conn], 1, 1, 12'(conn) ^ 12'(m));
+          end
+        end
+        wait_sent();
+        cycles(SERVED_AFTER + 20);
+      end
+
+      for (int c = 0; c < CONNS; c++) begin
+        send_ack(ack_word(c, psn[c] + 1));
+      end
+      wait_quiet(50);
+      reg_write(A_MIN_CLEAN, 64);
+    endtask
+
     task run_unreachable();
       max_cycles = 60000;
       power_up();
@@ -1984,6 +2149,7 @@ module pds_tb;
       group_done("first packet queued behind a walk");
       unreachable_late();
       group_done("late notice from an earlier opening");
+      unreachable_many();
       finish_run();
     endtask
 
@@ -2200,6 +2366,46 @@ module pds_tb;
     // register map
     // -------------------------------------------------------------------------
 
+    task write_defaults();
+      reg_write(A_THRESHOLD, DEF_THRESHOLD);
+      reg_write(A_MIN_CLEAN, DEF_MIN_CLEAN);
+      reg_write(A_RETRY, DEF_RETRY);
+      reg_write(A_AGING, DEF_AGING);
+      reg_write(A_AGE, DEF_AGE);
+      set_slices('h0, DEF_SWEEP);
+      set_slices('h4, DEF_RTO);
+    endtask
+
+    // Each address bit flipped in turn around a few registers that hold
+    // distinct values. Bits 12:2 must select another register, an unlisted
+    // word or an ERROR block, and bits 31:13 must be ignored.
+    task address_bits();
+      bit [31:0] around[$];
+
+      reg_write(A_SCRATCH, 32'h5c3a_a3c5);
+      reg_write(A_AGE, 6'h2b);
+      for (int s = 0; s < 4; s++) begin
+        reg_write(slice_reg(s, 'h0), 16'h0100 + 16'(s));
+        reg_write(slice_reg(s, 'h4), 12'h020 + 12'(s));
+      end
+      around = '{A_ID, A_SCRATCH, A_THRESHOLD, A_AGE, slice_reg(0, 'h0), slice_reg(3, 'h4), slice_reg(2, 'h58)};
+      foreach (around[i]) begin
+        for (int b = 2; b < 32; b++) begin
+          reg_check(around[i] ^ (32'd1 << b));
+        end
+      end
+
+      // writes one bit away from SCRATCH land where the decode says, or nowhere
+      for (int b = 2; b < 32; b++) begin
+        reg_write(A_SCRATCH ^ (32'd1 << b), 32'ha000_0000 + b);
+        reg_check(A_SCRATCH);
+      end
+      for (int b = 2; b < 13; b++) begin
+        reg_check(A_SCRATCH ^ (32'd1 << b));
+      end
+      write_defaults();
+    endtask
+
     task run_registers();
       bit [31:0] listed[$];
       bit [31:0] unlisted[$];
@@ -2266,13 +2472,7 @@ module pds_tb;
         reg_write(addresses[i], 32'h5555_aaaa);
         reg_check(addresses[i]);
       end
-      reg_write(A_THRESHOLD, DEF_THRESHOLD);
-      reg_write(A_MIN_CLEAN, DEF_MIN_CLEAN);
-      reg_write(A_RETRY, DEF_RETRY);
-      reg_write(A_AGING, DEF_AGING);
-      reg_write(A_AGE, DEF_AGE);
-      set_slices('h0, DEF_SWEEP);
-      set_slices('h4, DEF_RTO);
+      write_defaults();
 
       // read-only registers ignore writes
       read_only = '{A_ID, A_STATUS, A_CLEAN, A_NOTICES, A_REPORTS};
@@ -2317,6 +2517,9 @@ module pds_tb;
       reg_write(slice_reg(3, 'h4), DEF_RTO);
       group_done("back-to-back accesses");
 
+      address_bits();
+      group_done("every address bit, decoded and not decoded");
+
       // counters of every partition after a little traffic of every kind
       traffic.conns_per_slice = 8;
       traffic.odd_percent     = 10;
@@ -2343,18 +2546,24 @@ module pds_tb;
 
     // Every ACK below completes one work request, so with the outputs closed the
     // output queues fill and the back-pressure must reach the ACK port without
-    // losing anything.
+    // losing anything. Probe connections with 80 PSNs outstanding check that
+    // every SACK bit of an ACK survives the wait in the port registers.
     task run_stall();
       int        conns[$];
       bit [31:0] next_psn[$];
       bit [31:0] ends[24][7];
       int        stalled_before;
+      int        probes[12];
+      bit [31:0] probe_base[12];
+      bit [15:0] value;
 
       max_cycles = 40000;
       power_up();
       reg_write(A_RETRY, 15);
       set_slices('h4, 1);
       set_slices('h0, 4);
+
+      gap_percent = 50;
 
       // With the outputs closed an ACK can wait in the ingress for as long as
       // the outputs stay closed, while timer checks of its connection go ahead
@@ -2370,10 +2579,19 @@ module pds_tb;
         send_work(conns[i], next_psn[i], 1, 1, 12'(conns[i]));
         next_psn[i]++;
       end
+      foreach (probes[p]) begin
+        probes[p]     = (p % 4) * 256 + 'hc5 + 16 * (p / 4);
+        probe_base[p] = $urandom;
+        send_work(probes[p], probe_base[p] - 1, 1, 1, 12'(probes[p]));
+      end
+      value = 16'h0200;
       wait_sent();
       cycles(SERVED_AFTER + 20);
       foreach (conns[i]) begin
         send_ack(ack_word(conns[i], next_psn[i]));
+      end
+      foreach (probes[p]) begin
+        send_ack(ack_word(probes[p], probe_base[p]));
       end
 
       for (int round = 0; round < 3; round++) begin
@@ -2389,6 +2607,9 @@ module pds_tb;
             next_psn[i] += count;
             ends[i][w] = next_psn[i];
           end
+        end
+        foreach (probes[p]) begin
+          send_work(probes[p], probe_base[p], 80);
         end
         wait_sent();
         cycles(SERVED_AFTER + 20);
@@ -2406,6 +2627,25 @@ module pds_tb;
           foreach (conns[i]) begin
             send_ack(ack_word(conns[i], ends[i][w]));
           end
+
+          // Probe ACKs in the backed-up stream, each with a random SACK field
+          // and a NACK for every PSN that the field covers. A NACK of a PSN
+          // that the ACK marked is dropped, any other makes a retransmit request.
+          if (w % 2 == 1) begin
+            for (int p = 4 * (w / 2); p < 4 * (w / 2) + 4; p++) begin
+              bit [31:0] cumulative;
+              cumulative = probe_base[p] + $urandom % 16;
+              send_ack(ack_word(probes[p], cumulative, {$urandom, $urandom}));
+              for (int i = 0; i < 64; i++) begin
+                send_ack(nack_word(probes[p], cumulative + 1 + i, value));
+                value++;
+              end
+            end
+          end
+        end
+        foreach (probes[p]) begin
+          probe_base[p] += 80;
+          send_ack(ack_word(probes[p], probe_base[p]));
         end
         cycles(400);
         check(ack_stalled > stalled_before, "bench: the ACK port never waited while the outputs were held");
