@@ -6,18 +6,27 @@ SIGNOFF_JOBS ?= 8
 
 -include flow.mk
 
-.PHONY: ci test bench-ci model
+.PHONY: ci sim-ci test bench-ci mutants-ci model
 
-# the test command of CI
-ci: test bench-ci
+# The test command of CI. The simulation checks and the flow run side by side.
+ci: test
+	$(MAKE) -j 4 sim-ci flow-ci SIGNOFF_JOBS=4 FLOW_THREADS=4
 
 test:
 	/usr/bin/python3 -m pytest -q tests
+
+sim-ci:
+	$(MAKE) bench-ci
+	$(MAKE) mutants-ci
 
 bench-ci:
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/ci-$$level; \
 	done
+
+# The top's draw covers the modules of every level, which the top's bench tests where they stand.
+mutants-ci:
+	signoff run signoff/pds_top.toml -j $(SIGNOFF_JOBS) --only mutants --out build/signoff/ci-mutants
 
 model:
 	$(MAKE) -C model model

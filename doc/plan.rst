@@ -35,11 +35,11 @@ Levels
    * - ``pds_pathmon``
      - ``u_pathmon``
      - ``u_fail_ram0`` to ``u_fail_ram3`` (256x64)
-     - 17,600 / 19,000
+     - 9,600 / 10,400 (corrected, see Sizing)
    * - ``pds_top``
      - the block
      - none of its own
-     - 8,300 / 9,000
+     - 12,200 / 13,200 (corrected, see Sizing)
 
 A slice owns the connections whose ``conn[9:8]`` equals its number and uses
 ``conn[7:0]`` as the address of all four of its macros, so one read fetches
@@ -145,6 +145,91 @@ transmit with the open flag arrives. Each first packet that meets a closed
 connection gets a completion with status closed, so no work request is left
 waiting.
 
+Memories
+~~~~~~~~
+
+Every macro of a slice is addressed by ``conn[7:0]``. The context word holds
+the connection's state, the tracker word its work requests as window offsets,
+and the two bitmap words the received flags of the window.
+
+.. list-table:: Context word (``u_ctx_ram``, 256x128)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31:0
+     - PSN base
+   * - 40:32
+     - outstanding count (next PSN minus base)
+   * - 44:41
+     - retry count
+   * - 56:45
+     - timer deadline, in 12-bit ticks
+   * - 68:57
+     - peer
+   * - 80:69
+     - completion sequence
+   * - 81
+     - open
+   * - 83:82
+     - open count (epoch)
+   * - 86:84
+     - tracker head (oldest entry)
+   * - 90:87
+     - work requests held, 0 to 8
+   * - 98:91
+     - refused flag of each tracker entry
+   * - 99
+     - latest work request still sending
+   * - 100
+     - latest work request refused
+   * - 127:101
+     - spare, written as zero (the final drop puts its NACK count here)
+
+The tracker word (``u_tracker_ram``, 256x64) holds eight 8-bit entries, one for
+each work request from its first packet on, in a ring that starts at the head.
+An entry holds the low 8 bits of the request's last PSN offset from the base,
+so it is outstanding while that offset is below the outstanding count. An entry
+is taken at the request's first packet and gets its final offset when the last
+packet is recorded. While the latest request is still sending (context bit 99)
+its entry is left out of the completion check, but a walk completes it like any
+other. This is what lets a walk fail a request that was only partly sent (case
+P1 of the design review).
+
+``u_bitmap_lo_ram`` holds the received flags of PSNs base to base + 127, bit
+``i`` for base + ``i``. ``u_bitmap_hi_ram`` is sized for base + 128 to base + 255
+and only serves a window of 256. With ``PSN_WINDOW`` at 128 it is written with
+zero and never read, and synthesis removes the logic behind it. We keep the
+macro so that the floorplan and the power figures stay those of the plan.
+
+All macros are cleared to zero by the sweep after reset, which is a closed
+connection with an empty tracker.
+
+Path monitor
+------------
+
+The path monitor keeps a 16-bit record for each of the 4,096 entropy indexes
+``e[11:0]``: the failure count in bits 7:0, the blacklist flag in bit 8, the
+suspect flag in bit 9 (unused in this revision) and the age in bits 15:10. Bank
+``e[1:0]`` (``u_fail_ram0`` to ``u_fail_ram3``, 256x64) holds the records at
+word ``e[9:2]``, four to a word by ``e[11:10]``. Each bank runs a
+read-modify-write pipeline with forwarding between back-to-back updates to one
+word, like a slice.
+
+Reports from the four slices arrive merged at the top, one a cycle. A NACK
+report updates the record of its entropy value. A timeout report checks its
+retry count against ``RETRY_LIMIT``. A report that finds the peer unreachable
+sends a notice with the connection and the open count that the report carried.
+Notices are never refused, so report intake depends on nothing downstream.
+
+The clean-value generator reads a word in every cycle that reports and aging
+leave free and pushes the clean values of that word into a 16-entry FIFO. The
+FIFO compares each queued value with every blacklisting as it happens and drops
+matches, so a value that turned bad while it waited is never handed out (case
+P5). A value already in the top's output register stays there until it is
+taken, and interface section "Path monitor behaviour" gives the bound on it.
+The aging sweep steps through the words at ``AGING_INTERVAL``.
+
 Clocks
 ------
 
@@ -209,6 +294,132 @@ with ERROR. The core side accepts a new request only after it has seen the
 request low since its reset, and the reset indication to the ``hclk`` side is
 held until the acknowledge is low, so a late acknowledge can't complete another
 access.
+
+Sizing
+------
+
+The PSN window is the one parameter that moves the slice's size. We
+synthesized the slice at three windows and set ``PSN_WINDOW`` to the one whose
+count comes nearest the first revision's planned 20,400 cells. The counts are
+from the first synthesis (runs record "First synthesis and the PSN window").
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - ``PSN_WINDOW``
+     - Cells
+     - Against the plan
+   * - ``pds_slice``
+     - 256
+     - 25,365
+     - +24%
+   * - ``pds_slice``
+     - 192
+     - 23,027
+     - +13%
+   * - ``pds_slice``
+     - 128
+     - 20,564
+     - +0.8%
+   * - ``pds_pathmon``
+     -
+     - 9,567
+     - -46%
+   * - ``pds_top``
+     -
+     - 12,205
+     - +47%
+
+The slice grows by about 38 cells for each PSN of window, almost all of it in
+the bitmap registers of M2 and write-back, so ``PSN_WINDOW`` is 128. The
+transmit engine may then keep 128 PSNs outstanding per connection, and the
+upper bitmap macro stays in place unused (section Memories).
+
+The path monitor and the top are off their estimates by more than the window
+could ever explain, so we correct their planned sizes rather than pad or cut
+function. The path monitor needs far less logic than planned: it holds 1,270
+flops in four short bank pipelines and a 16-entry FIFO. The top is larger
+because the hub holds a 4-entry queue per slice for each event port, 32 entries
+of 94 or 126 bits, which is about 3,500 of its 3,714 flops. The corrected first
+revision sizes are 9,600 cells for the path monitor and 12,200 for the top,
+and the final drop's are those plus 8%. The outlines below are derived from
+these counts.
+
+Floorplan
+---------
+
+Utilization is the area of standard cells, taps included and fill and decap
+excluded, over the core area less the macros. We size each partition's core so
+that the final revision, with its scan flops and the hold buffers in front of
+the macros, sits at the target (54% for a slice, 52% for the path monitor). The
+first revision then sits about 4 points lower. The final revision is taken as
+the first synthesis plus 8%, plus the scan swap (SDFHx1 is 0.073 um2 larger
+than DFFHQNx1) for every flop, plus five BUFx2 for every macro input, plus the
+taps as placed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Area (um2)
+     - Slice
+     - Path monitor
+   * - logic at the first synthesis
+     - 2,622
+     - 1,124
+   * - scan swap
+     - 3,537 flops, 258
+     - 1,270 flops, 93
+   * - hold buffers at the macros
+     - 488 inputs, 178
+     - 296 inputs, 108
+   * - taps and end caps
+     - 48
+     - 23
+   * - final revision (logic x 1.08 plus the rest)
+     - 3,316
+     - 1,438
+   * - free area at the target
+     - 6,140
+     - 2,765
+   * - macros
+     - 4,916
+     - 2,809
+   * - core
+     - 105.03 x 105.03 um (389 rows)
+     - 105.30 x 52.92 um (196 rows, 2:1)
+   * - die, with a 1.08 um margin
+     - 107.19 x 107.19 um
+     - 107.46 x 55.08 um
+   * - final revision in that core
+     - 54.2%
+     - 52.0%
+   * - first revision, measured at placement
+     - 47.3%
+     - 44.1%
+
+The slice is smaller than the plan's first estimate of 109 um because its
+logic came in below the estimate once the window was set. In its own frame the
+slice has every signal pin on the south edge and its macros in a row against
+the north edge: ``u_bitmap_lo_ram`` (MY) and ``u_bitmap_hi_ram`` (R0) face each
+other across the merge logic, the two middle macros stand back to back, and
+``u_ctx_ram`` (MY) and ``u_tracker_ram`` (R0) face each other across the
+context and tracker logic. The path monitor has its four macros against its
+south edge as two facing pairs, its report and notice pins on the east edge and
+its entropy pins on the north edge.
+
+The top's core height is two slice dies plus the 24 um central channel,
+rounded up to whole rows: 238.41 um (883 rows). The die is then 240.57 um high
+and, as a 2:1 rectangle, 481.14 um wide, against the plan's 508 x 254 um that
+assumed 109 um slices. A 135 um column on the west edge holds the path monitor
+at its north end (R0), the AHB-Lite block and the completion stage, and the
+reset synchronizer at the south-west corner. The slice cluster starts at
+x = 136.08 um with a 12.04 um channel between its columns. The upper slices
+are R0 and MY and the lower ones MX and R180, so every slice's pin edge faces
+the central channel and the hub. The east end (about 116 um) holds only the
+test pins, so its rows are cut back to the cluster except for a band at the
+height of those pins (runs record "Top placement: the east end and
+test_mode").
 
 Power grid
 ----------

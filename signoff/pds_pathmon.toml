@@ -33,6 +33,15 @@ output_ns = [0.0, 0.588]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
+# shift mode: both clocks at 10 ns; scan ports and the rest get half the period
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -36,6 +36,20 @@ lef = "build/pds_pathmon/views/pds_pathmon.lef"
 gds = "build/pds_pathmon/final.gds"
 lib = { slow = "build/pds_pathmon/views/pds_pathmon_SS.lib", typical = "build/pds_pathmon/views/pds_pathmon_TT.lib", fast = "build/pds_pathmon/views/pds_pathmon_FF.lib" }
 
+# scan ports in func, where scan_en holds them idle: half the period, as a partition port
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.588]
+output_ns = [0.0, 0.588]
+
+# shift mode: both clocks at 10 ns, every port gets half the period
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
