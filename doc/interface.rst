@@ -536,6 +536,13 @@ Where requests meet
      - The slice alternates between its two ingress queues. The order is free.
    * - Reports from four slices to one path monitor bank
      - Merged round-robin, all applied. The order is free.
+   * - Completions, or retransmit requests, of several slices at once
+     - Merged round-robin. After a slice's result leaves, every other slice
+       that has one waiting sends one before that slice sends again, so with
+       all four slices waiting, a slice waits behind at most three transfers.
+       While the output is not ready, the output stage holds up to three
+       results already merged. They leave first, and the rule applies from
+       the fourth transfer on. Results of one slice keep their order.
    * - An AHB access and a core reset
      - The access ends with ERROR and has no effect.
    * - An AHB access and an ``hclk`` reset

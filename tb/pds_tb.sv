@@ -290,6 +290,11 @@ module pds_tb;
   bit [63:0] vector_cpl[$];
   bit [63:0] vector_rtx[$];
 
+  // slice of every result taken while the merge order is watched
+  bit order_watch = 0;
+  int cpl_order[$];
+  int rtx_order[$];
+
   function void begin_core_reset();
     core_resets++;
     model.reset(cycle);
@@ -370,6 +375,9 @@ module pds_tb;
 
   function void cpl_transfer(bit [63:0] data);
     cpl_taken++;
+    if (order_watch) begin
+      cpl_order.push_back(data[9:8]);
+    end
     if (vector_mode) begin
       if (vector_cpl.size() == 0) begin
         fail($sformatf("completion %h beyond those expected", data));
@@ -385,6 +393,9 @@ module pds_tb;
 
   function void rtx_transfer(bit [63:0] data);
     rtx_taken++;
+    if (order_watch) begin
+      rtx_order.push_back(data[9:8]);
+    end
     if (data[43:42] == 2) begin
       window_base[int'(data[9:0])] = data[41:10];
     end
@@ -852,6 +863,12 @@ module pds_tb;
 
     localparam int VECTOR_RECORDS = 16384;
     bit [255:0] vector_memory[VECTOR_RECORDS];
+
+    // A closed completion or retransmit output holds three results past its
+    // merge, chosen as it closed. After a long hold they leave first, whatever
+    // the other slices have waiting, so the merge order is not judged on them.
+    localparam int OUTPUT_CHOSEN = 3;
+    int held_yields[4][$];
 
     // -------------------------------------------------------------------------
     // AHB-Lite accesses
@@ -2662,7 +2679,241 @@ module pds_tb;
 
       check(model.timer_checked > 0, "bench: no timer retransmits under load");
       group_done("outputs held under ACK, NACK and timer load");
+
+      merge_order();
+      group_done("round-robin merge of completions and retransmit requests");
       finish_run();
+    endtask
+
+    // EVT_COUNT of every slice, read without a model check, because events
+    // held in the ingress are counted by the model but not yet by the slice
+    task read_served(output int served[4]);
+      ahb_res_t result;
+      for (int s = 0; s < 4; s++) begin
+        ahb_access(0, slice_reg(s, 'h40), 0, 3'd2, 1, result);
+        check(!result.error && !result.abandoned, $sformatf("AHB read of slice %0d EVT_COUNT failed", s));
+        served[s] = result.rdata[15:0];
+      end
+    endtask
+
+    // results made by the events each slice served between the two counts
+    function void early_results(int served_start[4], int served_end[4], output int early[4]);
+      for (int s = 0; s < 4; s++) begin
+        int served;
+        served   = 16'(served_end[s] - served_start[s]);
+        early[s] = 0;
+        check(served <= held_yields[s].size(), $sformatf("bench: slice %0d served %0d events, %0d were sent", s, served,
+                                                         held_yields[s].size()));
+        for (int k = 0; k < served && k < held_yields[s].size(); k++) begin
+          early[s] += held_yields[s][k];
+        end
+      end
+    endfunction
+
+    // After a slice sends, every other slice with a result waiting must send
+    // before it sends again. A result still in a slice's pipeline is not yet
+    // waiting, so transfers are judged only while every slice has two or more
+    // results left that were made long before the release. The first
+    // OUTPUT_CHOSEN transfers were chosen before the release and are not judged.
+    function int judge_merge(string port, int early[4], int order[$]);
+      int    taken[4];
+      bit    sent[4];
+      int    since[4][4];
+      int    judged;
+      string seen;
+
+      for (int s = 0; s < 4; s++) begin
+        taken[s] = 0;
+        sent[s]  = 0;
+        for (int x = 0; x < 4; x++) begin
+          since[s][x] = 0;
+        end
+      end
+      judged = 0;
+      seen   = "";
+      foreach (order[i]) begin
+        int s;
+        s = order[i];
+        for (int x = 0; x < 4; x++) begin
+          if (early[x] - taken[x] < 2) begin
+            return judged;
+          end
+        end
+        seen = {seen, $sformatf("%0d", s)};
+        if (sent[s] && i >= OUTPUT_CHOSEN) begin
+          for (int x = 0; x < 4; x++) begin
+            if (x != s && since[s][x] == 0) begin
+              fail($sformatf("%s merge: slice %0d sent again before slice %0d, which had results waiting (slices in order after the release: %s)",
+                             port, s, x, seen));
+              return judged;
+            end
+          end
+          judged++;
+        end
+        sent[s] = 1;
+        for (int x = 0; x < 4; x++) begin
+          since[s][x] = 0;
+          if (x != s) begin
+            since[x][s]++;
+          end
+        end
+        taken[s]++;
+      end
+      return judged;
+    endfunction
+
+    // Events sent against a closed output. With slice0_first, slice 0's events
+    // go 300 cycles ahead of the others, so that whatever the output holds past
+    // the merge at the release is slice 0's.
+    task send_held(bit [127:0] words[$], int counts[$], bit slice0_first);
+      foreach (held_yields[s]) begin
+        held_yields[s].delete();
+      end
+      if (slice0_first) begin
+        foreach (words[k]) begin
+          if (words[k][9:8] == 0) begin
+            send_ack(words[k]);
+            held_yields[0].push_back(counts[k]);
+          end
+        end
+        cycles(300);
+      end
+      foreach (words[k]) begin
+        if (!slice0_first || words[k][9:8] != 0) begin
+          send_ack(words[k]);
+          held_yields[words[k][9:8]].push_back(counts[k]);
+        end
+      end
+    endtask
+
+    // the release, and the order of what follows
+    task release_held(string port, bit slice0_first, int ready, int served_start[4]);
+      int served_end[4];
+      int order[$];
+      int early[4];
+      int judged;
+      int leading;
+
+      cycles(500);
+      read_served(served_end);
+      cycles(300);
+      if (port == "completion") begin
+        cpl_ready_percent = ready;
+      end else begin
+        rtx_ready_percent = ready;
+      end
+      wait_quiet(50);
+      order_watch       = 0;
+      cpl_ready_percent = 100;
+      rtx_ready_percent = 100;
+      order             = port == "completion" ? cpl_order : rtx_order;
+
+      early_results(served_start, served_end, early);
+      judged = judge_merge(port, early, order);
+      note($sformatf("%s merge, ready %0d%%: %0d, %0d, %0d and %0d results made before the release, %0d of %0d transfers judged",
+                     port, ready, early[0], early[1], early[2], early[3], judged, order.size()));
+      check(judged >= 8, $sformatf("bench: only %0d %s transfers judged for merge order", judged, port));
+      if (slice0_first) begin
+        leading = 0;
+        while (leading < order.size() && order[leading] == 0) begin
+          leading++;
+        end
+        note($sformatf("%s merge: %0d of slice 0's results went first", port, leading));
+        check(leading <= OUTPUT_CHOSEN, $sformatf("%s merge: %0d of slice 0's results left ahead of slices waiting since long before the release, at most %0d were chosen before",
+                                                  port, leading, OUTPUT_CHOSEN));
+      end
+    endtask
+
+    // Results of all four slices held at a closed output, then released. The
+    // first round lets slice 0 fill the output alone and opens it fully, the
+    // second mixes the slices and opens it half the time.
+    task merge_order();
+      int         cpl_conns[16];
+      bit [31:0]  cpl_next[16];
+      int         rtx_conns[8];
+      bit [31:0]  rtx_base[8];
+      int         ready[2];
+      int         served_start[4];
+      bit [127:0] words[$];
+      int         counts[$];
+      bit [15:0]  entropy;
+
+      ready   = '{100, 50};
+      entropy = 16'h0a00;
+
+      // sweep stopped, so that no timer expiry adds results
+      cpl_ready_percent = 100;
+      rtx_ready_percent = 100;
+      wait_quiet(20);
+      set_slices('h0, 0);
+
+      foreach (cpl_conns[i]) begin
+        cpl_conns[i] = (i % 4) * 256 + 'h09 + 16 * (i / 4);
+        cpl_next[i]  = 32'h2000_0000 * (i / 4 + 1) + 32'h100 * (i % 4);
+        send_work(cpl_conns[i], cpl_next[i], 1, 1, 12'(cpl_conns[i]));
+        cpl_next[i]++;
+      end
+      foreach (rtx_conns[i]) begin
+        rtx_conns[i] = (i % 4) * 256 + 'h0d + 16 * (i / 4);
+        rtx_base[i]  = 32'h3000_0000 * (i / 4 + 1) + 32'h100 * (i % 4);
+        send_work(rtx_conns[i], rtx_base[i], 48, 1, 12'(rtx_conns[i]));
+      end
+      wait_sent();
+      cycles(SERVED_AFTER + 20);
+      foreach (cpl_conns[i]) begin
+        send_ack(ack_word(cpl_conns[i], cpl_next[i]));
+      end
+      wait_quiet(20);
+
+      for (int round = 0; round < 2; round++) begin
+        // completions: seven requests per connection, ACKed three and four at a time
+        foreach (cpl_conns[i]) begin
+          for (int w = 0; w < 7; w++) begin
+            send_work(cpl_conns[i], cpl_next[i] + w, 1);
+          end
+          cpl_next[i] += 7;
+        end
+        wait_sent();
+        cycles(SERVED_AFTER + 20);
+        words.delete();
+        counts.delete();
+        foreach (cpl_conns[i]) begin
+          words.push_back(ack_word(cpl_conns[i], cpl_next[i] - 4));
+          counts.push_back(3);
+        end
+        foreach (cpl_conns[i]) begin
+          words.push_back(ack_word(cpl_conns[i], cpl_next[i]));
+          counts.push_back(4);
+        end
+        read_served(served_start);
+        cpl_ready_percent = 0;
+        cpl_order.delete();
+        order_watch = 1;
+        send_held(words, counts, round == 0);
+        release_held("completion", round == 0, ready[round], served_start);
+
+        // retransmit requests: six NACKs per connection, one request each
+        words.delete();
+        counts.delete();
+        for (int j = 0; j < 6; j++) begin
+          foreach (rtx_conns[i]) begin
+            words.push_back(nack_word(rtx_conns[i], rtx_base[i] + 6 * round + j, entropy));
+            counts.push_back(1);
+            entropy++;
+          end
+        end
+        read_served(served_start);
+        rtx_ready_percent = 0;
+        rtx_order.delete();
+        order_watch = 1;
+        send_held(words, counts, round == 0);
+        release_held("retransmit", round == 0, ready[round], served_start);
+      end
+
+      foreach (rtx_conns[i]) begin
+        send_ack(ack_word(rtx_conns[i], rtx_base[i] + 48));
+      end
+      wait_quiet(20);
     endtask
 
     // -------------------------------------------------------------------------
