@@ -51,8 +51,8 @@ build/$(1)/floorplan.hash: build/$(1)/synth.v $$(VIEWS_$(1)) FORCE
 build/$(1)/floorplan.odb: build/$(1)/floorplan.hash
 	SDC=$$(SDC_$(1)) THREADS=$$(FLOW_THREADS) $$(OPENROAD) -log build/$(1)/floorplan.log flow/$(1)/floorplan.tcl
 
-build/$(1)/place.hash: build/$(1)/floorplan.odb FORCE
-	$$(call refresh_hash,build/$(1)/floorplan.odb $$(SDC_$(1)) $$(FLOW_LIB) flow/$(1)/setup.tcl flow/$(1)/place.tcl,$$(SDC_$(1)) $$(FLOW_THREADS))
+build/$(1)/place.hash: build/$(1)/floorplan.odb $$(VIEWS_$(1)) FORCE
+	$$(call refresh_hash,build/$(1)/floorplan.odb $$(VIEWS_$(1)) $$(SDC_$(1)) $$(FLOW_LIB) flow/$(1)/setup.tcl flow/$(1)/place.tcl,$$(SDC_$(1)) $$(FLOW_THREADS))
 
 build/$(1)/gpl.odb: build/$(1)/place.hash
 	SDC=$$(SDC_$(1)) THREADS=$$(FLOW_THREADS) STOP_AFTER=gpl $$(OPENROAD) -log build/$(1)/gpl.log flow/$(1)/place.tcl

@@ -1,0 +1,42 @@
+stage,level,run,commit,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,utilization
+synth,pds_slice,first-synthesis-w256,c260230+wt,,,,,,3138.3,25365,
+synth,pds_slice,first-synthesis-w192,c260230+wt,,,,,,2890.7,23027,
+synth,pds_slice,first-synthesis-w128,c260230+wt,,,,,,2622.4,20564,
+synth,pds_pathmon,first-synthesis,c260230+wt,,,,,,1123.5,9567,
+synth,pds_top,first-synthesis,c260230+wt,,,,,,1898.0,12205,
+floorplan,pds_pathmon,first-outline,c260230+wt,0.157,0.000,-0.013,,,1216.0,9567,43.7
+place,pds_pathmon,first-outline,c260230+wt,0.085,0.000,-0.009,0,,1177.3,9022,42.3
+floorplan,pds_slice,w128-macro-removed,c260230+wt,,,,,,,,
+place,pds_slice,w128-open-supplies,c260230+wt,0.027,0.000,0.009,0,,2887.5,20560,48.0
+place,pds_pathmon,si-on-vss,c260230+wt,,,,,,,,
+place,pds_pathmon,si-open,c260230+wt,,,,,,,,
+place,pds_slice,si-open,c260230+wt,,,,,,,,
+gpl,pds_pathmon,si-on-d,c260230+wt,0.087,0.000,-0.008,,,1178.3,9028,43.5
+place,pds_pathmon,si-on-d,c260230+wt,0.085,0.000,0.009,0,,1204.7,9391,44.4
+gpl,pds_slice,si-on-d,c260230+wt,0.033,0.000,-0.012,,,2852.0,20157,47.4
+place,pds_slice,si-on-d,c260230+wt,0.024,0.000,0.009,0,,2884.1,20598,47.9
+floorplan,pds_top,partition-straps,0f15ec8+wt,,,,,,,,
+gpl,pds_top,east-blockage,0f15ec8+wt,-0.019,-0.376,0.018,,,2246.4,12913,4.0
+place,pds_top,east-blockage,0f15ec8+wt,,,,,,,,
+place,pds_top,test-band-blockages,0f15ec8+wt,,,,,,,,
+gpl,pds_top,rows-cut-test-mode-free,0f15ec8+wt,-0.860,-7.696,0.015,,,2243.5,12942,4.0
+place,pds_top,rows-cut-test-mode-free,0f15ec8+wt,-0.439,-2.055,0.016,0,,2247.8,12954,4.0
+synth,pds_slice,placement-1940,0f15ec8+wt,,,,,,2579.7,20127,
+synth,pds_pathmon,placement-1940,0f15ec8+wt,,,,,,1114.0,9426,
+synth,pds_top,placement-1940,0f15ec8+wt,,,,,,1909.6,12363,
+floorplan,pds_slice,placement-1940,0f15ec8+wt,0.169,0.000,-0.015,,,2838.2,20127,47.2
+gpl,pds_slice,placement-1940,0f15ec8+wt,0.062,0.000,-0.012,,,2810.4,19571,46.7
+place,pds_slice,placement-1940,0f15ec8+wt,0.050,0.000,0.009,0,,2842.1,20007,47.3
+floorplan,pds_pathmon,placement-1940,0f15ec8+wt,0.163,0.000,-0.012,,,1206.3,9426,44.5
+gpl,pds_pathmon,placement-1940,0f15ec8+wt,0.087,0.000,-0.009,,,1167.9,8964,43.1
+place,pds_pathmon,placement-1940,0f15ec8+wt,0.086,0.000,0.009,0,,1194.6,9331,44.1
+floorplan,pds_top,placement-1940,0f15ec8+wt,0.197,0.000,0.001,,,2182.7,12363,3.9
+gpl,pds_top,placement-1940,0f15ec8+wt,0.004,0.000,0.018,,,2246.3,12989,4.0
+place,pds_top,placement-1940,0f15ec8+wt,0.005,0.000,0.018,0,,2246.3,12989,4.0
+synth,pds_pathmon,placement-2000,2edc17a+wt,,,,,,1111.6,9356,
+floorplan,pds_pathmon,placement-2000,2edc17a+wt,0.242,0.000,-0.012,,,1203.9,9356,44.4
+gpl,pds_pathmon,placement-2000,2edc17a+wt,0.137,0.000,-0.008,,,1165.2,8894,43.0
+place,pds_pathmon,placement-2000,2edc17a+wt,0.136,0.000,0.008,0,,1190.7,9243,43.9
+floorplan,pds_top,placement-2000,2edc17a+wt,0.196,0.000,0.001,,,2182.7,12363,3.9
+gpl,pds_top,placement-2000,2edc17a+wt,-0.056,-2.964,0.016,,,2242.0,12926,4.0
+place,pds_top,placement-2000,2edc17a+wt,0.003,0.000,0.016,0,,2241.8,12925,4.0
