@@ -24,9 +24,10 @@ bench-ci:
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/ci-$$level; \
 	done
 
-# The top's draw covers the modules of every level, which the top's bench tests where they stand.
+# Coverage and the mutants' draw span the modules of every level, which the
+# top's bench tests where they stand.
 mutants-ci:
-	signoff run signoff/pds_top.toml -j $(SIGNOFF_JOBS) --only mutants --out build/signoff/ci-mutants
+	signoff run signoff/pds_top.toml -j $(SIGNOFF_JOBS) --only coverage,mutants --out build/signoff/ci-mutants
 
 model:
 	$(MAKE) -C model model

@@ -30,6 +30,7 @@ parasitics: no clock tree, routing or sign-off timing has been run yet.
 | Events accepted, both ports | at least 1,600 per kcycle | 1,641 | bench `+test=workload`, signoff bench | 1aa7ff6 |
 | Events of the lowest slice | at least 400 per kcycle | 408 | bench `+test=workload` | 1aa7ff6 |
 | NACK to retransmit request | at most 9 cycles | 8 | bench `+test=retransmit` | 1aa7ff6 |
+| RTL coverage, all runs | at least 90% of lines and branches | 99.6% of lines, 98.5% of branches | signoff coverage, top | bdddf3e |
 | Mutants caught, all modules | at least 85% of 30 | 29 of 30 | signoff mutants, top | 1aa7ff6 |
 | Mutants caught, control logic | at least 70% of 20 | 19 of 20 | signoff mutants, top | 1aa7ff6 |
 | Slice setup at SS, 1.176 ns, placed | WNS at least -0.059 ns at this stage | +0.050 ns | placement-1940 | slice RTL as in 2edc17a |
@@ -59,12 +60,12 @@ Closed at this commit:
 - RTL of every level at full size, with `PSN_WINDOW` at 128 (chosen from
   measured counts, `doc/plan.rst` section Sizing).
 - Top-level testbench: ten runs, about 5 s together, passing `signoff ... --only
-  lock,design,bench` at every level and the mutant check at the top.
+  lock,design,bench` at every level and the coverage and mutant checks at the top.
 - Constraints by mode and the flow through placement of every level, each
   meeting 1.176 ns at SS at placement, with the partitions placed as abstracts
   at the top.
-- CI (`.ci/run`, then `make ci`): pytest, bench at every level, mutants at the
-  top, the slice through global placement held to the floorplan check, and
+- CI (`.ci/run`, then `make ci`): pytest, bench at every level, coverage and
+  mutants at the top, the slice through global placement held to the floorplan check, and
   `signoff run --early` at every level.
 
 Open:
@@ -76,7 +77,7 @@ Open:
   their scan inputs share the D net until stitching.
 - No clock tree, routing, GDS or full sign-off run at any level yet, so timing
   is judged on ideal clocks and placement parasitics. Hold will be repaired
-  again after the clock trees. Gate simulation, coverage, crossings,
+  again after the clock trees. Gate simulation, crossings,
   equivalence, IR drop, DRC and LVS are not run yet.
 - The `[[crossing]]` and `[[allow]]` entries of the top's sign-off
   configuration are not written yet. They need the crossing check's draft from
@@ -137,7 +138,7 @@ rumur for `make model`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command of CI: pytest, then `signoff run --only lock,design,bench` on every level and `--only mutants` at the top, beside the flow through global placement of `pds_slice` with `scripts/check_floorplan.py` and `signoff run --early` on every level |
+| `make ci` | the test command of CI: pytest, then `signoff run --only lock,design,bench` on every level and `--only coverage,mutants` at the top, beside the flow through global placement of `pds_slice` with `scripts/check_floorplan.py` and `signoff run --early` on every level |
 | `make test` | pytest of the reference model and the floorplan check |
 | `make model` | the two Murphi models (outside CI) |
 | `make synth-LEVEL`, `floorplan-LEVEL`, `place-LEVEL` | one flow stage of a level, rerun only when its inputs' content changes |
