@@ -54,7 +54,7 @@ module pds_slice_m1
   output logic                  m2_ack,
   output logic                  m2_closed,
   output logic                  m2_nack,
-  output logic [NACK_W-1:0]     m2_nack_offset,
+  output logic [$clog2(PSN_WINDOW)-1:0] m2_nack_offset,
   output logic [31:0]           m2_psn,
   output logic [15:0]           m2_entropy,
   output logic                  m2_fire,
