@@ -33,6 +33,7 @@ parasitics: no clock tree, routing or sign-off timing has been run yet.
 | RTL coverage, all runs | at least 90% of lines and branches | 99.6% of lines, 98.5% of branches | signoff coverage, top | bdddf3e |
 | Mutants caught, all modules | at least 85% of 30 | 29 of 30 | signoff mutants, top | 1aa7ff6 |
 | Mutants caught, control logic | at least 70% of 20 | 19 of 20 | signoff mutants, top | 1aa7ff6 |
+| Control outputs after reset, four-state | none unknown | none unknown (Icarus, from all-X registers) | `scripts/xprop.py` in pytest | 6c5b647 |
 | Slice setup at SS, 1.176 ns, placed | WNS at least -0.059 ns at this stage | +0.050 ns | placement-1940 | slice RTL as in 2edc17a |
 | Path monitor setup at SS, placed | WNS at least -0.059 ns | +0.136 ns | placement-2000 | 2edc17a |
 | Top setup at SS, placed | WNS at least -0.059 ns | +0.003 ns (+0.122 ns with `scan_en` at 0, as in `func`) | placement-2000 | 2edc17a |
@@ -118,7 +119,7 @@ the three limits as pending in `signoff/pending`.
 | `sim/models/` | simulation models of the SRAM macros and the clock-gate cell |
 | `tb/` | self-checking top-level testbench (ten runs) |
 | `model/` | Python reference model, vector generator and the two Murphi models |
-| `tests/` | pytest of the reference model and of the floorplan check; `tests/cases/` holds the generated vectors and the check's own cases |
+| `tests/` | pytest of the reference model, the floorplan check and the four-state reset check (`tests/xprop/`); `tests/cases/` holds the generated vectors and the floorplan check's own cases |
 | `constraints/` | SDC of each level by mode (`func`, `shift`) |
 | `flow/`, `flow.mk` | Yosys and OpenROAD flow, per level |
 | `scripts/` | own checks (floorplan and scan targets) |
@@ -139,7 +140,7 @@ rumur for `make model`.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command of CI: pytest, then `signoff run --only lock,design,bench` on every level and `--only coverage,mutants` at the top, beside the flow through global placement of `pds_slice` with `scripts/check_floorplan.py` and `signoff run --early` on every level |
-| `make test` | pytest of the reference model and the floorplan check |
+| `make test` | pytest of the reference model, the floorplan check and the four-state reset check |
 | `make model` | the two Murphi models (outside CI) |
 | `make synth-LEVEL`, `floorplan-LEVEL`, `place-LEVEL` | one flow stage of a level, rerun only when its inputs' content changes |
 | `make abstract-LEVEL` | LEF and Liberty (SS, FF) of a placed partition for the top |
