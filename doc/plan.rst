@@ -113,11 +113,25 @@ is paced by ``SWEEP_INTERVAL`` (13 cycles by default, 3,328 cycles or 3.9 us
 for 256 connections), below its share, so events keep about 6% of headroom over
 two in five.
 
-The arbiter grants an op only when every output queue it can write has room for
-its worst case (8 completions, 8 retransmit requests, 1 report), counting the
-room already promised to ops issued and not yet written back. Room is released
-at WB. An op therefore never stalls once issued, and the pipeline needs no
-stall logic past ARB.
+The output queues hold runs rather than single results: all the completions of
+one op (up to 8) form one entry of the completion queue, and the retransmit
+requests of one timer expiry (up to 8) one entry of the retransmit queue. The
+queues hold 4, 4 and 2 entries for completions, retransmit requests and path
+reports. The arbiter grants an op only when every queue it can write has a free
+entry, counting the entries already promised to ops issued and not yet written
+back. The whole promise is released at WB, whatever the op pushed. An op
+therefore never stalls once issued, and the pipeline needs no stall logic past
+ARB. Each queue holds at least two ops' worst case, because with less the
+pipeline model found a walk that is never granted (section Model findings).
+
+Credit is spent only when maintenance takes a slot that an event wanted. Among
+maintenance ops a walk goes before a timer check. The two ingress FIFOs take
+turns after every event grant, and when the FIFO whose turn it is has nothing to
+send or no room, the other one takes the slot and the turn stays. A timer check
+also waits while the retransmit scanner still holds the run of an earlier
+expiry, or while the op in M2 is an expiry about to push one, because the
+scanner holds one run at a time. Checks that find nothing expired still go back
+to back.
 
 Hazards
 ~~~~~~~
@@ -144,6 +158,30 @@ unreachable and closes it. A closed connection drops every event until a
 transmit with the open flag arrives. Each first packet that meets a closed
 connection gets a completion with status closed, so no work request is left
 waiting.
+
+Model findings
+~~~~~~~~~~~~~~
+
+Two Murphi models (:doc:`models`) were written before the slice RTL settled. The
+protocol model follows one connection through two openings with loss,
+reordering, NACKs, timeouts, notices and completions, and found no
+counterexample at its sizes. The pipeline model steps ARB to WB with
+forwarding, credit and room reservation. It found that an output queue sized
+for one op's worst case lets a walk starve: while both ingress FIFOs stay full
+and a timer check is always due, an ACK in flight holds the room at every slot
+where maintenance has credit, so the timer check takes the slot each time. The
+rule above (two ops' worst case per queue) is the fix, and the testbench's
+unreachable run has a walk under that load. Writing the models also fixed the
+arbitration rules given above and two rules of the walk: walks serve the lowest
+pending connection first, and a notice that arrives in the cycle its walk takes
+the pending bit sets the bit again.
+
+The models leave out the values that ops compute (window checks, deadlines,
+bitmap contents), refusals by a transmit engine that breaks its limits, and the
+timer check's wait for the retransmit scanner. The transmit engine learns of a
+refusal only from the refused completion, in order, so how it takes back the PSN
+of a refused first packet is left to the engine. :doc:`models` gives their sizes,
+run times and planted faults.
 
 Memories
 ~~~~~~~~

@@ -58,6 +58,9 @@ Closed at this commit:
   resets, power, port budgets, scan) and `doc/design_review.rst` (findings R1
   to R12 and the later cases P1 to P5, with the run that covers each).
 - Reference model (`model/pds_ref.py`) with its pytest and generated vectors.
+- Murphi models of the delivery protocol and of the slice pipeline
+  (`make model`, outside CI; 25 s and about 3 minutes), with six planted
+  faults that `make -C model planted` shows caught (`doc/models.rst`).
 - RTL of every level at full size, with `PSN_WINDOW` at 128 (chosen from
   measured counts, `doc/plan.rst` section Sizing).
 - Top-level testbench: ten runs, about 5 s together, passing `signoff ... --only
@@ -71,9 +74,6 @@ Closed at this commit:
 
 Open:
 
-- The Murphi models of the protocol and of the slice pipeline are not
-  finished: `make model` is not in place yet and `doc/models.rst` does not
-  exist.
 - Scan chains are not stitched. Scan flops are swapped in at the floorplan and
   their scan inputs share the D net until stitching.
 - No clock tree, routing, GDS or full sign-off run at any level yet, so timing
