@@ -6,7 +6,7 @@ working concrete cases through it: throughput under load, output-queue room,
 reset and power-up states, completion order, reopening, the reset edges of the
 AHB-Lite crossing, outlines, the clock trunk, window checks, the drop
 measurement and register readback. A second review of the plan later added
-five cases (P1 to P5). Each row gives the failing case, its severity, the fix
+five cases (P1 to P5), and the pipeline model added one (P6). Each row gives the failing case, its severity, the fix
 now in the design, and the test or run that covers it. A covering run named
 ``bench:NAME`` is the top-level testbench run ``+test=NAME``. Rows whose
 covering run has not been made yet say so.
@@ -105,3 +105,8 @@ covering run has not been made yet say so.
      - serious
      - A blacklisting removes matching FIFO entries. A value already presented stays until taken, bounded in the interface.
      - bench:entropy (16 trials with ``ent_ready`` low)
+   * - P6
+     - Found by the pipeline model: with an output queue sized for one op's worst case, an ACK in flight held the room at every slot where maintenance had credit, so a pending walk was never granted while the event FIFOs stayed full and timer checks were due.
+     - serious
+     - Each output queue holds two ops' worst case (completion and retransmit queues of 4 runs, report queue of 2).
+     - pipeline model (``make model``, planted fault "completion queue of 3"), bench:unreachable (walk under load, 2,000-cycle bound of the bench's own)

@@ -2153,6 +2153,216 @@ module pds_tb;
       reg_write(A_MIN_CLEAN, 64);
     endtask
 
+    // -------------------------------------------------------------------------
+    // walk under load (slice 0)
+    // -------------------------------------------------------------------------
+
+    // The interface gives no bound for a walk. This one is generous: it allows
+    // for the NACK's own op, its report, the notice and a few maintenance slots.
+    localparam int WALK_BOUND = 2000;
+    localparam int WALK_WORK  = 7;
+
+    bit        load_on;
+    int        load_conns[$];
+    bit [31:0] load_next[int];
+    bit [31:0] load_acked[int];
+    int        load_tx_turn;
+    int        load_ack_turn;
+    int        load_idle;
+
+    // One-packet work requests, at most 6 held per connection
+    function bit load_tx(output bit [95:0] word);
+      for (int k = 0; k < load_conns.size(); k++) begin
+        int conn;
+        conn = load_conns[(load_tx_turn + k) % load_conns.size()];
+        if (model.work_held(conn) + int'(load_next[conn] - model.next[conn]) < 6) begin
+          word = tx_word(conn, load_next[conn], 1, 1);
+          load_next[conn]++;
+          load_tx_turn = (load_tx_turn + k + 1) % load_conns.size();
+          return 1;
+        end
+      end
+      return 0;
+    endfunction
+
+    // The cumulative ACK moves over every PSN its slice has surely recorded,
+    // and repeats the last one when there is none.
+    function bit [127:0] load_ack();
+      int        conn;
+      bit [31:0] cumulative;
+      conn          = load_conns[load_ack_turn];
+      load_ack_turn = (load_ack_turn + 1) % load_conns.size();
+      cumulative    = load_acked[conn];
+      while (cumulative != model.next[conn] && model.record_time[conn][cumulative % RING] <= cycle - SERVED_AFTER) begin
+        cumulative++;
+      end
+      load_acked[conn] = cumulative;
+      return ack_word(conn, cumulative);
+    endfunction
+
+    // Keep two events of each kind queued at the ports
+    task keep_loaded();
+      bit [95:0] word;
+      while (load_on) begin
+        if (tx_queue.size() < 2) begin
+          if (load_tx(word)) begin
+            send_tx(word);
+          end else begin
+            load_idle++;
+          end
+        end
+        if (ack_queue.size() < 2) begin
+          send_ack(load_ack());
+        end
+        @(posedge core_clk);
+      end
+    endtask
+
+    // Both event ports carry slice 0 traffic without a break, so its ingress
+    // FIFOs stay full and each ACK in flight holds completion room. The sweep
+    // asks for a check every slot, timers with PSNs outstanding expire every
+    // pass, and cpl_ready stays high. A NACK then makes a notice for a
+    // connection with seven work requests held, and the walk must complete them
+    // all within WALK_BOUND cycles of the NACK's transfer.
+    task walk_under_load();
+      int        timed[$];
+      int        targets[$];
+      bit [31:0] target_psn[$];
+      int        first_expiries;
+      int        saved_polite;
+      int        start;
+      int        worst;
+      int        window_start;
+      int        tx_before;
+      int        ack_before;
+      int        tx_stall_before;
+      int        ack_stall_before;
+      int        window;
+      int        served;
+      int        idle_expiries;
+
+      load_conns.delete();
+      for (int k = 0; k < 32; k++) begin
+        timed.push_back(8 * k + 4);
+      end
+      for (int k = 0; k < 24; k++) begin
+        load_conns.push_back(8 * k + 1);
+      end
+      targets = '{'h42, 'h86, 'hca, 'h2e, 'h13, 'h57, 'h9b, 'hdf};
+
+      reg_write(A_RETRY, 15);
+      reg_write(A_MIN_CLEAN, 8191);
+      reg_write(slice_reg(0, 'h4), 1);
+      reg_write(slice_reg(0, 'h0), 1);
+
+      // outstanding PSNs for the timers, and work requests for the walks
+      foreach (timed[i]) begin
+        send_work(timed[i], model.next[timed[i]], 4);
+      end
+      foreach (targets[i]) begin
+        bit [31:0] psn;
+        psn = model.next[targets[i]];
+        target_psn.push_back(psn);
+        for (int w = 0; w < WALK_WORK; w++) begin
+          send_work(targets[i], psn, 1 + w % 2);
+          psn += 1 + w % 2;
+        end
+      end
+      idle_expiries = model.expiries;
+      wait_sent();
+
+      // two idle passes of 512 cycles, so the timers are due before the load
+      cycles(1100);
+      check(model.expiries > idle_expiries, "bench: no timer expiry on slice 0 before the load");
+
+      foreach (load_conns[i]) begin
+        load_next[load_conns[i]]  = model.next[load_conns[i]];
+        load_acked[load_conns[i]] = model.next[load_conns[i]];
+      end
+      load_tx_turn      = 0;
+      load_ack_turn     = 0;
+      load_idle         = 0;
+      saved_polite      = polite_percent;
+      polite_percent    = 0;
+      cpl_ready_percent = 100;
+      rtx_ready_percent = 100;
+      worst             = 0;
+      load_on           = 1;
+      fork
+        keep_loaded();
+        begin
+          cycles(300);
+          window_start     = cycle;
+          tx_before        = tx_sent;
+          ack_before       = ack_sent;
+          tx_stall_before  = tx_stalled;
+          ack_stall_before = ack_stalled;
+          first_expiries   = model.expiries;
+          foreach (targets[trial]) begin
+            int conn;
+            int walks;
+            int waited;
+            conn  = targets[trial];
+            walks = model.walks;
+
+            // the spacing moves each NACK against the slice's slot rhythm
+            cycles(150 + 37 * trial);
+            send_ack(nack_word(conn, target_psn[trial] + 2, 16'h0e00 + 16'(trial)));
+            waited = 0;
+            while (model.walks == walks) begin
+              @(posedge core_clk);
+              waited++;
+              if (waited > 200) begin
+                bench_fail($sformatf("walk under load: no walk of connection %0d within 200 cycles of queuing its NACK", conn));
+              end
+            end
+            start = model.close_time[conn];
+            check(model.want_cpl[conn].size() == WALK_WORK, $sformatf("bench: walk of connection %0d expects %0d completions, not %0d",
+                                                                      conn, model.want_cpl[conn].size(), WALK_WORK));
+            while (model.want_cpl[conn].size() > 0 && cycle - start <= WALK_BOUND) begin
+              @(posedge core_clk);
+            end
+            if (model.want_cpl[conn].size() > 0) begin
+              fail($sformatf("walk under load: %0d of %0d error completions of connection %0d missing %0d cycles after its NACK",
+                             model.want_cpl[conn].size(), WALK_WORK, conn, WALK_BOUND));
+            end
+            worst = cycle - start > worst ? cycle - start : worst;
+            wait_settled(conn);
+          end
+          window = cycle - window_start;
+          load_on = 0;
+        end
+      join
+
+      served = tx_sent - tx_before + ack_sent - ack_before;
+      $display("FIGURE walk_under_load_cycles %0d", worst);
+      note($sformatf("walk under load: %0d cycles, %0d events, ports stalled %0d and %0d cycles, %0d expiries, %0d cycles short of transmits",
+                     window, served, tx_stalled - tx_stall_before, ack_stalled - ack_stall_before,
+                     model.expiries - first_expiries, load_idle));
+      check(2 * (tx_stalled - tx_stall_before) >= window && 2 * (ack_stalled - ack_stall_before) >= window,
+            "bench: an event port waited in fewer than half the cycles of the walk under load");
+      check(served * 1000 >= 390 * window, $sformatf("slice 0 took %0d events per 1000 cycles under maintenance load, below 390",
+                                                     served * 1000 / window));
+      check(model.expiries > first_expiries, "bench: no timer expiry during the walk under load");
+      check(load_idle == 0, "bench: the transmit source ran dry during the walk under load");
+
+      // settle and put the registers back
+      wait_sent();
+      polite_percent = saved_polite;
+      reg_write(slice_reg(0, 'h0), 0);
+      cycles(SERVED_AFTER + 20);
+      foreach (timed[i]) begin
+        send_ack(ack_word(timed[i], model.next[timed[i]]));
+      end
+      foreach (load_conns[i]) begin
+        send_ack(ack_word(load_conns[i], model.next[load_conns[i]]));
+      end
+      wait_quiet(50);
+      reg_write(slice_reg(0, 'h4), 2);
+      reg_write(A_MIN_CLEAN, 64);
+      reg_write(A_RETRY, 7);
+    endtask
+
     task run_unreachable();
       max_cycles = 60000;
       power_up();
@@ -2167,6 +2377,8 @@ module pds_tb;
       unreachable_late();
       group_done("late notice from an earlier opening");
       unreachable_many();
+      walk_under_load();
+      group_done("walk under load");
       finish_run();
     endtask
 

@@ -56,7 +56,7 @@ Closed at this commit:
 - Specification: `doc/interface.rst` (ports, registers, outcomes where requests
   meet), `doc/plan.rst` (pipeline, memories, sizing, floorplan, clocks,
   resets, power, port budgets, scan) and `doc/design_review.rst` (findings R1
-  to R12 and the later cases P1 to P5, with the run that covers each).
+  to R12 and the later cases P1 to P6, with the run that covers each).
 - Reference model (`model/pds_ref.py`) with its pytest and generated vectors.
 - Murphi models of the delivery protocol and of the slice pipeline
   (`make model`, outside CI; 25 s and about 3 minutes), with six planted
@@ -98,6 +98,9 @@ Known weaknesses:
 - The bench cannot prove from the ports that a late unreachable notice really
   arrived after the reopening of its connection (case P2), and it does not
   check that pending walks are served lowest connection first.
+- The interface gives no bound on how long an unreachable walk may take. The
+  bench's walk-under-load case uses its own bound of 2,000 cycles (worst seen
+  75).
 - In RTL simulation started from random register values, 5 of 14 seeds stop on
   an assertion in the path monitor's FIFO that is evaluated before the reset
   has acted. Sign-off's simulations start from zeros or drop assertions, so
