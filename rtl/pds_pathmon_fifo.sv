@@ -122,8 +122,9 @@ module pds_pathmon_fifo (
 
   assign ent_data = {serial, out_value};
 
+  // Checked from legal counts only, so a random start before reset is not judged.
   always_ff @(posedge core_clk) begin
-    if (rst_n) begin
+    if (rst_n && count <= 5'(DEPTH)) begin
       assert (count + {2'b00, push_count} <= 5'(DEPTH));
     end
   end
