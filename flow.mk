@@ -1,4 +1,5 @@
-# Physical-design flow: synthesis, floorplan and placement of each level
+# Physical-design flow: synthesis, floorplan and placement of each level, then scan,
+# clock tree, routing and GDS of the partitions
 #
 # Each stage saves its result under build/LEVEL/ and runs again only when the content
 # of its inputs changes: a stage's .hash file lists the checksums of its inputs and is
@@ -9,7 +10,10 @@ flow_default_goal := $(.DEFAULT_GOAL)
 FLOW_LEVELS := pds_slice pds_pathmon pds_top
 FLOW_THREADS ?= 4
 OPENROAD := openroad -no_init -exit
-FLOW_LIB := $(wildcard flow/lib/*.tcl)
+# Procedures up to placement are listed by name, so that those of the later stages don't
+# place the levels again.
+FLOW_LIB := $(addprefix flow/lib/,checks.tcl floorplan.tcl open.tcl pdn.tcl pins.tcl platform.tcl report.tcl scan.tcl)
+LATE_LIB := flow/lib/stitch.tcl flow/lib/clock.tcl
 
 # RTL of each level; the top sees the partitions as black boxes
 RTL_COMMON := rtl/pds_pkg.sv rtl/pds_sram_256x128.sv rtl/pds_sram_256x64.sv rtl/pds_clock_gate.sv \
@@ -99,6 +103,70 @@ abstract-$(1): build/$(1)/views/$(1).lef build/$(1)/views/$(1)_SS.lib build/$(1)
 endef
 
 $(foreach part,$(PARTITIONS),$(eval $(call abstract_rules,$(part))))
+
+# Partitions after placement: scan chains and clock tree (cts.odb), routing and fill
+# (route.odb, final.odb and final.def), and the GDS streamed by KLayout from the DEF with
+# the kit's cell layouts. The fakeram has no layout and stays an empty cell, which
+# sign-off reads as a black box.
+KIT := $(FLOW_HOME)/platforms/asap7
+KIT_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(KIT)/lef/fakeram_256x128.lef $(KIT)/lef/fakeram_256x64.lef
+KIT_GDS := $(foreach vt,L R SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# The path monitor's macro clock pins come off the clock for the tree and then join the
+# leaf net beside each macro. In the slice most registers sit behind clock gates, the
+# ungated leaves lie 50 to 70 um from the macros. Macros hung there were clocked after
+# every register and hold repair ran out of buffers, so the slice's macros stay on the
+# tree builder's own branch.
+MACRO_CLOCKS_pds_pathmon := hang
+
+define partition_rules
+build/$(1)/cts.hash: build/$(1)/place.odb FORCE
+	$$(call refresh_hash,build/$(1)/place.odb $$(SDC_$(1)) $$(FLOW_LIB) $$(LATE_LIB) flow/$(1)/setup.tcl flow/cts.tcl,$$(SDC_$(1)) $$(FLOW_THREADS) $$(MACRO_CLOCKS_$(1)))
+
+build/$(1)/cts.odb: build/$(1)/cts.hash
+	DESIGN=$(1) SDC=$$(SDC_$(1)) THREADS=$$(FLOW_THREADS) MACRO_CLOCKS=$$(MACRO_CLOCKS_$(1)) \
+		$$(OPENROAD) -log build/$(1)/cts.log flow/cts.tcl
+
+build/$(1)/route.hash: build/$(1)/cts.odb FORCE
+	$$(call refresh_hash,build/$(1)/cts.odb $$(SDC_$(1)) $$(FLOW_LIB) $$(LATE_LIB) flow/$(1)/setup.tcl flow/route.tcl,$$(SDC_$(1)) $$(FLOW_THREADS))
+
+build/$(1)/final.odb: build/$(1)/route.hash
+	DESIGN=$(1) SDC=$$(SDC_$(1)) THREADS=$$(FLOW_THREADS) $$(OPENROAD) -log build/$(1)/route.log flow/route.tcl
+
+build/$(1)/final.gds: build/$(1)/final.odb
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/KLayout/asap7.lyt \
+		--output build/$(1)/klayout.lyt --lef-files $(KIT_LEFS) --reference-dir build/$(1)
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(1) -rd in_def=build/$(1)/final.def \
+		-rd in_files="$(KIT_GDS)" -rd seal_file= -rd out_file=$$@ -rd tech_file=build/$(1)/klayout.lyt \
+		-rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > build/$(1)/gds.log 2>&1 || { tail build/$(1)/gds.log; exit 1; }
+
+# The clock pin redrawn and its net routed again on a database routed before
+# route.tcl trimmed the pin
+.PHONY: eco-clock-pin-$(1)
+eco-clock-pin-$(1):
+	DESIGN=$(1) THREADS=$$(FLOW_THREADS) $$(OPENROAD) -log build/$(1)/eco.log flow/eco_clock_pin.tcl
+
+.PHONY: cts-$(1) route-$(1) gds-$(1) check-cts-$(1) check-final-$(1) full-$(1) route-picture-$(1)
+cts-$(1): build/$(1)/cts.odb
+route-$(1): build/$(1)/final.odb
+gds-$(1): build/$(1)/final.gds
+
+check-cts-$(1): build/$(1)/cts.odb
+	$$(OPENROAD) -python scripts/check_floorplan.py $(1) build/$(1)/cts.odb --stitched
+
+check-final-$(1): build/$(1)/final.odb
+	$$(OPENROAD) -python scripts/check_floorplan.py $(1) build/$(1)/final.odb --stitched
+
+full-$(1): build/$(1)/final.gds
+	signoff run signoff/$(1).toml -j $$(FLOW_THREADS) --out build/signoff/full-$(1)
+
+route-picture-$(1): build/$(1)/final.odb
+	QT_QPA_PLATFORM=offscreen PICTURE_DB=$$< PICTURE_PNG=build/$(1)/route.png $$(OPENROAD) flow/picture.tcl
+	convert build/$(1)/route.png -colors 16 PNG8:runs/$(1)_route.png
+endef
+
+$(foreach part,$(PARTITIONS),$(eval $(call partition_rules,$(part))))
 
 # Early sign-off of each level: the slice on its global placement, the other levels on
 # their synthesized netlists, since CI places only the slice. Give a placed database

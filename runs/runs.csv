@@ -40,3 +40,9 @@ place,pds_pathmon,placement-2000,2edc17a+wt,0.136,0.000,0.008,0,,1190.7,9243,43.
 floorplan,pds_top,placement-2000,2edc17a+wt,0.196,0.000,0.001,,,2182.7,12363,3.9
 gpl,pds_top,placement-2000,2edc17a+wt,-0.056,-2.964,0.016,,,2242.0,12926,4.0
 place,pds_top,placement-2000,2edc17a+wt,0.003,0.000,0.016,0,,2241.8,12925,4.0
+cts,pds_pathmon,first-route,e9b5338+wt,0.090,0.000,0.009,,,1256.5,9891,46.3
+route,pds_pathmon,first-route,e9b5338+wt,0.026,0.000,0.005,0,3,1256.5,9891,46.3
+final,pds_pathmon,first-route-eco,e9b5338+wt,0.015,0.000,0.001,0,0,1256.5,9891,46.3
+cts,pds_slice,first-route,e9b5338+wt,0.013,0.000,0.004,,,3207.8,23911,53.2
+route,pds_slice,first-route,e9b5338+wt,-0.018,-0.057,-0.004,0,3,3207.8,23911,53.2
+final,pds_slice,first-route,e9b5338+wt,0.000,0.000,0.000,0,3,3207.8,23911,53.2

@@ -3,6 +3,9 @@
 
     openroad -python scripts/check_floorplan.py LEVEL build/LEVEL/place.odb [--facts OUT.json]
     python3 scripts/check_floorplan.py LEVEL FACTS.json
+    openroad -python scripts/check_floorplan.py LEVEL build/LEVEL/cts.odb --stitched
+
+With --stitched the scan chains must be there, besides the floorplan targets.
 
 The database is first reduced to facts (outline, macros, pins, cells near macros,
 flops, layers), which --facts writes out; the checks then run on the facts alone.
@@ -20,6 +23,10 @@ ROOT = pathlib.Path(__file__).resolve().parent.parent
 
 SLVT_MAX_PCT = 32.0
 PLAIN_CHANNEL_MAX_UM = 12.0
+
+# A chain ordered by location steps a few um from flop to flop; one in netlist order
+# crosses the partition at nearly every step.
+CHAIN_MEAN_HOP_MAX_UM = 5.0
 
 # Per level: utilization target (percent), macro keep-out (um), scan chains, macros
 # (name pattern, orientation, the core edge it stands against), and the die edge of
@@ -160,19 +167,22 @@ def clock_root(iterm, limit=64):
 
 def trace_chains(block):
     """Each scan chain from its scan_in port, flop by flop over SI and QN, to a port."""
+    units = block.getDbUnitsPerMicron()
     chains = []
     visits = {}
     for bterm in sorted(block.getBTerms(), key=lambda term: term.getName()):
         if not bterm.getName().startswith("scan_in") or bterm.getNet() is None:
             continue
         chain = {"scan_in": bterm.getName(), "scan_out": None, "length": 0, "clocks": [],
-                 "last": None, "fault": None}
+                 "last": None, "fault": None, "hops_um": []}
         net = bterm.getNet()
+        previous = None
         while True:
             pins, ports = through_buffers(net)
             scan_pins = [pin for pin in pins if pin.getMTerm().getName() == "SI"]
             if ports and not scan_pins:
-                chain["scan_out"] = ports[0]
+                scan_ports = [port for port in ports if port.startswith("scan_out")]
+                chain["scan_out"] = (scan_ports or ports)[0]
                 break
             if len(scan_pins) != 1:
                 chain["fault"] = f"{len(scan_pins)} scan inputs after {chain['last'] or bterm.getName()}"
@@ -185,6 +195,11 @@ def trace_chains(block):
                 break
             chain["length"] += 1
             chain["last"] = name
+            box = flop.getBBox()
+            centre = ((box.xMin() + box.xMax()) / 2 / units, (box.yMin() + box.yMax()) / 2 / units)
+            if previous:
+                chain["hops_um"].append(round(abs(centre[0] - previous[0]) + abs(centre[1] - previous[1]), 3))
+            previous = centre
             root = clock_root(flop.findITerm("CLK"))
             if root not in chain["clocks"]:
                 chain["clocks"].append(root)
@@ -334,7 +349,7 @@ def flow_routing_layers(level):
     return found
 
 
-def check(level, facts, flow_layers=None):
+def check(level, facts, flow_layers=None, stitched=False):
     """Every miss of the level's targets, as a list of sentences."""
     target = TARGETS[level]
     misses = []
@@ -421,6 +436,8 @@ def check(level, facts, flow_layers=None):
     # chains, once stitched: the level's number, each on one clock from scan_in to
     # scan_out, every scan flop on exactly one, none ending on a synchronizer's first stage
     chains = facts["chains"]
+    if stitched and not chains:
+        misses.append("no scan chain is stitched")
     if chains:
         if len(chains) != target["chains"]:
             misses.append(f"{len(chains)} scan chains, expected {target['chains']}")
@@ -434,6 +451,16 @@ def check(level, facts, flow_layers=None):
                 misses.append(f"{label} mixes clocks {', '.join(str(c) for c in chain['clocks'])}")
             if chain["last"] and re.search(r"sync\.stage1\b", chain["last"]):
                 misses.append(f"{label} ends on the synchronizer first stage {chain['last']}")
+            index = chain["scan_in"][len("scan_in"):]
+            if chain["scan_out"] is not None and chain["scan_out"] != "scan_out" + index:
+                misses.append(f"{label} ends at {chain['scan_out']}, expected scan_out{index}")
+            hops = chain.get("hops_um", [])
+            if hops and sum(hops) / len(hops) > CHAIN_MEAN_HOP_MAX_UM:
+                misses.append(f"{label} steps {sum(hops) / len(hops):.1f} um from flop to flop on average, "
+                              f"over {CHAIN_MEAN_HOP_MAX_UM} um, so it is not ordered by location")
+        lengths = [chain["length"] for chain in chains]
+        if max(lengths) - min(lengths) > 1:
+            misses.append(f"chain lengths {lengths} are not balanced")
         chained = sum(chain["length"] for chain in chains)
         if chained - counts.get("chained_twice", 0) != counts["scan_flops"]:
             misses.append(f"{counts['scan_flops'] - chained} scan flops are on no chain")
@@ -468,7 +495,7 @@ def main(argv):
             facts = extract(source)
         if "--facts" in argv:
             pathlib.Path(argv[argv.index("--facts") + 1]).write_text(json.dumps(facts, indent=1) + "\n")
-        misses, summary = check(level, facts, flow_routing_layers(level))
+        misses, summary = check(level, facts, flow_routing_layers(level), "--stitched" in argv)
     except Exception as error:  # a check that cannot run fails
         print(f"check_floorplan: could not run: {error!r}", file=sys.stderr)
         return 2

@@ -1,0 +1,119 @@
+# Clock tree procedures
+
+# Macro clock pins come off the clock before the tree is built and join the register
+# tree after it. Left on, the tree builder puts the macros on a tree of their own whose
+# arrival lands far from the registers', and the fakeram's 50 ps input hold then costs
+# many buffers.
+proc detach_macro_clocks {clock_port} {
+    set block [ord::get_db_block]
+    set clock_net [[$block findBTerm $clock_port] getNet]
+    set detached {}
+    foreach iterm [$clock_net getITerms] {
+        set inst [$iterm getInst]
+        if {![[$inst getMaster] isBlock]} continue
+        lappend detached [list [$inst getName] [[$iterm getMTerm] getName]]
+        $iterm disconnect
+    }
+    puts "detach_macro_clocks: [llength $detached] macro clock pins taken off [$clock_net getName]"
+    return $detached
+}
+
+# True when a net lies behind a clock gate
+proc behind_gate {net} {
+    for {set step 0} {$step < 64} {incr step} {
+        if {[llength [$net getBTerms]]} {
+            return 0
+        }
+        set driver {}
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                set driver $term
+            }
+        }
+        if {$driver eq ""} {
+            return 0
+        }
+        set inst [$driver getInst]
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            return 1
+        }
+        set net [[$inst findITerm A] getNet]
+        if {$net eq "NULL"} {
+            return 0
+        }
+    }
+    return 0
+}
+
+# Each macro clock pin joins the ungated leaf net whose driver stands nearest to it
+proc attach_macro_clocks {detached} {
+    set block [ord::get_db_block]
+    set leaves {}
+    foreach inst [$block getInsts] {
+        if {![string match SDFH* [[$inst getMaster] getName]]} continue
+        set net [[$inst findITerm CLK] getNet]
+        if {[dict exists $leaves [$net getName]]} continue
+        set driver {}
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal] && [string match BUF* [[[$term getInst] getMaster] getName]]} {
+                set driver [$term getInst]
+            }
+        }
+        if {$driver eq "" || [behind_gate $net]} continue
+        dict set leaves [$net getName] [list $net {*}[inst_centre $driver]]
+    }
+    if {![dict size $leaves]} {
+        error "attach_macro_clocks: no ungated leaf net of the register tree"
+    }
+    foreach entry $detached {
+        lassign $entry name pin
+        set iterm [[$block findInst $name] findITerm $pin]
+        lassign [$iterm getAvgXY] found x y
+        set best {}
+        set best_distance {}
+        dict for {leaf data} $leaves {
+            lassign $data net leaf_x leaf_y
+            set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $net
+                set best_distance $distance
+            }
+        }
+        $iterm connect $best
+        puts "attach_macro_clocks: $name/$pin on [$best getName], driver [format %.1f [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]] um away"
+    }
+}
+
+# pin_at draws a clock pin two wire widths square. The wire that joins it on its track is
+# one width wide, so the union bends, which breaks M4.AUX.3 (and Rect_Only in the router's
+# check). The pin is redrawn one width across, centred on the nearest track.
+proc trim_clock_pin {name} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $name]
+    set bpin [lindex [$bterm getBPins] 0]
+    set box [lindex [$bpin getBoxes] 0]
+    set layer [$box getTechLayer]
+    set half [expr {[$layer getWidth] / 2}]
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
+    foreach grid [$block getTrackGrids] {
+        if {[[$grid getTechLayer] getName] eq [$layer getName]} {
+            set tracks $grid
+        }
+    }
+    if {[$layer getDirection] eq "HORIZONTAL"} {
+        lassign [$tracks getGridPatternY 0] origin count step
+        set centre [expr {($y1 + $y2) / 2}]
+        set centre [expr {$origin + round(double($centre - $origin) / $step) * $step}]
+        lassign [list [expr {$centre - $half}] [expr {$centre + $half}]] y1 y2
+    } else {
+        lassign [$tracks getGridPatternX 0] origin count step
+        set centre [expr {($x1 + $x2) / 2}]
+        set centre [expr {$origin + round(double($centre - $origin) / $step) * $step}]
+        lassign [list [expr {$centre - $half}] [expr {$centre + $half}]] x1 x2
+    }
+    odb::dbBPin_destroy $bpin
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $layer $x1 $y1 $x2 $y2
+    $bpin setPlacementStatus FIRM
+    puts "trim_clock_pin: $name on [$layer getName] at ([expr {$x1 / 1000.0}] [expr {$y1 / 1000.0}]) ([expr {$x2 / 1000.0}] [expr {$y2 / 1000.0}])"
+}
