@@ -23,7 +23,8 @@ picture is in `runs/`.
 All figures are estimates where they rest on the fakeram macros, which have
 only a typical view (10% derate). Runs are recorded in `runs/` (the run table
 is `runs/runs.csv`). Placement figures use ideal clocks and placement
-parasitics: no clock tree, routing or sign-off timing has been run yet.
+parasitics. The two partitions have been routed and run through sign-off
+once (`runs/partitions_first_route.rst`); the top has not.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -34,6 +35,13 @@ parasitics: no clock tree, routing or sign-off timing has been run yet.
 | Mutants caught, all modules | at least 85% of 30 | 29 of 30 | signoff mutants, top | 1aa7ff6 |
 | Mutants caught, control logic | at least 70% of 20 | 19 of 20 | signoff mutants, top | 1aa7ff6 |
 | Control outputs after reset, four-state | none unknown | none unknown (Icarus, from all-X registers) | `scripts/xprop.py` in pytest | 6c5b647 |
+| Partition setup at SS, signed off | at least 0 | slice +0.0002 ns, path monitor +0.015 ns | first whole sign-off run of each partition | RTL of 45b5d15, flow of fd247fc |
+| Partition hold at FF, signed off | at least 0 | slice +0.0001 ns, path monitor +0.0014 ns | same | same |
+| Clock insertion inside a partition, SS | 240 ps (plan's share of 590 ps) | slice 304 ps (missed), path monitor 141 ps | same | same |
+| Clock skew inside a partition | 100 ps | slice 86 ps, path monitor 33 ps | same | same |
+| Static IR drop inside a partition | 2.0% (plan's share of 3%) | slice 0.42%, path monitor 0.49% | same | same |
+| DRC and LVS of the partitions | clean | slice 3 DRC items at its clock pin, path monitor clean; LVS passes on both | same | same |
+| Flat insertion delay and skew, top IR drop, top DRC | 590 ps, 100 ps, 1.0%, clean | not measured yet (the top is not routed) | | |
 | Slice setup at SS, 1.176 ns, placed | WNS at least -0.059 ns at this stage | +0.050 ns | placement-1940 | slice RTL as in 2edc17a |
 | Path monitor setup at SS, placed | WNS at least -0.059 ns | +0.136 ns | placement-2000 | 2edc17a |
 | Top setup at SS, placed | WNS at least -0.059 ns | +0.003 ns (+0.122 ns with `scan_en` at 0, as in `func`) | placement-2000 | 2edc17a |
@@ -45,9 +53,6 @@ parasitics: no clock tree, routing or sign-off timing has been run yet.
 | Path monitor utilization | 52% for the final revision | 43.9% first revision, about 52% estimated final | placement-2000 | 2edc17a |
 | SLVT share of cells | at most 32% | slice 16.4%, path monitor 28.1%, top 23.3% (synthesis) | placement-1940, -2000 | as above |
 | Global-route overflow at placement | 0 | 0 at every level | placement-1940, -2000 | as above |
-| Insertion delay, skew | 590 ps, 100 ps | not measured yet | | |
-| Static IR drop | 3% per rail | not measured yet | | |
-| DRC, LVS, antennas | clean | not run yet | | |
 
 ## Status
 
@@ -74,12 +79,14 @@ Closed at this commit:
 
 Open:
 
-- Scan chains are not stitched. Scan flops are swapped in at the floorplan and
-  their scan inputs share the D net until stitching.
-- No clock tree, routing, GDS or full sign-off run at any level yet, so timing
-  is judged on ideal clocks and placement parasitics. Hold will be repaired
-  again after the clock trees. Gate simulation, crossings,
-  equivalence, IR drop, DRC and LVS are not run yet.
+- The partitions are stitched (four chains each), clock-tree built, routed and
+  streamed to GDS, and each has had one whole sign-off run. Neither passes
+  yet: the misses are listed with their figures in `signoff/pending` (mutants
+  of the partitions' own draws, structure entries, the slice's clock pin and
+  tie-cell slew). The slice's clock insertion (304 ps at SS) is also over the
+  plan's 240 ps share. The top is not yet routed, and the flat timing and
+  clock measurements through the hierarchy are not run.
+- The scan shift simulation through every chain is not written yet.
 - The `[[crossing]]` and `[[allow]]` entries of the top's sign-off
   configuration are not written yet. They need the crossing check's draft from
   a final netlist.
