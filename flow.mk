@@ -30,7 +30,7 @@ RTL_pds_top ?= $(RTL_COMMON) $(wildcard rtl/pds_top*.sv rtl/pds_slice*.sv rtl/pd
 # views that a level's floorplan reads besides its netlist: the top reads the
 # partitions' placed abstracts
 PARTITIONS := pds_slice pds_pathmon
-VIEWS_pds_top := $(foreach part,$(PARTITIONS),build/$(part)/views/$(part).lef build/$(part)/views/$(part)_SS.lib build/$(part)/views/$(part)_FF.lib build/$(part)/views/$(part)_SS.latency)
+VIEWS_pds_top := $(foreach part,$(PARTITIONS),build/$(part)/views/$(part).lef build/$(part)/views/$(part)_SS.lib build/$(part)/views/$(part)_TT.lib build/$(part)/views/$(part)_FF.lib build/$(part)/views/$(part)_SS.latency)
 
 # constraints the flow times with
 SDC_pds_slice ?= constraints/pds_slice/func.sdc

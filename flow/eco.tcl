@@ -8,6 +8,11 @@ set design $::env(DESIGN)
 source flow/$design/setup.tcl
 source flow/$design/routing.tcl
 
+# A level may time the typical corner as well, where hold can bind between its own
+# tree and a partition's.
+if {[info exists eco_corners]} {
+    set ::flow_corners $eco_corners
+}
 read_stage $design route $blocks
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
@@ -29,9 +34,18 @@ foreach inst [$block getInsts] {
 
 # Hold inside a block reads 4 to 6 ps worse in flat timing of the whole hierarchy than
 # in the block alone, so the block keeps a margin beyond it.
-set eco_hold_margin_ps 12
+if {![info exists eco_hold_margin_ps]} {
+    set eco_hold_margin_ps 12
+}
 remove_fillers
 global_route -start_incremental
+if {[info exists max_wire_length_um]} {
+    set_max_transition $max_transition_ps [current_design]
+    unset_case_analysis [get_ports test_mode]
+    set_false_path -from [get_ports test_mode]
+    repair_design -max_wire_length $max_wire_length_um -slew_margin 10 -cap_margin 10
+    set_case_analysis 0 [get_ports test_mode]
+}
 repair_timing -setup -skip_last_gasp -verbose
 repair_timing -hold -hold_margin $eco_hold_margin_ps -verbose
 
@@ -70,7 +84,21 @@ dict for {name net} $touched {
 }
 puts "eco: [dict size $touched] nets to route again"
 global_route -end_incremental
-set drc_count [route_and_count build/$design/eco.drc.rpt]
+
+# The router can stop on a pin without an access point (DRT-1231) on a net that the
+# repair did not touch. That net's wires are destroyed and the route run again.
+for {set attempt 1} {1} {incr attempt} {
+    if {![catch {route_and_count build/$design/eco.drc.rpt} result]} {
+        set drc_count $result
+        break
+    }
+    if {$attempt >= 4 || ![regexp {Pin (\S+)/([^/ ]+) does not have access point} $result -> inst_name pin_name]} {
+        error $result
+    }
+    set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
+    puts "eco: no access point at $inst_name/$pin_name, routing [$net getName] again"
+    odb::dbWire_destroy [$net getWire]
+}
 puts "eco: $drc_count router violations"
 
 fill_rows

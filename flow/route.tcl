@@ -18,6 +18,11 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 trim_clock_pin core_clk
+if {[info exists square_pins]} {
+    foreach pin $square_pins {
+        trim_clock_pin $pin
+    }
+}
 
 # global route
 set report build/$design/route.congestion.rpt
@@ -33,11 +38,12 @@ estimate_parasitics -global_routing
 record_stage $design grt $overflow
 write_db build/$design/grt.odb
 
-# A level whose long nets outrun placement's wire estimate repairs setup on the
-# global route, before the detailed router fixes the wires.
+# A level whose long nets outrun placement's wire estimate repairs setup and hold on
+# the global route, before the detailed router fixes the wires.
 if {[info exists repair_global_route] && $repair_global_route} {
     global_route -start_incremental
     repair_timing -setup -skip_last_gasp -verbose
+    repair_timing -hold -hold_margin $hold_margin_ps -verbose
     detailed_placement
     global_route -end_incremental -congestion_report_file $report
     estimate_parasitics -global_routing

@@ -22,8 +22,12 @@ proc read_physical {{blocks {}}} {
 
 proc read_libraries {{blocks {}}} {
     global macro_libs
-    define_corners ss ff
-    foreach {corner tag} {ss SS ff FF} {
+    set corners {ss SS ff FF}
+    if {[info exists ::flow_corners]} {
+        set corners $::flow_corners
+    }
+    define_corners {*}[dict keys $corners]
+    foreach {corner tag} $corners {
         foreach lib [concat [platform_libs $tag] $macro_libs] {
             read_liberty -corner $corner $lib
         }

@@ -28,7 +28,17 @@ stitch_scan_chains 3 core_clk 20
 stitch_scan_chains 1 hclk 23
 detailed_placement
 estimate_parasitics -placement
-repair_design -slew_margin 10 -cap_margin 10
+
+# Long nets. The partitions' Liberty views give their pins no slew limit, and an
+# unbuffered 400 um net from the east scan ports reached the path monitor at 1.08 ns
+# of slew, so every pin gets the kit's limit and no net runs further unbuffered than
+# set in routing.tcl. test_mode is constant in each mode, so the flow holds it by case
+# analysis and repair never saw its net cross the die (0.79 ns at the reset bypass):
+# it is freed and left untimed until the SDC is read again after the tree.
+set_max_transition $max_transition_ps [current_design]
+unset_case_analysis [get_ports test_mode]
+set_false_path -from [get_ports test_mode]
+repair_design -max_wire_length $max_wire_length_um -slew_margin 10 -cap_margin 10
 detailed_placement
 global_connect
 write_db build/$design/${tag}stitch.odb
@@ -101,7 +111,9 @@ foreach inst [$block getInsts] {
 }
 
 # The trunk and branches route wide and far apart on the upper layers.
-create_ndr -name clock_trunk -width {M5 0.048 M6 0.064 M7 0.064} -spacing {M5 0.048 M6 0.064 M7 0.064}
+# M5 keeps its own width: a wide M5 wire over the via stacks left 36 Rect Only
+# markers that the router could not clear.
+create_ndr -name clock_trunk -width {M6 0.064 M7 0.064} -spacing {M5 0.048 M6 0.064 M7 0.064}
 foreach net $trunk_nets {
     assign_ndr -ndr clock_trunk -net [$net getName]
 }
@@ -122,6 +134,42 @@ foreach {name variable} {ROOT_BUFFER root_buffer TREE_BUFFERS tree_buffers TREE_
 }
 clock_tree_synthesis -clk_nets $tree_nets -root_buf $root_buffer -buf_list $tree_buffers \
     -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load {*}$tree_options
+
+# A register that the tree leaves on an upper level, among buffers, takes that level's
+# long wire: one reached 129 ps of clock slew at TT against 60. It moves to the nearest
+# buffer on the same net.
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set buffers {}
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set master [[$iterm getInst] getMaster]
+        if {[regexp {^BUF} [$master getName]]} {
+            lappend buffers [$iterm getInst]
+        } elseif {[$master getType] eq "CORE"} {
+            lappend sinks $iterm
+        }
+    }
+    if {![llength $buffers]} continue
+    foreach iterm $sinks {
+        lassign [[$iterm getInst] getLocation] x y
+        set nearest {}
+        set best Inf
+        foreach buffer $buffers {
+            lassign [$buffer getLocation] bx by
+            set distance [expr {abs($bx - $x) + abs($by - $y)}]
+            if {$distance < $best} {
+                set best $distance
+                set nearest $buffer
+            }
+        }
+        $iterm disconnect
+        $iterm connect [[$nearest findITerm Y] getNet]
+        puts [format "tree: %s moved from %s to %s, %.1f um away" [[$iterm getInst] getName] \
+            [$net getName] [$nearest getName] [expr {$best / double($units)}]]
+    }
+}
 detailed_placement
 global_connect
 

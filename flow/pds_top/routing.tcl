@@ -14,3 +14,23 @@ set repair_global_route 1
 # markers on M5 stayed, so the router stops after six passes and the markers are
 # judged from its report.
 set route_iterations 6
+
+# Repair limits for the top's long nets: the kit's slew limit on every pin, the
+# partitions' included, and a repeater at least every 150 um. Below 151 um, the
+# resizer warns that repeaters add delay on this kit's wires (RSZ-0065).
+set max_transition_ps 320
+set max_wire_length_um 150
+
+# Hold margin of the timing ECO. It covers the difference between the flow's
+# extraction and sign-off's, under 1 ps at FF on the first route, and keeps the ECO
+# from buffering hundreds of endpoints that sign-off passes.
+set eco_hold_margin_ps 4
+
+# The core reset's pin is drawn square like the clock's, and left so it broke Rect Only
+# on M5 where its wire joins it, so it is trimmed the same way.
+set square_pins {core_rst_n}
+
+# The ECO also repairs hold at TT: on the first route two entropy bits from the path
+# monitor missed hold by 2.5 ps there and passed at FF, since the path monitor's
+# clock-to-output and the top's tree scale differently between the corners.
+set eco_corners {ss SS tt TT ff FF}
