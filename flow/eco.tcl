@@ -86,18 +86,28 @@ puts "eco: [dict size $touched] nets to route again"
 global_route -end_incremental
 
 # The router can stop on a pin without an access point (DRT-1231) on a net that the
-# repair did not touch. That net's wires are destroyed and the route run again.
+# repair did not touch. The wires of that pin's cell are destroyed and the route run
+# again. The error names only its number, so the pin is read from the router's output.
 for {set attempt 1} {1} {incr attempt} {
-    if {![catch {route_and_count build/$design/eco.drc.rpt} result]} {
+    utl::teeStringBegin
+    set failed [catch {route_and_count build/$design/eco.drc.rpt} result]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
         set drc_count $result
         break
     }
-    if {$attempt >= 4 || ![regexp {Pin (\S+)/([^/ ]+) does not have access point} $result -> inst_name pin_name]} {
+    set pins [regexp -all -inline {Pin (\S+)/([^/ ]+) does not have access point} $output]
+    if {$attempt >= 4 || ![llength $pins]} {
         error $result
     }
-    set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
-    puts "eco: no access point at $inst_name/$pin_name, routing [$net getName] again"
-    odb::dbWire_destroy [$net getWire]
+    lassign [lrange $pins end-2 end] match inst_name pin_name
+    puts "eco: no access point at $inst_name/$pin_name, routing the cell's nets again"
+    foreach iterm [[$block findInst $inst_name] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
 }
 puts "eco: $drc_count router violations"
 
