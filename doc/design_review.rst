@@ -64,7 +64,7 @@ covering run has not been made yet say so.
      - The clock trunk with the platform's defaults took 614 to 736 ps of insertion, over the 590 ps limit.
      - serious
      - An LVT BUFx12f trunk placed by script on M7 and M6, the clock wire model set to those layers, and a 200 ps trunk budget.
-     - The trunk is built as planned (``runs/top_clock_tree.rst``); the partitions' own trees took more than their share, so the top's register tree leaves the trunk early. ``scripts/flat_clock.py`` measures insertion and skew flat at every corner. It has not run on the whole hierarchy yet, since the top has no final database.
+     - The trunk is built as planned (``runs/top_clock_tree.rst``); the partitions' own trees took more than their share, so the top's register tree leaves the trunk early. ``scripts/flat_clock.py`` measures insertion and skew flat at every corner. On the top's second route (``runs/top_second_route.rst``) insertion is 544 ps at SS, under the limit, but skew across the hierarchy is 143 ps at SS and 108 ps at TT, over the 100 ps limit (89 ps at FF), so the finding is not closed.
    * - R10
      - Window checks made at ingress against a stale base refused a valid transmit, and a stale ACK compared unsigned marked the whole window.
      - minor
@@ -74,7 +74,7 @@ covering run has not been made yet say so.
      - With every top strap taken as a feed, neither level measured the lateral drop along M6 and M7.
      - minor
      - Each level is fed where the level above joins it.
-     - IR runs of each level: the partitions measured 0.42% and 0.49%. Sign-off feeds a partition over all of its M6 straps, not only where the top's M7 straps cross them, so the lateral drop along M6 between crossings is not yet measured.
+     - IR runs of each level: the partitions measured 0.42% and 0.49%, and the top 2.35% (VDD, at the path monitor) against its 1.0% share. Sign-off feeds a partition over all of its M6 straps, not only where the top's M7 straps cross them, so the lateral drop along M6 between crossings is not yet measured.
    * - R12
      - Partition status could not be read back over the configuration bus.
      - minor

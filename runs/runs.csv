@@ -71,3 +71,8 @@ cts,pds_top,top-first-route,0c1719c,0.002,0.000,0.009,,,2584.7,16285,4.5
 grt,pds_top,top-first-route,0c1719c,-0.187,-7.079,-0.009,0,,2584.7,16285,4.5
 grt_repair,pds_top,top-first-route,0c1719c,-0.269,-0.513,-0.008,0,,2587.6,16277,4.5
 route,pds_top,top-first-route,0c1719c,-0.269,-0.513,-0.008,0,58,2587.6,16277,4.5
+cts,pds_top,top-second-route,b889f1c,0.004,0.000,0.009,,,2641.1,16511,4.6
+grt,pds_top,top-second-route,b889f1c,-0.185,-40.945,-0.011,0,,2641.1,16511,4.6
+grt_repair,pds_top,top-second-route,b889f1c,-0.307,-11.595,0.005,0,,2664.5,16694,4.6
+route,pds_top,top-second-route,b889f1c,-0.023,-1.422,-0.005,0,10,2664.5,16694,4.6
+final,pds_top,top-second-route-eco,2d85022,-0.014,-0.014,0.004,,179,2668.1,16732,4.6

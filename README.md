@@ -14,17 +14,18 @@ the output merges and the AHB-Lite registers.
 
 ![Routed top level: path monitor in the west column, the four slices around the central channel](runs/pds_top_route.png)
 
-The top level after its detailed route (run `top-first-route`, before the
-timing ECO). The partitions are drawn as their abstracts. The top's own cells
+The top level after its timing ECO (run `top-second-route`). The partitions
+are drawn as their abstracts. The top's own cells
 sit in the west column and the central channel, and the scan and test pins on
 the east edge. Each partition's own picture is in `runs/`.
 
 ## Targets and measured results
 
 Every level was rebuilt from a clean checkout with `make`, the partitions at
-b67cfb6 (4 threads) and the top at 0c1719c (4 threads, its route and ECO on
-12). The partitions' stages are the same at both commits. Every figure below
-comes from that build and its whole sign-off runs unless the row says
+b67cfb6 (4 threads). The top was then built again from its placement at
+b889f1c, with the ECO script of 2d85022 (4 threads, its route and ECO on 12);
+the partitions' stages are the same at these commits. Every figure below
+comes from those builds and their whole sign-off runs unless the row says
 otherwise. Figures
 that rest on the fakeram macros are estimates, since those have only a typical
 view (10% derate). The run table is `runs/runs.csv` and sign-off's recorded
@@ -38,23 +39,24 @@ figures are in `runs/signoff.csv`.
 | RTL coverage, all runs | at least 90% of lines and branches | top 99.6% and 98.5% (CI run at 0c1719c); slice 100% and 98.9%; path monitor 100% and 98.5% | signoff coverage |
 | Mutants caught, own draw (all, control) | 26 of 30, 14 of 20 | top 29 of 30, 19 of 20 (CI run at 0c1719c); slice 26 of 30, 20 of 20; path monitor 29 of 30, 19 of 20 | signoff mutants |
 | Control outputs after reset, four-state | none unknown | none unknown (Icarus, from all-X registers) | `scripts/xprop.py` in pytest |
-| Setup at SS, signed off | at least 0 | top not signed off (-0.035 ns in `func` at SS on the routed database before its ECO, `scan_in[16]` to the path monitor; partial run); slice +0.0015 ns; path monitor +0.124 ns | whole sign-off runs |
-| Hold at FF, signed off | at least 0 | top not signed off (-0.014 ns at FF before its ECO, 37 endpoints; same partial run); slice +0.0064 ns; path monitor +0.0058 ns | same |
-| Flat setup and hold through the hierarchy | at least 0 | not run: needs the top's routed netlist and parasitics | `make flat-timing` |
-| `core_clk` insertion delay, flat, SS | at most 590 ps | not run, same reason | `make flat-clock` |
-| Clock skew, flat, every corner | at most 100 ps | not run, same reason | `make flat-clock` |
+| Setup at SS, signed off | at least 0 | top -0.072 ns (missed: `scan_in[16]` to the path monitor, 3 endpoints); slice +0.0015 ns; path monitor +0.124 ns | whole sign-off runs |
+| Hold at FF (and at SS, TT), signed off | at least 0 | top +0.0050 ns at FF, +0.0045 ns at TT, -0.0015 ns at SS (missed: `tx_evt_data[43]`, 1 endpoint); slice +0.0064 ns; path monitor +0.0058 ns | same |
+| Flat setup and hold through the hierarchy | at least 0 | missed: `func` setup -193 ps at SS and -28 ps at TT, inside the path monitor; hold -3 ps at FF inside `u_slice0`; `shift` setup met | `make flat-timing` |
+| `core_clk` insertion delay, flat, SS | at most 590 ps | 544 ps | `make flat-clock` |
+| Clock skew, flat, every corner | at most 100 ps | missed: 143 ps at SS, 108 ps at TT; 89 ps at FF | `make flat-clock` |
 | Clock arrival inside a partition, SS | 240 ps (plan's share of 590 ps) | slice 285 ps (missed), path monitor 142 ps | whole sign-off runs |
 | Clock skew inside a partition | 100 ps | slice 68 ps, path monitor 35 ps | same |
-| Static IR drop | 3% at the top, 2% inside a partition | top not run; slice 0.42%, path monitor 0.49% | same |
-| DRC and LVS | clean | top: 58 router markers on the routed database, no deck run; clean on both partitions | same |
+| Static IR drop | 3% in all, shared as 1% at the top and 2% inside a partition | top 2.35% (missed, at the path monitor, fed over all M7 straps); slice 0.42%, path monitor 0.49% | same |
+| DRC and LVS | clean | clean at every level; the top's routing check finds one M6 spacing at the path monitor's edge | same |
+| Slew | at most 0.32 ns | top: 0.375 ns at two repeaters (missed); partitions met | same |
 | Partition utilization, plan's definition | slice 54%, path monitor 52% | 53.4% and 47.4% | `make layout-figures-LEVEL` |
-| SLVT share of cells | at most 32% | top 12.6% (routed); slice 9.1%; path monitor 23.1% | same |
-| Plain channels | at most 12 um | none over 12 um in either partition; at the top (after the tree) the east end beyond the slices is 117.5 um wide and holds one buffer, so it is not counted as plain | same |
-| Scan shift through every chain | every chain shifts | 4 chains of 883 and 884 (slice), 4 of 316 and 317 (path monitor); top not run | `make scan-shift-LEVEL` |
-| Power, top's workload | none set | top not run; slice 47.1 mW; path monitor 32.4 mW | whole sign-off runs |
+| SLVT share of cells | at most 32% | top 12.7%; slice 9.1%; path monitor 23.1% | same |
+| Plain channels | at most 12 um | none over 12 um in either partition; at the top the east end beyond the slices is 117.5 um wide and holds one logic cell, so it is not counted as plain | same |
+| Scan shift through every chain | every chain shifts | 4 chains of 883 and 884 (slice), 4 of 316 and 317 (path monitor), all 24 of the top with both partitions' netlists | `make scan-shift-LEVEL` |
+| Power, top's workload | none set | top 224 mW (221 mW in the partitions, as the views give it); slice 47.1 mW; path monitor 32.4 mW | whole sign-off runs |
 | Slice cells (first revision) | planned 20,400 | 20,127 at synthesis, 24,114 routed | same |
 | Path monitor cells | planned 17,600, corrected to 9,600 | 9,505 at synthesis, 10,225 routed | same |
-| Top cells of its own | planned 8,300, corrected to 12,200 | 12,368 at synthesis, 16,277 routed | same |
+| Top cells of its own | planned 8,300, corrected to 12,200 | 12,363 at synthesis, 16,732 routed | same |
 
 ## Status
 
@@ -67,7 +69,7 @@ of the design, is set in the flow). Each level's outline is that of
 |---|---|---|---|---|
 | `pds_slice` | 105.03 x 105.03 | 107.19 x 107.19 | 53.4% | about 57% (over the 54% target) |
 | `pds_pathmon` | 105.30 x 52.92 | 107.46 x 55.08 | 47.4% | about 51% |
-| `pds_top` | 478.98 x 238.41 | 481.14 x 240.57 | 4.5%, routed (no target) | about 5% |
+| `pds_top` | 478.98 x 238.41 | 481.14 x 240.57 | 4.6%, routed (no target) | about 5% |
 
 The final estimates add 8% of the synthesized logic and the same share of the
 tree, repair and hold cells to the routed first revision. At about 57%, the
@@ -87,10 +89,13 @@ Closed at this commit:
 - Both partitions routed and signed off: SIGNOFF PASS for `pds_slice` and
   `pds_pathmon` on the rebuilt layouts.
 - The top through placement, scan stitching (three `core_clk` chains of
-  1,203 and 1,204 flops and one `hclk` chain of 102), its clock tree and a
-  first detailed route, with its clock-domain crossings listed and passing
-  `crossings` on the stitched placement, and its shift SDC passing `sdc`,
-  `constrained` and `exceptions` on the routed database.
+  1,203 and 1,204 flops and one `hclk` chain of 102), its clock tree, route,
+  timing ECO and GDS, and its whole sign-off run in both modes
+  (`runs/top_second_route.rst`): 25 checks pass, DRC and LVS among them, and
+  routing, ir, slack and electrical fail, each miss listed in
+  `signoff/pending`. The scan shift simulation of the top's final netlist
+  passes on all 24 chains, and the flat timing and flat clock scripts have run
+  on the whole hierarchy.
 - Own checks: scan shift simulation through every chain
   (`scripts/scan_shift.py`), flat timing and flat clock insertion and skew
   through the hierarchy (`scripts/flat_timing.py`, `scripts/flat_clock.py`),
@@ -101,15 +106,15 @@ Closed at this commit:
 
 Open:
 
-- The top's timing ECO, GDS, whole sign-off run in both modes, scan shift
-  simulation, and the flat timing and clock scripts, which need its final
-  netlist and sign-off's parasitics. The ECO was still routing at this commit.
-  A partial sign-off run on the routed database (`runs/top_first_route.rst`)
-  found what the next run must fix: 58 router markers (36 Rect Only on M5 at
-  the clock trunk's vias, 12 at the path monitor's east edge), slew of up to
-  0.79 ns on the unbuffered `test_mode` net and 0.47 ns on `scan_en` pins
-  (limit 0.32 ns), a clock slew of 129 ps at one register at TT (limit 60),
-  setup -0.035 ns on `scan_in[16]` and hold -0.014 ns at FF.
+- The top is not signed off. Sign-off misses: setup -0.072 ns at SS on the
+  path monitor's scan inputs from the east edge, hold -0.0015 ns at SS at one
+  transmit event input, slew 0.375 ns at two long-wire repeaters, one M6
+  spacing at the path monitor's edge, and IR drop of 2.35% against the top's
+  1.0% share. The flat scripts miss too: setup -193 ps at SS inside the path
+  monitor (its scan inputs, and report intake from the slices), hold -3 ps at
+  FF inside a slice, and clock skew of 143 ps at SS and 108 ps at TT across
+  the hierarchy (limit 100). `runs/top_second_route.rst` gives each cause
+  found so far and the next run's fixes.
 - The slice's clock arrival (285 ps) is over the plan's 240 ps share, because
   two clock gates drive registers spread over the whole slice
   (`runs/partition_clock_trees.rst`). The top's trunk and branches take the
