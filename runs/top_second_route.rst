@@ -185,10 +185,12 @@ Next
 ----
 
 - Scan inputs of the path monitor: repeaters sized for the wire, or the
-  path monitor's chains ending at its own edge nearer the scan ports, and the
-  TT and SS corners in the repair at global route.
-- Hold at SS at the event ports: the ECO repairs at SS, TT and FF, with SS
-  added to the hold repair.
+  path monitor's chains ending at its own edge nearer the scan ports, and an
+  ECO that times its new nets on estimated wires instead of none
+  (``EST-0027``).
+- Hold at SS at one event input: the ECO repaired hold at SS, TT and FF with a
+  4 ps margin and read this path as met, so the margin or the ECO's
+  extraction has to come closer to sign-off's.
 - The hub's gated clock nets: the skew across the hierarchy comes from the
   hub's registers arriving 143 ps ahead of the slices' latest at SS. The
   top's balance uses the views' mean internal latency, so the latest slice
