@@ -28,10 +28,6 @@ read_slang {*}$slang_args {*}$::env(RTL_FILES)
 setattr -unset init
 hierarchy -check -top $design
 
-# Every macro keeps its place, even one whose read data goes unused: below a PSN_WINDOW
-# of 256 the upper bitmap half is never read, and the floorplan still holds it.
-setattr -set keep 1 {*}[lmap name $macro_masters {string cat t:$name}]
-
 # generic synthesis, flat
 set kogge_stone $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 synth -top $design -flatten -noabc -extra-map $kogge_stone

@@ -6,7 +6,7 @@
 module pds_slice
   import pds_pkg::*;
 #(
-  parameter int PSN_WINDOW = 128
+  parameter int PSN_WINDOW = 160
 ) (
   input  logic         core_clk,
   input  logic         rst_n,
@@ -311,7 +311,8 @@ module pds_slice
   // verilator lint_on UNUSEDSIGNAL
   logic [255:0] bitmap_wdata;
   // verilator lint_off UNUSEDSIGNAL
-  // With PSN_WINDOW below 256 the upper bitmap bits are written as zero and never read.
+  // u_bitmap_lo_ram holds offsets 0 to 127 and u_bitmap_hi_ram offsets 128 up to
+  // PSN_WINDOW - 1; its bits from PSN_WINDOW up are written as zero and never read.
   logic [255:0] bitmap_rdata;
   // verilator lint_on UNUSEDSIGNAL
   logic [63:0]  tracker_wdata;

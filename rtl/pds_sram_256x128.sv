@@ -8,9 +8,6 @@ module pds_sram_256x128 (
   output logic [127:0] rdata
 );
 
-  // Kept when its reads are unused: below a PSN_WINDOW of 256 the upper bitmap
-  // macro only holds its place in the floorplan for the final drop.
-  (* keep *)
   fakeram_256x128 u_macro (
     .clk     (clk),
     .ce_in   (ce),

@@ -2,7 +2,7 @@
 
 # synthesis
 # PSN_WINDOW must equal the RTL default, since the top instantiates the slice without an override.
-set synth_params {PSN_WINDOW 128}
+set synth_params {PSN_WINDOW 160}
 set synth_blackboxes {}
 set clock_period_ps 1176
 
