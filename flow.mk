@@ -10,7 +10,7 @@ flow_default_goal := $(.DEFAULT_GOAL)
 FLOW_LEVELS := pds_slice pds_pathmon pds_top
 FLOW_THREADS ?= 4
 # The top's detailed route is the longest stage, so its routing and ECO get more threads.
-ROUTE_THREADS_pds_slice ?= $(FLOW_THREADS)
+ROUTE_THREADS_pds_slice ?= 8
 ROUTE_THREADS_pds_pathmon ?= $(FLOW_THREADS)
 ROUTE_THREADS_pds_top ?= 12
 OPENROAD := openroad -no_init -exit

@@ -234,11 +234,12 @@ its entry is left out of the completion check, but a walk completes it like any
 other. This is what lets a walk fail a request that was only partly sent (case
 P1 of the design review).
 
-``u_bitmap_lo_ram`` holds the received flags of PSNs base to base + 127, bit
-``i`` for base + ``i``. ``u_bitmap_hi_ram`` is sized for base + 128 to base + 255
-and only serves a window of 256. With ``PSN_WINDOW`` at 128 it is written with
-zero and never read, and synthesis removes the logic behind it. We keep the
-macro so that the floorplan and the power figures stay those of the plan.
+The bitmap is split over two macros, bit ``i`` for base + ``i``.
+``u_bitmap_lo_ram`` holds base to base + 127 and bits 31:0 of
+``u_bitmap_hi_ram`` hold base + 128 to base + 159. The upper macro's bits 127:32
+are written as zero and never read. A base advance shifts flags from the upper
+macro into the lower one in the same write-back, since M2 works on the whole
+160-bit word.
 
 All macros are cleared to zero by the sweep after reset, which is a closed
 connection with an empty tracker.
@@ -366,6 +367,10 @@ from the first synthesis (runs record "First synthesis and the PSN window").
      - 23,027
      - +13%
    * - ``pds_slice``
+     - 160
+     - 21,302
+     - +4.4%
+   * - ``pds_slice``
      - 128
      - 20,564
      - +0.8%
@@ -379,9 +384,13 @@ from the first synthesis (runs record "First synthesis and the PSN window").
      - +47%
 
 The slice grows by about 38 cells for each PSN of window, almost all of it in
-the bitmap registers of M2 and write-back, so ``PSN_WINDOW`` is 128. The
-transmit engine may then keep 128 PSNs outstanding per connection, and the
-upper bitmap macro stays in place unused (section Memories).
+the bitmap registers of M2 and write-back. Window updates move in steps of 32
+PSNs, so the window is a multiple of 32. At 128 the upper bitmap macro would hold
+no live state, and a macro that serves no function has no place in the block.
+``PSN_WINDOW`` is therefore 160, the smallest window in that grain that uses
+both bitmap macros, and the transmit engine may keep 160 PSNs outstanding per
+connection. The 160 row above is the synthesis of this revision, in the flow of
+the routed runs; the other rows are from the first synthesis.
 
 The path monitor and the top are off their estimates by more than the window
 could ever explain, so we correct their planned sizes rather than pad or cut

@@ -24,16 +24,6 @@ foreach tie [tie_ports] {
     repair_tie_fanout -separation 1.0 $tie
 }
 
-# scan chains by location, then the port buffers legalized and the new nets repaired:
-# the first routed run had 0.355 ns of slew into a scan-out buffer.
-stitch_scan_chains 4
-detailed_placement
-estimate_parasitics -placement
-repair_design -slew_margin 10 -cap_margin 10
-detailed_placement
-global_connect
-write_db build/$design/${tag}stitch.odb
-
 # Clock gates at the strength the tree needs: the RTL's ICGx1 took 48 to 83 ps to
 # drive the root buffer of its branch in the first routed run.
 resize_clock_gates $icg_master
@@ -56,6 +46,22 @@ if {$hang_macros} {
 }
 detailed_placement
 global_connect
+
+# late gated branches and macros moved up the tree
+balance_clock_branches core_clk 10
+detailed_placement
+
+# Scan chains on the built tree, by location and grouped by clock leaf, then the port
+# buffers legalized and the new nets repaired. Stitched before the tree, 1,409 shift
+# steps of the first slice needed hold buffers, and the first routed run had 0.355 ns
+# of slew into a scan-out buffer.
+stitch_scan_chains 4 "" 0 1
+detailed_placement
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10
+detailed_placement
+global_connect
+write_db build/$design/${tag}stitch.odb
 
 # Port delays now count from the tree's mean arrival, so the SDC is read again.
 set ::clock_tree_built 1

@@ -24,6 +24,22 @@ if {[info exists square_pins]} {
     }
 }
 
+# A partition keeps its signal wires on its top layer off a band along its outline, so
+# that the top's wires along the edge keep their spacing to it. The first routed top had
+# one M6 spacing marker against the path monitor's edge.
+if {[info exists edge_keepout]} {
+    lassign $edge_keepout layer_name width
+    set block [ord::get_db_block]
+    set layer [[$block getTech] findLayer $layer_name]
+    set band [expr {round($width * [$block getDbUnitsPerMicron])}]
+    set die [$block getDieArea]
+    lassign [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] x0 y0 x1 y1
+    foreach {left bottom right top} [list $x0 $y0 $x1 [expr {$y0 + $band}] $x0 [expr {$y1 - $band}] $x1 $y1 \
+        $x0 $y0 [expr {$x0 + $band}] $y1 [expr {$x1 - $band}] $y0 $x1 $y1] {
+        odb::dbObstruction_create $block $layer $left $bottom $right $top
+    }
+}
+
 # global route
 set report build/$design/route.congestion.rpt
 file delete $report

@@ -166,3 +166,109 @@ proc report_mean_arrival {clock corner report} {
     close $channel
 }
 
+
+# Register and macro clock pins below a clock net, through the tree's buffers and
+# inverters, stopping at clock gates
+proc clock_sinks {net} {
+    set sinks {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match ICG* $master]} continue
+            if {[string match BUF* $master] || [string match INV* $master]} {
+                set output [$inst findITerm Y]
+                if {[$output getNet] ne "NULL"} {
+                    lappend nets [$output getNet]
+                }
+                continue
+            }
+            lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+    return $sinks
+}
+
+proc mean_arrival {pins} {
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [get_property [get_pins $pin] arrival_max_rise]}]
+    }
+    return [expr {$total / [llength $pins]}]
+}
+
+# Gated branches and macros against the block's registers. The tree builder takes a
+# clock gate as one sink and pads the other branches to the deepest gated branch, which
+# left the write-back gate's registers 40 ps after the M1 gate's at SS and a bitmap macro
+# behind two delay buffers. A branch whose mean arrival is late by more than the
+# tolerance moves its gate's or macro's clock pin up past the buffer that drives it,
+# kept only where the branch then lands nearer the block's mean. Buffers left without a
+# load are removed.
+proc balance_clock_branches {clock_port tolerance_ps} {
+    set block [ord::get_db_block]
+    set root [[$block findBTerm $clock_port] getNet]
+    set all [clock_sinks $root]
+    set branches {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[string match ICG* [$master getName]]} {
+            lappend branches [list [$inst findITerm CLK] [clock_sinks [[$inst findITerm GCLK] getNet]]]
+            lappend all {*}[clock_sinks [[$inst findITerm GCLK] getNet]]
+        } elseif {[$master isBlock] && [set pin [$inst findITerm clk]] ne "NULL"} {
+            lappend branches [list $pin [list "[$inst getName]/clk"]]
+        }
+    }
+    set moved 0
+    for {set round 0} {$round < 3} {incr round} {
+        estimate_parasitics -placement
+        set target [mean_arrival $all]
+        set changed 0
+        foreach branch $branches {
+            lassign $branch pin sinks
+            if {![llength $sinks]} continue
+            set before [mean_arrival $sinks]
+            if {$before - $target <= $tolerance_ps} continue
+            set net [$pin getNet]
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} continue
+            set upper [[[$driver getInst] findITerm A] getNet]
+            if {[llength [$upper getBTerms]]} continue
+            $pin disconnect
+            $pin connect $upper
+            estimate_parasitics -placement
+            set after [mean_arrival $sinks]
+            if {abs($after - $target) < abs($before - $target)} {
+                puts [format "balance_clock_branches: %s from %.1f to %.1f ps (mean %.1f)" \
+                    [[$pin getInst] getName] $before $after $target]
+                incr moved
+                incr changed
+            } else {
+                $pin disconnect
+                $pin connect $net
+            }
+        }
+        if {!$changed} break
+    }
+
+    # tree buffers that drive nothing now
+    set removed 0
+    set idle 1
+    while {$idle} {
+        set idle 0
+        foreach inst [$block getInsts] {
+            if {![string match delaybuf_* [$inst getName]] && ![string match clkbuf_* [$inst getName]]} continue
+            set output [[$inst findITerm Y] getNet]
+            if {$output ne "NULL" && [llength [$output getITerms]] > 1} continue
+            odb::dbInst_destroy $inst
+            if {$output ne "NULL"} {
+                odb::dbNet_destroy $output
+            }
+            incr removed
+            set idle 1
+        }
+    }
+    puts "balance_clock_branches: $moved branches moved, $removed idle buffers removed"
+}

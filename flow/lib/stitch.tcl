@@ -68,7 +68,11 @@ proc port_point {bterm} {
 # the shifted bit and the pattern generator must count the inversions along a chain.
 # With a clock port named, only that clock's flops are stitched, on chains first_chain
 # onward; without one, every scan flop must be on the same clock.
-proc stitch_scan_chains {chain_count {clock_port ""} {first_chain 0}} {
+#
+# With by_leaf set, on a built tree, the flops of one clock leaf follow each other and
+# the leaves follow the mean rank of their flops along the serpentine. Two flops on one
+# leaf see no skew, so a shift step needs a hold buffer only where the chain changes leaf.
+proc stitch_scan_chains {chain_count {clock_port ""} {first_chain 0} {by_leaf 0}} {
     set block [ord::get_db_block]
     set strip [expr {4 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
 
@@ -110,6 +114,27 @@ proc stitch_scan_chains {chain_count {clock_port ""} {first_chain 0}} {
         }
         set keyed [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]
         set ordered [lmap entry $keyed {lindex $entry 0}]
+
+        # grouped by clock leaf
+        if {$by_leaf} {
+            set members [dict create]
+            set rank_sum [dict create]
+            set rank 0
+            foreach inst $ordered {
+                set leaf [[[$inst findITerm CLK] getNet] getName]
+                dict lappend members $leaf $inst
+                dict incr rank_sum $leaf $rank
+                incr rank
+            }
+            set leaves {}
+            dict for {leaf insts} $members {
+                lappend leaves [list $leaf [expr {double([dict get $rank_sum $leaf]) / [llength $insts]}]]
+            }
+            set ordered {}
+            foreach entry [lsort -real -index 1 $leaves] {
+                lappend ordered {*}[dict get $members [lindex $entry 0]]
+            }
+        }
 
         # a chain must not end on a synchronizer's first stage
         set last [lindex $ordered end]

@@ -3,3 +3,4 @@ set blocks {}
 set signal_layers M2-M6
 set clock_layers M4-M6
 set clock_rc_layer M5
+set edge_keepout {M6 0.3}
