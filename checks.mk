@@ -1,5 +1,5 @@
 # Own checks of the targets that sign-off does not measure: flat timing and clocks
-# through the hierarchy, and each level's layout figures
+# through the hierarchy, each level's layout figures, and the workload at many seeds
 
 checks_default_goal := $(.DEFAULT_GOAL)
 
@@ -13,6 +13,8 @@ UTIL_MAX_PCT_pds_slice := 54
 UTIL_MAX_PCT_pds_pathmon := 52
 SLVT_MAX_PCT := 32
 PLAIN_CHANNEL_MAX_UM := 12
+EVENTS_MIN_PER_KCYCLE := 1600
+SLICE_EVENTS_MIN_PER_KCYCLE := 400
 
 # Flat timing runs on the top by default. FLAT_TOP=pds_slice or pds_pathmon times a
 # partition alone.
@@ -74,5 +76,13 @@ endef
 $(foreach level,pds_slice pds_pathmon pds_top,$(eval $(call layout_figures_rule,$(level))))
 
 own-checks: flat-timing flat-clock layout-figures-pds_slice layout-figures-pds_pathmon layout-figures-pds_top
+
+# The bench's sustained workload at seeds 1 to THROUGHPUT_SEEDS. CI runs seed 1
+# alone, through sign-off. PROBE=1 binds the slot and queue counters in.
+THROUGHPUT_SEEDS ?= 20
+.PHONY: throughput-seeds
+throughput-seeds:
+	$(OWN_PYTHON) scripts/throughput_seeds.py --seeds $(THROUGHPUT_SEEDS) --min-total $(EVENTS_MIN_PER_KCYCLE) \
+		--min-slice $(SLICE_EVENTS_MIN_PER_KCYCLE) $(if $(PROBE),--probe) --out $(OWN_CHECKS_DIR)/throughput
 
 .DEFAULT_GOAL := $(checks_default_goal)

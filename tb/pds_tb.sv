@@ -1151,15 +1151,27 @@ module pds_tb;
       int per_kcycle;
       int slice_kcycle;
       int waited;
+      int balanced;
+      int made[8];
 
       max_cycles = 30000;
       power_up();
       polite_percent = 0;
 
+      // Every slice gets the same share of the events at both ports, so that
+      // no slice's hub queues run dry while a port waits at its head on
+      // another slice. +burst sets the longest run of events to one
+      // connection, and +balanced=0 takes the slices in turn instead.
+      balanced = 1;
+      void'($value$plusargs("balanced=%d", balanced));
+      void'($value$plusargs("burst=%d", traffic.max_burst));
+      traffic.balanced = balanced != 0;
       traffic.tx_on  = 1;
       traffic.ack_on = 1;
       cycles(1500);
 
+      traffic.clear_missed();
+      made = {traffic.tx_given, traffic.ack_given};
       measuring = 1;
       cycles(10000);
       measuring = 0;
@@ -1179,6 +1191,17 @@ module pds_tb;
                      traffic.acks_made, traffic.nacks_made, traffic.fillers_made, tx_stalled, ack_stalled));
       check(per_kcycle >= 1600, $sformatf("%0d events per 1000 cycles, below 1600", per_kcycle));
       check(slice_kcycle >= 400, $sformatf("lowest slice took %0d events per 1000 cycles, below 400", slice_kcycle));
+      for (int s = 0; s < 4; s++) begin
+        made[s]     = traffic.tx_given[s] - made[s];
+        made[s + 4] = traffic.ack_given[s] - made[s + 4];
+      end
+      note($sformatf("events made in the window per slice, transmit %0d %0d %0d %0d, ACK/NACK %0d %0d %0d %0d", made[0],
+                     made[1], made[2], made[3], made[4], made[5], made[6], made[7]));
+      for (int s = 0; s < 4; s++) begin
+        check(traffic.tx_missed[s] == 0 && traffic.ack_missed[s] == 0,
+              $sformatf("bench: the workload had no event for slice %0d at its turn (%0d transmit, %0d ACK/NACK)", s,
+                        traffic.tx_missed[s], traffic.ack_missed[s]));
+      end
       check(model.nack_taken == 0 && model.walks == 0, "bench: the workload walked a connection");
       group_done("throughput");
 

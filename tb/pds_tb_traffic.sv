@@ -24,6 +24,7 @@ package pds_tb_traffic_pkg;
     int work_use;
     bit near_wrap;
     bit fill_acks;
+    bit balanced;
     bit tx_on;
     bit ack_on;
 
@@ -48,6 +49,12 @@ package pds_tb_traffic_pkg;
     int ack_slice;
     int ack_conn;
     int ack_left;
+
+    // events made for each slice at each port, and turns that found none
+    int tx_given[4];
+    int ack_given[4];
+    int tx_missed[4];
+    int ack_missed[4];
 
     // entropy values from ent_data, and the ones on a failing path
     bit [15:0] pool[$];
@@ -74,6 +81,7 @@ package pds_tb_traffic_pkg;
       work_use        = 5;
       near_wrap       = 1;
       fill_acks       = 1;
+      balanced        = 0;
       tx_on           = 0;
       ack_on          = 0;
       bad_wanted      = 2;
@@ -100,9 +108,44 @@ package pds_tb_traffic_pkg;
       ack_slice = 2;
       ack_conn  = -1;
       ack_left  = 0;
+      clear_given();
       pool.delete();
       bad.delete();
       choose_members();
+    endfunction
+
+    function void clear_given();
+      for (int s = 0; s < 4; s++) begin
+        tx_given[s]  = 0;
+        ack_given[s] = 0;
+      end
+      clear_missed();
+    endfunction
+
+    function void clear_missed();
+      for (int s = 0; s < 4; s++) begin
+        tx_missed[s]  = 0;
+        ack_missed[s] = 0;
+      end
+    endfunction
+
+    // The slice after a burst. Balanced, it is the one given the fewest events
+    // at both ports together, so that no slice falls behind while a port waits
+    // on a full queue of another.
+    function int next_slice(int current, int given[4], int other[4]);
+      int chosen;
+      if (!balanced) begin
+        return (current + 1) % 4;
+      end
+      chosen = (current + 1) % 4;
+      for (int k = 2; k <= 4; k++) begin
+        int candidate;
+        candidate = (current + k) % 4;
+        if (given[candidate] + other[candidate] < given[chosen] + other[chosen]) begin
+          chosen = candidate;
+        end
+      end
+      return chosen;
     endfunction
 
     // connections in use, spread over each slice's entries
@@ -220,12 +263,14 @@ package pds_tb_traffic_pkg;
         end
         if (conn >= 0) begin
           event_data = tx_packet(conn);
+          tx_given[tx_slice]++;
           tx_left--;
           if (tx_left == 0) begin
-            tx_slice = (tx_slice + 1) % 4;
+            tx_slice = next_slice(tx_slice, tx_given, ack_given);
           end
           return 1;
         end
+        tx_missed[tx_slice]++;
         tx_slice = (tx_slice + 1) % 4;
         tx_left  = 0;
       end
@@ -396,12 +441,14 @@ package pds_tb_traffic_pkg;
           if (odd_percent > 0 && $urandom % 100 < odd_percent && opened_long_ago(conn, now)) begin
             word = odd_ack(conn, now);
           end
+          ack_given[ack_slice]++;
           ack_left--;
           if (ack_left == 0) begin
-            ack_slice = (ack_slice + 1) % 4;
+            ack_slice = next_slice(ack_slice, ack_given, tx_given);
           end
           return 1;
         end
+        ack_missed[ack_slice]++;
         ack_slice = (ack_slice + 1) % 4;
         ack_left  = 0;
       end
