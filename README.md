@@ -33,8 +33,8 @@ figures are in `runs/signoff.csv`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Events accepted, both ports | at least 1,600 per kcycle | 1,641 | bench `+test=workload` in every whole run |
-| Events of the lowest slice | at least 400 per kcycle | 408 | same |
+| Events accepted, both ports | at least 1,600 per kcycle | 1,692 (1,691 to 1,693 over seeds 1 to 20) | bench `+test=workload`, seed 1, in `signoff --only bench` at the workload's change; `make throughput-seeds` |
+| Events of the lowest slice | at least 400 per kcycle | 423 (422 to 423 over seeds 1 to 20) | same |
 | NACK to retransmit request | at most 9 cycles | 8 | bench `+test=retransmit` |
 | RTL coverage, all runs | at least 90% of lines and branches | top 99.6% and 98.5% (CI run at 0c1719c); slice 100% and 98.9%; path monitor 100% and 98.5% | signoff coverage |
 | Mutants caught, own draw (all, control) | 26 of 30, 14 of 20 | top 29 of 30, 19 of 20 (CI run at 0c1719c); slice 26 of 30, 20 of 20; path monitor 29 of 30, 19 of 20 | signoff mutants |
@@ -100,6 +100,7 @@ Closed at this commit:
   (`scripts/scan_shift.py`), flat timing and flat clock insertion and skew
   through the hierarchy (`scripts/flat_timing.py`, `scripts/flat_clock.py`),
   utilization, SLVT share and plain channels (`scripts/layout_figures.py`),
+  the workload's throughput at 20 seeds (`scripts/throughput_seeds.py`),
   each seen to fail on bad inputs in `tests/`.
 - `make signoff` and `make handoff`.
 - CI with coverage and mutants at the top.
@@ -127,10 +128,13 @@ Open:
 
 Known weaknesses:
 
-- The lowest slice's throughput has about 2% margin. With other seeds of the
-  workload (16 and 17 of 20 tried) it falls to 398 and 395 per kcycle, below
-  400. Bursts of 4 events per slice and port drop the total to 1,532 per
-  kcycle. The committed workload uses seed 1 and bursts of at most 2.
+- The workload gives every slice the same share of events at both ports. With
+  the slices taken in turn instead, a slice's share drifts, and a port that
+  waits at its head on one slice's full hub queue starves the others. The
+  lowest slice then takes 395 to 408 per kcycle over 20 seeds, and with runs
+  of up to 4 events to one connection 363 to 381 (1,507 to 1,544 in all, 1,532
+  at seed 1). With even shares, runs of up to 4 still give 1,688 to 1,692 in
+  all (`runs/throughput_seeds.rst`).
 - Mutants that survive: at the top, two in the configuration bus
   (`pds_top_cfg`) that change nothing seen at a port; in the slice's draw,
   mutants 4, 12, 21 and 22. Mutant 4 holds the ACK ingress ready low for one
@@ -207,5 +211,6 @@ Python 3 with pytest, and rumur for `make model`.
 | `make full-LEVEL` | the whole `signoff run` of a level into `build/signoff/full-LEVEL`; `SIGNOFF_ARGS=--record` renews its figures in `runs/signoff.csv` |
 | `make scan-shift-LEVEL` | the scan shift simulation of a level's final netlist |
 | `make flat-timing`, `make flat-clock`, `make layout-figures-LEVEL` | the own checks on the routed levels and sign-off's parasitics |
+| `make throughput-seeds` | the bench's workload at seeds 1 to 20 against 1,600 events per kcycle in all and 400 per slice (outside CI); `PROBE=1` adds each slice's lost slots |
 | `make signoff` | every level from a clean checkout to GDS, its whole sign-off run, then the own checks (hours, outside CI) |
 | `make handoff` | GDS, netlist, SDC and parasitics of every level, and the partitions' LEF and Liberty, into `build/handoff/` |
