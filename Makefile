@@ -38,12 +38,17 @@ model:
 # the whole signoff run, partitions first, then the project's own checks. It takes
 # hours and runs outside CI. The flow keeps its pinned thread counts, so that the
 # results repeat those in the README; SIGNOFF_JOBS sets only the checks' parallelism.
+# The partitions are fed at the points that the previous top left in signoff/feeds, so
+# a top that moves them stops the run until the partitions are signed off again.
 # After a change that moves the recorded figures, SIGNOFF_ARGS=--record renews
 # runs/signoff.csv.
 .PHONY: signoff handoff
 signoff:
 	$(MAKE) full-pds_slice full-pds_pathmon
 	$(MAKE) full-pds_top
+	$(MAKE) feed-points
+	@test -z "$$(git status --porcelain signoff/feeds)" || \
+	  { echo "signoff/feeds changed with the top: commit it and run the partitions' sign-off again"; exit 1; }
 	$(MAKE) -k own-checks scan-shift
 
 # Hand-off views of every level: GDS, netlist, SDC by mode, and the parasitics that

@@ -73,6 +73,13 @@ layout-figures-$(1):
 endef
 $(foreach level,pds_slice pds_pathmon pds_top,$(eval $(call layout_figures_rule,$(level))))
 
+# Feed points of the partitions, where the top's M7 straps cross their M6 supply pins,
+# written from the top's layout and checked on each partition's own database
+.PHONY: feed-points
+feed-points:
+	openroad -no_init -exit -python scripts/feed_points.py build/pds_top/final.odb --out signoff/feeds \
+		--partition pds_slice=build/pds_slice/final.odb --partition pds_pathmon=build/pds_pathmon/final.odb
+
 own-checks: flat-timing flat-clock layout-figures-pds_slice layout-figures-pds_pathmon layout-figures-pds_top
 
 .DEFAULT_GOAL := $(checks_default_goal)

@@ -1,6 +1,11 @@
 # Path monitor: implementation settings
-include = "signoff/pds_pathmon.limits.toml"
+include = ["signoff/pds_pathmon.limits.toml", "signoff/feeds/pds_pathmon.$feed.toml"]
 design = "designs/pds_pathmon.json"
+
+# The supplies are fed where the top's M7 straps cross the M6 supply pins, at one
+# instance's placement; make feed-points writes the points from the top's layout.
+[vars]
+feed = "u_pathmon"
 
 [files]
 synth = "build/pds_pathmon/synth.v"

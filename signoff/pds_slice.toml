@@ -1,6 +1,12 @@
 # Connection slice: implementation settings
-include = "signoff/pds_slice.limits.toml"
+include = ["signoff/pds_slice.limits.toml", "signoff/feeds/pds_slice.$feed.toml"]
 design = "designs/pds_slice.json"
+
+# The supplies are fed where the top's M7 straps cross the M6 supply pins, at one
+# instance's placement; make feed-points writes the points from the top's layout.
+# u_slice0 and u_slice2 share their points, and so do the mirrored u_slice1 and u_slice3.
+[vars]
+feed = "u_slice0"
 
 [files]
 synth = "build/pds_slice/synth.v"
