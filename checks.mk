@@ -13,6 +13,7 @@ UTIL_MAX_PCT_pds_slice := 54
 UTIL_MAX_PCT_pds_pathmon := 52
 SLVT_MAX_PCT := 32
 PLAIN_CHANNEL_MAX_UM := 12
+IR_MAX_PCT := 3.0
 
 # Flat timing runs on the top by default. FLAT_TOP=pds_slice or pds_pathmon times a
 # partition alone.
@@ -80,6 +81,21 @@ feed-points:
 	openroad -no_init -exit -python scripts/feed_points.py build/pds_top/final.odb --out signoff/feeds \
 		--partition pds_slice=build/pds_slice/final.odb --partition pds_pathmon=build/pds_pathmon/final.odb
 
-own-checks: flat-timing flat-clock layout-figures-pds_slice layout-figures-pds_pathmon layout-figures-pds_top
+# The whole run of the slice is fed as u_slice0 is placed. The mirrored slices meet
+# the top's straps at other points, so their own drop comes from a run of its own.
+IR_MIRRORED_SLICE := build/signoff/ir-pds_slice-u_slice1
+.PHONY: ir-mirrored-slice ir-sum
+ir-mirrored-slice:
+	signoff run signoff/pds_slice.toml -j $(SIGNOFF_JOBS) --only ir -D feed=u_slice1 --out $(IR_MIRRORED_SLICE)
+
+# The top's drop at each partition added to the partition's own, on every rail
+IR_SUM_TOP ?= build/signoff/full-pds_top
+IR_SUM_RUNS ?= u_slice0=build/signoff/full-pds_slice u_slice2=build/signoff/full-pds_slice \
+	u_slice1=$(IR_MIRRORED_SLICE) u_slice3=$(IR_MIRRORED_SLICE) u_pathmon=build/signoff/full-pds_pathmon
+ir-sum:
+	$(OWN_PYTHON) scripts/ir_sum.py --top $(IR_SUM_TOP) $(addprefix --partition ,$(IR_SUM_RUNS)) --max-pct $(IR_MAX_PCT)
+
+own-checks: flat-timing flat-clock layout-figures-pds_slice layout-figures-pds_pathmon layout-figures-pds_top \
+	ir-mirrored-slice ir-sum
 
 .DEFAULT_GOAL := $(checks_default_goal)
