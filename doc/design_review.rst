@@ -74,7 +74,7 @@ covering run has not been made yet say so.
      - With every top strap taken as a feed, neither level measured the lateral drop along M6 and M7.
      - minor
      - Each level is fed where the level above joins it.
-     - IR runs of each level: the partitions measured 0.42% and 0.49%, and the top 2.35% (VDD, at the path monitor) against its 1.0% share. Sign-off feeds a partition over all of its M6 straps, not only where the top's M7 straps cross them, so the lateral drop along M6 between crossings is not yet measured.
+     - IR runs of each level: fed where the top's M7 straps cross their M6 pins (``signoff/feeds``), the slice measured 0.63% and the path monitor 0.73%. The top measured 2.35% (VDD, at the path monitor) against its 1.0% share, still fed over all of its M7 straps, and ``make ir-sum`` adds the levels to 2.99% (``runs/partition_feed_points.rst``).
    * - R12
      - Partition status could not be read back over the configuration bus.
      - minor

@@ -46,7 +46,7 @@ figures are in `runs/signoff.csv`.
 | Clock skew, flat, every corner | at most 100 ps | missed: 143 ps at SS, 108 ps at TT; 89 ps at FF | `make flat-clock` |
 | Clock arrival inside a partition, SS | 240 ps (plan's share of 590 ps) | slice 285 ps (missed), path monitor 142 ps | whole sign-off runs |
 | Clock skew inside a partition | 100 ps | slice 68 ps, path monitor 35 ps | same |
-| Static IR drop | 3% in all, shared as 1% at the top and 2% inside a partition | top 2.35% (missed, at the path monitor, fed over all M7 straps); slice 0.42%, path monitor 0.49% | same |
+| Static IR drop | 3% in all, shared as 1% at the top and 2% inside a partition | top 2.35% (missed, at the path monitor, fed over all M7 straps); fed where the top's straps cross their pins, slice 0.63% (mirrored 0.61%) and path monitor 0.73%; sum of the levels 2.99% at the path monitor | whole sign-off runs; `--only ir` at the feed points and `make ir-sum` (`runs/partition_feed_points.rst`) |
 | DRC and LVS | clean | clean at every level; the top's routing check finds one M6 spacing at the path monitor's edge | same |
 | Slew | at most 0.32 ns | top: 0.375 ns at two repeaters (missed); partitions met | same |
 | Partition utilization, plan's definition | slice 54%, path monitor 52% | 53.4% and 47.4% | `make layout-figures-LEVEL` |
@@ -100,7 +100,9 @@ Closed at this commit:
   (`scripts/scan_shift.py`), flat timing and flat clock insertion and skew
   through the hierarchy (`scripts/flat_timing.py`, `scripts/flat_clock.py`),
   utilization, SLVT share and plain channels (`scripts/layout_figures.py`),
-  each seen to fail on bad inputs in `tests/`.
+  and the sum of the levels' static drop (`scripts/ir_sum.py`), each seen to
+  fail on bad inputs in `tests/`. The partitions' feed points are written
+  from the top's layout by `scripts/feed_points.py` (`make feed-points`).
 - `make signoff` and `make handoff`.
 - CI with coverage and mutants at the top.
 
@@ -119,9 +121,11 @@ Open:
   two clock gates drive registers spread over the whole slice
   (`runs/partition_clock_trees.rst`). The top's trunk and branches take the
   rest of the 590 ps.
-- Review finding R11 is only partly met. Sign-off feeds a partition over all
-  of its M6 straps, not only where the top's M7 straps cross them, so the
-  lateral drop along M6 between crossings is not measured.
+- Review finding R11 is only partly met. The partitions are fed where the
+  top's M7 straps cross their M6 pins (`signoff/feeds`), but the top is still
+  fed over all of its M7 straps, and its 2.35% is drop in the V6 arrays and
+  along the path monitor's own M6 pins to their centres, where the solver
+  loads a hardened block (`runs/partition_feed_points.rst`).
 - The final RTL drop is not built, and the slice's outline has to grow for it
   (above).
 
