@@ -20,6 +20,11 @@ read_sdc $sdc
 source $platform_dir/setRC.tcl
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 
+# The extraction reaches the timer only through a SPEF read back. Without it the first
+# views had no wire at all: the slice's mean latency read 205 ps at SS instead of 258.
+write_spef build/$design/views/${design}_$corner.spef
+read_spef build/$design/views/${design}_$corner.spef
+
 write_timing_model -library_name ${design}_$corner -cell_name $design build/$design/views/${design}_$corner.lib
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers build/$design/views/$design.lef

@@ -36,12 +36,13 @@ lef = "build/pds_pathmon/views/pds_pathmon.lef"
 gds = "build/pds_pathmon/final.gds"
 lib = { slow = "build/pds_pathmon/views/pds_pathmon_SS.lib", typical = "build/pds_pathmon/views/pds_pathmon_TT.lib", fast = "build/pds_pathmon/views/pds_pathmon_FF.lib" }
 
-# scan ports in func, where scan_en holds them idle: half the period, as a partition port
+# scan ports in func, where scan_en holds them idle: a small budget, since the chains
+# into the path monitor cross the die (see constraints/pds_top/func.sdc)
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 0.588]
-output_ns = [0.0, 0.588]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
 
 # shift mode: both clocks at 10 ns, every port gets half the period
 [[timing.port]]

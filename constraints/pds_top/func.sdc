@@ -84,17 +84,20 @@ set_max_delay 1176 -ignore_clock_latency -from [get_ports core_rst_n]
 # Hold does not apply to an asynchronous input.
 set_false_path -hold -from [get_ports core_rst_n]
 
-# scan chains, at half the period on each side as for the partitions. Chain 23 holds
-# the top's hclk registers and counts from hclk.
+# Scan chains. In func scan_en holds every chain idle, so the core chains keep only a
+# small budget here: chains 16 to 19 cross the die from the east edge to the path
+# monitor, about 450 ps of wire at SS, and half the period left that partition nothing.
+# Shift mode carries the chains' real budget. Chain 23 holds the top's hclk registers
+# and counts from hclk.
 set core_scan_in {}
 set core_scan_out {}
 for {set chain 0} {$chain < 23} {incr chain} {
     lappend core_scan_in "scan_in\[$chain\]"
     lappend core_scan_out "scan_out\[$chain\]"
 }
-set_input_delay {*}$core_outside -max 588 [get_ports $core_scan_in]
+set_input_delay {*}$core_outside -max 100 [get_ports $core_scan_in]
 set_input_delay {*}$core_outside -min 0 [get_ports $core_scan_in]
-set_output_delay {*}$core_outside -max 588 [get_ports $core_scan_out]
+set_output_delay {*}$core_outside -max 100 [get_ports $core_scan_out]
 set_output_delay {*}$core_outside -min 0 [get_ports $core_scan_out]
 set_input_delay {*}$fabric_outside -max 1250 [get_ports {scan_in[23]}]
 set_input_delay {*}$fabric_outside -min 0 [get_ports {scan_in[23]}]
