@@ -128,6 +128,11 @@ GDS_pds_top := $(foreach part,$(PARTITIONS),build/$(part)/final.gds)
 # tree builder's own branch.
 MACRO_CLOCKS_pds_pathmon := hang
 
+# ECO passes: the second reads the first's new nets extracted
+ECO_PASSES_pds_slice := 2
+ECO_PASSES_pds_pathmon := 1
+ECO_PASSES_pds_top := 2
+
 define partition_rules
 build/$(1)/cts.hash: build/$(1)/place.odb FORCE
 	$$(call refresh_hash,build/$(1)/place.odb $$(SDC_$(1)) $$(FLOW_LIB) $$(LATE_LIB) flow/$(1)/setup.tcl flow/$(1)/clock.tcl flow/cts.tcl,$$(SDC_$(1)) $$(FLOW_THREADS) $$(MACRO_CLOCKS_$(1)))
@@ -154,10 +159,13 @@ build/$(1)/route.odb: build/$(1)/route.hash
 	DESIGN=$(1) SDC=$$(SDC_$(1)) THREADS=$$(ROUTE_THREADS_$(1)) $$(OPENROAD) -log build/$(1)/route.log flow/route.tcl
 
 build/$(1)/eco.hash: build/$(1)/route.odb FORCE
-	$$(call refresh_hash,build/$(1)/route.odb build/$(1)/route.spef $$(VIEWS_$(1)) $$(SDC_$(1)) $$(FLOW_LIB) $$(LATE_LIB) $$(ROUTE_LIB) flow/$(1)/setup.tcl flow/$(1)/routing.tcl flow/eco.tcl,$$(SDC_$(1)) $$(ROUTE_THREADS_$(1)))
+	$$(call refresh_hash,build/$(1)/route.odb build/$(1)/route.spef $$(VIEWS_$(1)) $$(SDC_$(1)) $$(FLOW_LIB) $$(LATE_LIB) $$(ROUTE_LIB) flow/$(1)/setup.tcl flow/$(1)/routing.tcl flow/eco.tcl,$$(SDC_$(1)) $$(ROUTE_THREADS_$(1)) $$(ECO_PASSES_$(1)))
 
 build/$(1)/final.odb: build/$(1)/eco.hash
-	DESIGN=$(1) SDC=$$(SDC_$(1)) THREADS=$$(ROUTE_THREADS_$(1)) $$(OPENROAD) -log build/$(1)/eco.log flow/eco.tcl
+	$$(if $$(filter 2,$$(ECO_PASSES_$(1))),DESIGN=$(1) SDC=$$(SDC_$(1)) THREADS=$$(ROUTE_THREADS_$(1)) ECO_TO=eco1 \
+		$$(OPENROAD) -log build/$(1)/eco1.log flow/eco.tcl)
+	DESIGN=$(1) SDC=$$(SDC_$(1)) THREADS=$$(ROUTE_THREADS_$(1)) $$(if $$(filter 2,$$(ECO_PASSES_$(1))),ECO_FROM=eco1) \
+		$$(OPENROAD) -log build/$(1)/eco.log flow/eco.tcl
 
 build/$(1)/final.gds: build/$(1)/final.odb $$(GDS_$(1))
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/KLayout/asap7.lyt \

@@ -13,7 +13,12 @@ source flow/$design/routing.tcl
 if {[info exists eco_corners]} {
     set ::flow_corners $eco_corners
 }
-read_stage $design route $blocks
+# A level may run the ECO twice: the repair times the nets it creates on wire-load
+# models (EST-0027), so a second pass reads them extracted, as sign-off does. Each pass
+# starts from the previous one's database and extraction.
+set source [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "route"}]
+set result [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : "final"}]
+read_stage $design $source $blocks
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 free_scan_enable
@@ -22,8 +27,8 @@ set_wire_rc -clock -layer $clock_rc_layer
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 # the route stage's extraction: extracting here would drop the router's patches
-read_spef build/$design/route.spef
-record_stage $design eco_before
+read_spef build/$design/$source.spef
+record_stage $design ${result}_before
 
 # Cells as they stand, to find what the repair adds, resizes or moves
 set block [ord::get_db_block]
@@ -44,6 +49,7 @@ if {[info exists max_wire_length_um]} {
     unset_case_analysis [get_ports test_mode]
     set_false_path -from [get_ports test_mode]
     repair_design -max_wire_length $max_wire_length_um -slew_margin 10 -cap_margin 10
+    size_wire_repeaters $wire_repeater_strength
     set_case_analysis 0 [get_ports test_mode]
 }
 repair_timing -setup -skip_last_gasp -verbose
@@ -90,15 +96,15 @@ global_route -end_incremental
 # again. The error names only its number, so the pin is read from the router's output.
 for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
-    set failed [catch {route_and_count build/$design/eco.drc.rpt} result]
+    set failed [catch {route_and_count build/$design/$result.drc.rpt} outcome]
     set output [utl::teeStringEnd]
     if {!$failed} {
-        set drc_count $result
+        set drc_count $outcome
         break
     }
     set pins [regexp -all -inline {Pin (\S+)/([^/ ]+) does not have access point} $output]
     if {$attempt >= 4 || ![llength $pins]} {
-        error $result
+        error $outcome
     }
     lassign [lrange $pins end-2 end] match inst_name pin_name
     puts "eco: no access point at $inst_name/$pin_name, routing the cell's nets again"
@@ -116,16 +122,20 @@ global_connect
 check_placement -verbose
 check_supplies
 
-write_db build/$design/final.odb
-write_def build/$design/final.def
-write_verilog build/$design/final.v
+write_db build/$design/$result.odb
+if {$result eq "final"} {
+    write_def build/$design/final.def
+    write_verilog build/$design/final.v
+}
 
 # timing on extracted parasitics
 extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+write_spef build/$design/$result.spef
+set stage [expr {$result eq "final" ? "eco" : $result}]
 report_checks -path_delay max -corner ss -group_path_count 20 -format full_clock_expanded \
-    -fields {slew cap fanout} > build/$design/eco.setup.rpt
-report_checks -path_delay min -corner ff -group_path_count 20 -format full_clock_expanded > build/$design/eco.hold.rpt
-record_stage $design eco
-set channel [open build/$design/eco.drc_count w]
+    -fields {slew cap fanout} > build/$design/$stage.setup.rpt
+report_checks -path_delay min -corner ff -group_path_count 20 -format full_clock_expanded > build/$design/$stage.hold.rpt
+record_stage $design $stage
+set channel [open build/$design/$stage.drc_count w]
 puts $channel $drc_count
 close $channel

@@ -24,3 +24,21 @@ proc route_and_count {report} {
     close $channel
     return $count
 }
+
+# Long-wire repeaters at the strength of their wire. repair_design picks BUFx2 for them,
+# and on the top's first route those drove 25 to 30 fF, leaving 0.375 ns of slew at the
+# next repeater and the path monitor's scan inputs 72 ps short at SS.
+proc size_wire_repeaters {strength} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match wire* [$inst getName]]} continue
+        set name [[$inst getMaster] getName]
+        if {![regsub {^BUFx[0-9]+f?_} $name "BUF${strength}_" stronger] || $stronger eq $name} continue
+        set master [[ord::get_db] findMaster $stronger]
+        if {$master eq "NULL" || ![$inst swapMaster $master]} {
+            error "size_wire_repeaters: [$inst getName] does not take $stronger"
+        }
+        incr count
+    }
+    puts "size_wire_repeaters: $count repeaters now $strength"
+}

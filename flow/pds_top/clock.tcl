@@ -4,13 +4,11 @@ set root_buffer BUFx12f_ASAP7_75t_L
 set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set tree_options {}
 
-# Trunk buffers in um: beside the clock pin, at the foot of the central channel, halfway
-# along it, and at the hub between the four slice clock pins
+# Trunk buffers: beside the clock pin, at the foot of the central channel, halfway
+# along it, and at the hub between the four slice clock pins. The branch buffers sit
+# between each pair of slice clock pins, west and east of the hub. cts.tcl places them
+# from the clock pins and the slices' positions.
 set trunk_buffer BUFx12f_ASAP7_75t_L
-set trunk_points {{4 2} {4 119} {126 119} {246 119}}
-
-# Branch buffers between each pair of slice clock pins, west and east of the hub
-set branch_points {west {190 119} east {305 119}}
 set slice_sides {u_slice0 west u_slice2 west u_slice1 east u_slice3 east}
 
 # Delay buffer for balancing the top's branches against the slices, about 15 ps at SS

@@ -2,6 +2,7 @@
 source flow/lib/open.tcl
 source flow/lib/stitch.tcl
 source flow/lib/clock.tcl
+source flow/lib/route.tcl
 source /opt/signoff/sdc.tcl
 source flow/pds_top/setup.tcl
 source flow/pds_top/clock.tcl
@@ -39,6 +40,7 @@ set_max_transition $max_transition_ps [current_design]
 unset_case_analysis [get_ports test_mode]
 set_false_path -from [get_ports test_mode]
 repair_design -max_wire_length $max_wire_length_um -slew_margin 10 -cap_margin 10
+size_wire_repeaters $wire_repeater_strength
 detailed_placement
 global_connect
 write_db build/$design/${tag}stitch.odb
@@ -51,12 +53,38 @@ resize_clock_gates $icg_master
 # buffers, each beside a pair of slice clock pins. The tree of the top's registers and
 # the path monitor leaves the trunk earlier, at the tap set in clock.tcl, since it is
 # deeper than the slices' branches.
+# Trunk and branch points in um, from the clock port and the slices' clock pins: the
+# channel's middle between the slice rows, the port's x for the trunk's rise, the hub
+# halfway between the two pairs of slice clock pins.
+set units [$block getDbUnitsPerMicron]
+proc centre_um {box} {
+    global units
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]]
+}
+set port_x [lindex [centre_um [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]] 0]
+set upper_bottom [expr {[[[$block findInst u_slice0] getBBox] yMin] / double($units)}]
+set lower_top [expr {[[[$block findInst u_slice2] getBBox] yMax] / double($units)}]
+set channel_y [expr {($upper_bottom + $lower_top) / 2}]
+foreach side {west east} {
+    set xs {}
+    dict for {name pin_side} $slice_sides {
+        if {$pin_side ne $side} continue
+        set iterm [[$block findInst $name] findITerm core_clk]
+        lappend xs [lindex [centre_um [$iterm getBBox]] 0]
+    }
+    dict set branch_x $side [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+}
+set hub_x [expr {([dict get $branch_x west] + [dict get $branch_x east]) / 2}]
+set trunk_points [list [list $port_x 2] [list $port_x $channel_y] \
+    [list [expr {($port_x + $hub_x) / 2}] $channel_y] [list $hub_x $channel_y]]
+set branch_points [list west [list [dict get $branch_x west] $channel_y] east [list [dict get $branch_x east] $channel_y]]
+puts "trunk points $trunk_points, branch points $branch_points"
+
 foreach {name variable} {TRUNK_BUFFER trunk_buffer TRUNK_POINTS trunk_points} {
     if {[info exists ::env($name)]} {
         set $variable $::env($name)
     }
 }
-set units [$block getDbUnitsPerMicron]
 set master [[ord::get_db] findMaster $trunk_buffer]
 proc place_clock_buffer {name input x y} {
     global block master units
@@ -181,16 +209,17 @@ estimate_parasitics -placement
 # Balance. The tree below the root has no view of the slices' branches, and with named
 # nets it does not balance gated against free registers, so each slice branch and each
 # branch that leaves the root is delayed until the mean arrival of its registers meets
-# that of the latest branch. A partition's registers count with the mean internal
-# latency that its views were written with.
+# that of the latest branch. A partition's registers count with the middle of their
+# least and greatest internal latency, so that the top's registers land inside the
+# partition's own spread rather than at its mean, which lies below the middle.
 proc view_latency_ps {design corner} {
     set channel [open build/$design/views/${design}_$corner.latency]
-    set mean [lindex [read $channel] 0]
+    lassign [read $channel] mean least greatest
     close $channel
-    if {![string is double -strict $mean]} {
-        error "view_latency_ps: no mean latency for $design at $corner"
+    if {![string is double -strict $least] || ![string is double -strict $greatest]} {
+        error "view_latency_ps: no least and greatest latency for $design at $corner"
     }
-    return $mean
+    return [expr {($least + $greatest) / 2}]
 }
 
 # register and macro clock pins below a net, through buffers, inverters and clock gates

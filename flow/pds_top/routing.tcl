@@ -20,11 +20,12 @@ set route_iterations 6
 # resizer warns that repeaters add delay on this kit's wires (RSZ-0065).
 set max_transition_ps 320
 set max_wire_length_um 150
+set wire_repeater_strength x6f
 
 # Hold margin of the timing ECO. It covers the difference between the flow's
 # extraction and sign-off's, under 1 ps at FF on the first route, and keeps the ECO
 # from buffering hundreds of endpoints that sign-off passes.
-set eco_hold_margin_ps 4
+set eco_hold_margin_ps 6
 
 # The core reset's pin is drawn square like the clock's, and left so it broke Rect Only
 # on M5 where its wire joins it, so it is trimmed the same way.
