@@ -23,8 +23,8 @@ set max_wire_length_um 150
 set wire_repeater_strength x6f
 
 # Hold margin of the timing ECO. It covers the difference between the flow's
-# extraction and sign-off's, under 1 ps at FF on the first route, and keeps the ECO
-# from buffering hundreds of endpoints that sign-off passes.
+# extraction and sign-off's: at 4 ps, sign-off read one event input 1.5 ps short at SS
+# on the second route. Much more buffers hundreds of endpoints that sign-off passes.
 set eco_hold_margin_ps 6
 
 # The core reset's pin is drawn square like the clock's, and left so it broke Rect Only
