@@ -58,6 +58,7 @@
   "bench": {
     "top": "pds_tb",
     "files": [
+      "tb/pds_tb_sizes.sv",
       "tb/pds_tb_model.sv",
       "tb/pds_tb_traffic.sv",
       "tb/pds_tb.sv"

@@ -53,6 +53,7 @@
       "rtl/pds_top_queue.sv",
       "rtl/pds_top_reset.sv",
       "rtl/pds_top.sv",
+      "tb/pds_tb_sizes.sv",
       "tb/pds_tb_model.sv",
       "tb/pds_tb_traffic.sv",
       "tb/pds_tb.sv"

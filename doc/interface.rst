@@ -23,7 +23,7 @@ before ``b`` when ``b - a``, taken as a signed 32-bit number, is positive.
 
 Each open connection has a base (the oldest PSN not yet acknowledged) and a next
 PSN (one past the newest packet recorded). The outstanding PSNs are base to
-next - 1, at most ``PSN_WINDOW`` of them. ``PSN_WINDOW`` is 128 in this revision.
+next - 1, at most ``PSN_WINDOW`` of them. ``PSN_WINDOW`` is 160 in this revision.
 A SACK bitmap covers 64 PSNs, so an ACK near the end of a full window can carry
 bits for PSNs that have not been sent yet. Those bits are ignored, and a PSN
 sent later is outstanding like any other.

@@ -4,7 +4,7 @@ from dataclasses import dataclass, field
 
 # sizes
 PSN_MASK = 0xFFFFFFFF
-PSN_WINDOW = 128
+PSN_WINDOW = 160
 SACK_BITS = 64
 TRACKER_ENTRIES = 8
 MAX_WORK_REQUESTS = 7

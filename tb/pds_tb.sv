@@ -1282,7 +1282,7 @@ module pds_tb;
       start = 32'h7fff_fff0;
 
       // WINDOW PSNs in six work requests fill the window
-      size = WINDOW / 5;
+      size = WINDOW / 6;
       send_work(conn, start, size, 1, 12'h155);
       for (int k = 1; k < 5; k++) begin
         send_work(conn, start + size * k, size);
@@ -1508,11 +1508,13 @@ module pds_tb;
           send_tx(tx_word(conn, start + sent, sent == 0, sent == total - 1, sent == 0, 12'h2e5));
           sent++;
           idle = 0;
-        end else if (sent < total) begin
+        end else if (sent < total && tx_queue.size() == 0) begin
+          // Only waits for window room count, since the other cases of the
+          // fork can keep the shared transmit queue busy for longer.
           idle++;
           if (idle > 3000) begin
-            fail($sformatf("transmit engine waited 3000 cycles at packet %0d, latest window update base %h", sent + 1,
-                           seen_base));
+            fail($sformatf("transmit engine waited 3000 cycles for window room at packet %0d, latest window update base %h",
+                           sent + 1, seen_base));
             bench_fail(first_error);
           end
         end
@@ -1670,7 +1672,7 @@ module pds_tb;
 
       conn   = 'h0e6;
       start  = 32'h0b00_0010;
-      counts = '{9, 20, 45, 63, 64, 77, 88, 102, 118, 127, 128};
+      counts = '{9, 20, 45, 63, 64, 77, 88, 102, 118, 127, 128, 129, 140, 150, 159, 160};
       foreach (counts[i]) begin
         int count;
         int reach;
@@ -4104,7 +4106,7 @@ module pds_tb;
     // the expected outputs, so the bench model is off.
     task run_vectors();
       string files[$];
-      files = '{"back_to_back", "sack_wrap", "refusal", "nack", "unreachable", "formats", "registers"};
+      files = '{"back_to_back", "sack_wrap", "refusal", "nack", "unreachable", "formats", "registers", "wide_window"};
       max_cycles = 60000;
       model_on       = 0;
       polite_percent = 0;

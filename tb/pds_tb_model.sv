@@ -6,7 +6,7 @@ package pds_tb_model_pkg;
   localparam int CONNS = 1024;
   localparam int VALUES = 4096;
   localparam int RING = 1024;
-  localparam int WINDOW = 128;
+  localparam int WINDOW = pds_tb_sizes_pkg::PSN_WINDOW;
   localparam int NEVER = 32'h7fff_ffff;
 
   // An event transferred this many cycles ago has been served by its slice. The

@@ -1,6 +1,7 @@
 # Reference model against outcomes worked out by hand from the interface specification
 
 import pathlib
+import random
 import re
 
 import pytest
@@ -242,6 +243,74 @@ def test_stale_sack_before_the_base_of_a_full_window_is_ignored(block):
     # bits 0 to 46 are PSNs 0x121 to 0x14F, before the base
     ack(block, conn, 0x120, sack=(1 << 64) - 1)
     assert (state.base, state.received) == (0x161, 0)
+
+
+def test_sack_bits_across_offset_128(block):
+    conn = 0x02A
+    request(block, conn, 0, 32, open_flag=True)
+    for first in range(32, PSN_WINDOW, 32):
+        request(block, conn, first, 32)
+    # bit i of an ACK at 96 names offset 97 + i, so bits 30 to 32 are offsets 127 to 129
+    sack = ((1 << 64) - 1) & ~(0b111 << 30)
+    result = ack(block, conn, 96, sack=sack)
+    state = connection(block, conn)
+    assert state.base == 96
+    assert state.received == ((1 << 64) - 2) & ~(0b111 << 31)
+    assert retransmits(result) == [(conn, 96, WINDOW)]
+    assert retransmits(nack(block, conn, 128)) == [(conn, 128, NACK)]
+    assert nack(block, conn, 126).drop == "DROP_ACK"
+    assert nack(block, conn, 130).drop == "DROP_ACK"
+
+
+def test_psn_161_refuses_its_request_after_160_are_recorded(block):
+    conn = 0x02B
+    request(block, conn, 0, 32, open_flag=True, peer=0x02B)
+    for first in range(32, 128, 32):
+        request(block, conn, first, 32)
+    request(block, conn, 128, 40)
+    assert connection(block, conn).next == PSN_WINDOW
+    assert counters(block)["DROP_REFUSED"] == 8
+    assert tx(block, conn, PSN_WINDOW, first=True, last=True).drop == "DROP_REFUSED"
+    result = ack(block, conn, PSN_WINDOW)
+    assert completions(result) == [(conn, seq, OK, 0x02B) for seq in range(4)] + [(conn, 4, REFUSED, 0x02B),
+                                                                                   (conn, 5, REFUSED, 0x02B)]
+
+
+def test_advance_of_130_brings_sack_bits_down_from_the_upper_offsets(block):
+    conn = 0x02C
+    request(block, conn, 0, PSN_WINDOW, open_flag=True)
+    # an ACK at 130 names offsets 131 to 159 with bits 0 to 28, and 134 stays missing
+    sack = ((1 << 29) - 1) & ~(1 << 3)
+    result = ack(block, conn, 130, sack=sack)
+    state = connection(block, conn)
+    assert (state.base, state.received) == (130, ((1 << 29) - 1) << 1 & ~(1 << 4))
+    assert retransmits(result) == [(conn, 130, WINDOW)]
+    assert retransmits(nack(block, conn, 134)) == [(conn, 134, NACK)]
+    assert completions(ack(block, conn, 134)) == []
+    assert state.base == 134
+
+
+def test_stored_bitmap_reaches_no_further_than_the_sack_field():
+    # The base always reaches the cumulative ACK, and SACK bits name at most 64
+    # PSNs past it, so no op can leave a mark beyond offset 64.
+    generator = random.Random(160)
+    block = Block()
+    conn = 0x02D
+    request(block, conn, 0, 1, open_flag=True)
+    state = connection(block, conn)
+    deepest = 0
+    for _ in range(3000):
+        room = PSN_WINDOW - state.outstanding()
+        if room and generator.random() < 0.5:
+            request(block, conn, state.next, generator.randint(1, min(room, 40)))
+        else:
+            cumulative = (state.base + generator.randint(-70, state.outstanding() + 2)) & 0xFFFFFFFF
+            ack(block, conn, cumulative, sack=generator.getrandbits(64))
+        while len(state.tracker) >= 7:
+            ack(block, conn, state.next)
+        assert state.received < 1 << 65
+        deepest = max(deepest, state.received.bit_length() - 1)
+    assert deepest == 64
 
 
 def test_psn_gap_refuses_the_request_part_way(block):
@@ -537,6 +606,10 @@ def test_completion_sequence_wraps(block):
 
 
 # directed cases
+
+def test_bench_sizes_match_the_generator():
+    assert (REPOSITORY / "tb" / "pds_tb_sizes.sv").read_text() == gen_cases.bench_sizes()
+
 
 def test_cases_match_the_generator():
     generated = gen_cases.generate()
