@@ -75,7 +75,8 @@
       "+test=stall",
       "+test=entropy",
       "+test=vec",
-      "+test=blacklist"
+      "+test=blacklist",
+      "+test=window"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1356,8 +1356,13 @@ module pds_tb;
       send_ack(ack_word(conn, start + 7));
       wait_conn(conn);
 
-      // refused with nothing older: completes at once
+      // Refused with nothing older, it completes at once, with no later event
+      // on the connection to retire it.
       send_work(conn, start + 9, 1);
+      wait_served(conn);
+      check(model.want_cpl[conn].size() == 0,
+            $sformatf("completion of a request of conn %0d refused at its first packet with nothing outstanding still missing %0d cycles later",
+                      conn, SERVED_AFTER + 20));
       send_work(conn, start + 7, 2);
       wait_served(conn);
       send_ack(ack_word(conn, start + 9));
@@ -1386,6 +1391,10 @@ module pds_tb;
         end
         send_work(conn, start + 7, 1);
       end
+      wait_served(conn);
+      check(model.want_cpl[conn].size() == 0,
+            $sformatf("completions of requests of conn %0d refused at their first packet still missing %0d cycles after the last",
+                      conn, SERVED_AFTER + 20));
 
       // normal requests across the wrap
       for (int k = 1; k < 7; k++) begin
@@ -1832,6 +1841,178 @@ module pds_tb;
       check(model.seq_next['h3d2] < 16, "bench: the completion sequence did not wrap");
       expect_count(0, DROP_REFUSED, 80, "refusals on every tracker entry and at every place of a completion run");
       group_done("PSN wrap, SACK, window, refusals, stale ACK, long work request, SACK reach, refusals in runs, unfinished request");
+      finish_run();
+    endtask
+
+    // -------------------------------------------------------------------------
+    // a window of PSN_WINDOW (160) across both bitmap macros (slice 0)
+    // -------------------------------------------------------------------------
+
+    // SACK field of an ACK at base + at with every offset up to base + at + 64
+    // marked received except the holes
+    function bit [63:0] sack_except(int at, int holes[$]);
+      bit [63:0] sack;
+      sack = '1;
+      foreach (holes[i]) begin
+        if (holes[i] > at && holes[i] <= at + 64) begin
+          sack[holes[i] - at - 1] = 0;
+        end
+      end
+      return sack;
+    endfunction
+
+    // NACKs for the given offsets from base, each with its own entropy value
+    task nack_offsets(int conn, bit [31:0] base, int offsets[$], inout bit [15:0] entropy);
+      foreach (offsets[i]) begin
+        send_ack(nack_word(conn, base + offsets[i], entropy));
+        entropy++;
+      end
+    endtask
+
+    // Four requests of 32 fill offsets 0 to 127, and a fifth of 40 packets
+    // records offsets 128 to 159 before its packet at base + 160 refuses it.
+    // An ACK at offset 96 then names offsets 97 to 159 in its SACK field, with
+    // holes at 127, 128 and 129 on both sides of the macro boundary and at 150
+    // and 159. The shift by 96 must put every hole and mark at its new offset,
+    // which the NACKs around them and the cumulative ACKs through them show.
+    task window_straddle(int conn, bit [31:0] start, bit [15:0] entropy);
+      int holes[$];
+      int offsets[$];
+
+      send_work(conn, start, 32, 1, 12'(conn));
+      for (int k = 1; k < 4; k++) begin
+        send_work(conn, start + 32 * k, 32);
+      end
+      send_work(conn, start + 128, 40);
+      send_work(conn, start + WINDOW, 1);
+      wait_served(conn);
+      check(model.next[conn] == start + WINDOW && model.tracker[conn].size() == 6,
+            $sformatf("bench: window straddle on conn %0d did not fill the window", conn));
+
+      holes = '{127, 128, 129, 150, 159};
+      send_ack(ack_word(conn, start + 96, sack_except(96, holes)));
+      offsets = '{126, 127, 128, 129, 130, 149, 150, 151, 158, 159};
+      nack_offsets(conn, start, offsets, entropy);
+      offsets = '{97, 128, 129, 130, 160};
+      foreach (offsets[i]) begin
+        send_ack(ack_word(conn, start + offsets[i]));
+      end
+      wait_conn(conn);
+    endtask
+
+    // Advances of 128, 130 (with SACK bits from offsets 131 to 159 coming down
+    // to 1 to 29), 159 and 160, each from a full window of five requests.
+    task window_advances(int conn, bit [31:0] start, bit [15:0] entropy);
+      bit [31:0] base;
+      int        holes[$];
+      int        offsets[$];
+
+      for (int k = 0; k < 5; k++) begin
+        send_work(conn, start + 32 * k, 32, k == 0, 12'(conn));
+      end
+      wait_served(conn);
+      send_ack(ack_word(conn, start + 128));
+      wait_conn(conn);
+
+      for (int k = 5; k < 9; k++) begin
+        send_work(conn, start + 32 * k, 32);
+      end
+      wait_served(conn);
+      base  = start + 128;
+      holes = '{134, 148, 159};
+      send_ack(ack_word(conn, base + 130, sack_except(130, holes)));
+      offsets = '{131, 132, 133, 134, 135, 147, 148, 149, 158, 159};
+      nack_offsets(conn, base, offsets, entropy);
+      offsets = '{134, 135, 148, 149, 160};
+      foreach (offsets[i]) begin
+        send_ack(ack_word(conn, base + offsets[i]));
+      end
+      wait_conn(conn);
+
+      // the last PSN of the window left alone
+      base += WINDOW;
+      for (int k = 0; k < 5; k++) begin
+        send_work(conn, base + 32 * k, 32);
+      end
+      wait_served(conn);
+      send_ack(ack_word(conn, base + WINDOW - 1, 64'd1));
+      offsets = '{WINDOW - 2, WINDOW - 1};
+      nack_offsets(conn, base, offsets, entropy);
+      send_ack(ack_word(conn, base + WINDOW));
+      wait_conn(conn);
+
+      // the whole window in one advance, SACK bits all past next
+      base += WINDOW;
+      for (int k = 0; k < 5; k++) begin
+        send_work(conn, base + 32 * k, 32);
+      end
+      wait_served(conn);
+      send_ack(ack_word(conn, base + WINDOW, '1));
+      wait_conn(conn);
+    endtask
+
+    // A timer expiry retransmits the oldest eight PSNs not marked received, so
+    // after an ACK whose SACK bits came down from the upper offsets, its run
+    // shows where the shift put each hole. The third connection has more
+    // than eight holes, so its run stops on the far side of offset 128.
+    task window_timer();
+      int        conns[$];
+      int        ats[$];
+      int        holes[3][$];
+      int        spacing[$];
+      bit [31:0] start;
+
+      conns = '{'h0b0, 'h0b1, 'h0b2};
+      ats   = '{96, 130, 100};
+      holes[0] = '{127, 128, 129, 150, 159};
+      holes[1] = '{134, 148, 159};
+      holes[2] = '{122, 124, 126, 128, 130, 132, 134, 136, 138};
+      foreach (conns[i]) begin
+        start = 32'h0b00_0000 * (i + 1) + 32'h0000_0013 * i;
+        spacing.push_back(0);
+        for (int k = 0; k < 5; k++) begin
+          send_work(conns[i], start + 32 * k, 32, k == 0, 12'(conns[i]));
+        end
+      end
+      wait_sent();
+      cycles(SERVED_AFTER + 20);
+      foreach (conns[i]) begin
+        send_ack(ack_word(conns[i], model.base[conns[i]] + ats[i], sack_except(ats[i], holes[i])));
+      end
+      wait_quiet(20);
+
+      reg_write(slice_reg(0, 'h4), 1);
+      reg_write(slice_reg(0, 'h0), 2);
+      watch_expiries(conns, 1, spacing, 0, 4000);
+      set_slices('h0, 0);
+      foreach (conns[i]) begin
+        send_ack(ack_word(conns[i], model.next[conns[i]]));
+      end
+      wait_quiet(50);
+      reg_write(slice_reg(0, 'h4), DEF_RTO);
+    endtask
+
+    task run_window();
+      max_cycles = 30000;
+      power_up();
+      polite_percent    = 20;
+      cpl_ready_percent = 85;
+      rtx_ready_percent = 85;
+      ent_ready_percent = 70;
+      set_slices('h0, 0);
+
+      fork
+        window_straddle('h0a3, 32'h0012_3440, 16'h0600);
+        window_straddle('h0a4, 32'hffff_ff6b, 16'h0640);
+        window_advances('h0a5, 32'h0004_5600, 16'h0680);
+        window_advances('h0a6, 32'h7fff_ffd1, 16'h06c0);
+      join
+      expect_count(0, DROP_REFUSED, 18, "refusals at base + 160");
+      group_done("full window of 160, SACK bits across offset 128, advances of 128 to 160 and window updates");
+
+      rtx_ready_percent = 100;
+      window_timer();
+      group_done("timer runs after SACK bits came down from the upper offsets");
       finish_run();
     endtask
 
@@ -3414,7 +3595,146 @@ module pds_tb;
 
       merge_order();
       group_done("round-robin merge of completions and retransmit requests");
+      reports_one_bank();
+      group_done("path reports of all four slices stalled at one bank, none lost or doubled");
       finish_run();
+    endtask
+
+    // REPORT_COUNT read without a model check
+    task read_reports(output int reports);
+      ahb_res_t result;
+      ahb_access(0, A_REPORTS, 0, 3'd2, 1, result);
+      check(!result.error && !result.abandoned, "AHB read of REPORT_COUNT failed");
+      reports = result.rdata;
+    endtask
+
+    // NACKs sent as fast as the ACK port takes them, and the cycles that took
+    task nack_burst(bit [127:0] words[$], output int taken);
+      int start;
+      int earlier;
+      int waited;
+      start   = cycle;
+      earlier = ack_sent;
+      foreach (words[k]) begin
+        send_ack(words[k]);
+      end
+      waited = 0;
+      while (ack_sent - earlier < words.size()) begin
+        @(posedge core_clk);
+        waited++;
+        if (waited > 5000) begin
+          bench_fail("report intake: NACK burst not accepted in 5000 cycles");
+        end
+      end
+      taken = cycle - start;
+    endtask
+
+    // Path reports of all four slices stalled at the path monitor's intake.
+    // The ports offer no ready for the intake, so every NACK names a value of
+    // failure-table bank 0, which takes one report in two cycles while the ACK
+    // port brings up to one NACK a cycle. The intake fills, the merge and the
+    // slices' report queues back up, and the slices stop serving NACKs. A
+    // burst spread over the four banks first gives the rate without the stall.
+    // With BLACKLIST_THRESHOLD 4, each value of set A gets one report from
+    // every slice and each of set B one from three, so a lost or doubled
+    // report moves CLEAN_COUNT. A fourth report then blacklists set B too.
+    task reports_one_bank();
+      localparam int VALUES_PER_SET = 48;
+      int         conns[4];
+      bit [31:0]  psn[4];
+      bit [127:0] words[$];
+      int         clean_before;
+      int         clean;
+      int         reports_before;
+      int         reports;
+      int         spread_cycles;
+      int         bank_cycles;
+      int         stalled_before;
+      int         total;
+      int         saved_polite;
+      int         saved_gap;
+
+      cpl_ready_percent = 100;
+      rtx_ready_percent = 100;
+      wait_quiet(20);
+      for (int v = 'hc00; v < 'hf00; v++) begin
+        if (model.fail_upper[v] != 0) begin
+          bench_fail($sformatf("bench: report intake: value %h already has NACK reports", v));
+        end
+      end
+      reg_write(A_AGING, 0);
+      reg_write(A_THRESHOLD, 4);
+      for (int s = 0; s < 4; s++) begin
+        conns[s] = s * 256 + 'h7e;
+        psn[s]   = 32'h0d00_0000 * (s + 1);
+        if (model.is_open[conns[s]]) begin
+          bench_fail($sformatf("bench: report intake: connection %0d is already open", conns[s]));
+        end
+        send_work(conns[s], psn[s], 16, 1, 12'(conns[s]));
+      end
+      wait_sent();
+      cycles(SERVED_AFTER + 20);
+      read_clean(clean_before);
+      read_reports(reports_before);
+      saved_polite   = polite_percent;
+      saved_gap      = gap_percent;
+      polite_percent = 0;
+      gap_percent    = 0;
+
+      // the same count of NACKs spread over the four banks, once per value
+      for (int k = 0; k < 2 * VALUES_PER_SET; k++) begin
+        words.push_back(nack_word(conns[k % 4], psn[k % 4] + (k / 4) % 16, 16'h0c00 + 16'(k)));
+      end
+      nack_burst(words, spread_cycles);
+      wait_quiet(50);
+
+      // sets A (0xd00 up) and B (0xe00 up), every value in bank 0
+      words.delete();
+      for (int v = 0; v < VALUES_PER_SET; v++) begin
+        for (int s = 0; s < 4; s++) begin
+          words.push_back(nack_word(conns[s], psn[s] + (v + s) % 16, 16'h0d00 + 16'(4 * v)));
+        end
+        for (int s = 0; s < 4; s++) begin
+          if (s != v % 4) begin
+            words.push_back(nack_word(conns[s], psn[s] + (v + s + 7) % 16, 16'h0e00 + 16'(4 * v)));
+          end
+        end
+      end
+      stalled_before = ack_stalled;
+      nack_burst(words, bank_cycles);
+      wait_quiet(100);
+      note($sformatf("report intake: %0d NACKs over four banks in %0d cycles, %0d to bank 0 in %0d cycles, ACK port waited %0d cycles",
+                     2 * VALUES_PER_SET, spread_cycles, words.size(), bank_cycles, ack_stalled - stalled_before));
+      check(bank_cycles * 2 * VALUES_PER_SET >= words.size() * spread_cycles * 3 / 2,
+            "bench: NACKs to one bank went in less than 1.5 times slower than spread ones, so the report intake never held them");
+
+      total = 2 * VALUES_PER_SET + words.size();
+      read_reports(reports);
+      check(16'(reports - reports_before) == total, $sformatf("REPORT_COUNT rose by %0d over %0d NACKs", 16'(reports - reports_before),
+                                                              total));
+      read_clean(clean);
+      check(clean == clean_before - VALUES_PER_SET,
+            $sformatf("CLEAN_COUNT %0d after sets of 4 and 3 reports per value at BLACKLIST_THRESHOLD 4, expected %0d", clean,
+                      clean_before - VALUES_PER_SET));
+
+      words.delete();
+      for (int v = 0; v < VALUES_PER_SET; v++) begin
+        words.push_back(nack_word(conns[v % 4], psn[v % 4] + v % 16, 16'h0e00 + 16'(4 * v)));
+      end
+      nack_burst(words, bank_cycles);
+      wait_quiet(50);
+      read_clean(clean);
+      check(clean == clean_before - 2 * VALUES_PER_SET,
+            $sformatf("CLEAN_COUNT %0d after a fourth report to each value of set B, expected %0d", clean,
+                      clean_before - 2 * VALUES_PER_SET));
+
+      polite_percent = saved_polite;
+      gap_percent    = saved_gap;
+      for (int s = 0; s < 4; s++) begin
+        send_ack(ack_word(conns[s], psn[s] + 16));
+      end
+      wait_quiet(50);
+      reg_write(A_THRESHOLD, DEF_THRESHOLD);
     endtask
 
     // EVT_COUNT of every slice, read without a model check, because events
@@ -4153,6 +4473,7 @@ module pds_tb;
       "entropy":     runs.run_entropy();
       "blacklist":   runs.run_blacklist();
       "vec":         runs.run_vectors();
+      "window":      runs.run_window();
       default:       bench_fail($sformatf("unknown test %s", test_name));
     endcase
   end
