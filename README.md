@@ -36,8 +36,8 @@ figures are in `runs/signoff.csv`.
 | Events accepted, both ports | at least 1,600 per kcycle | 1,641 | bench `+test=workload` in every whole run |
 | Events of the lowest slice | at least 400 per kcycle | 408 | same |
 | NACK to retransmit request | at most 9 cycles | 8 | bench `+test=retransmit` |
-| RTL coverage, all runs | at least 90% of lines and branches | top 99.6% and 98.5% (CI run at 0c1719c); slice 100% and 98.9%; path monitor 100% and 98.5% | signoff coverage |
-| Mutants caught, own draw (all, control) | 26 of 30, 14 of 20 | top 29 of 30, 19 of 20 (CI run at 0c1719c); slice 26 of 30, 20 of 20; path monitor 29 of 30, 19 of 20 | signoff mutants |
+| RTL coverage, all runs | at least 90% of lines and branches | top 99.6% and 98.7%, slice 100% and 99.2% (runs at 48cbbf3, window 160); path monitor 100% and 98.5% (window 128) | signoff coverage |
+| Mutants caught, own draw (all, control) | 26 of 30, 14 of 20 | top 29 of 30, 19 of 20, slice 26 of 30, 20 of 20 (runs at 48cbbf3, window 160); path monitor 29 of 30, 19 of 20 (window 128) | signoff mutants |
 | Control outputs after reset, four-state | none unknown | none unknown (Icarus, from all-X registers) | `scripts/xprop.py` in pytest |
 | Setup at SS, signed off | at least 0 | top -0.072 ns (missed: `scan_in[16]` to the path monitor, 3 endpoints); slice +0.0015 ns; path monitor +0.124 ns | whole sign-off runs |
 | Hold at FF (and at SS, TT), signed off | at least 0 | top +0.0050 ns at FF, +0.0045 ns at TT, -0.0015 ns at SS (missed: `tx_evt_data[43]`, 1 endpoint); slice +0.0064 ns; path monitor +0.0058 ns | same |
@@ -82,9 +82,9 @@ Closed at this commit:
 
 - Specification, plan, design review and models (`doc/`, `model/`), and the
   RTL of every level at full size, frozen.
-- Top-level testbench: eleven runs, about 6 s together, passing at every level.
+- Top-level testbench: twelve runs, about 6 s together, passing at every level.
   The partitions' own draws catch 26 (slice) and 29 (path monitor) of 30, and
-  `tests/test_bench_faults.py` plants 15 faults that the bench's checks must
+  `tests/test_bench_faults.py` plants 19 faults that the bench's checks must
   catch.
 - Both partitions routed and signed off: SIGNOFF PASS for `pds_slice` and
   `pds_pathmon` on the rebuilt layouts.
@@ -132,12 +132,23 @@ Known weaknesses:
   400. Bursts of 4 events per slice and port drop the total to 1,532 per
   kcycle. The committed workload uses seed 1 and bursts of at most 2.
 - Mutants that survive: at the top, two in the configuration bus
-  (`pds_top_cfg`) that change nothing seen at a port; in the slice's draw,
-  mutants 4, 12, 21 and 22. Mutant 4 holds the ACK ingress ready low for one
-  more cycle, which the interface does not time. Mutants 12, 21 and 22 need
-  states (a bitmap bit beyond offset 96 set, or tracker entries behind the
-  base while packets are outstanding) that no legal input was found to reach,
-  though none of the four is proved equivalent.
+  (`pds_top_cfg`) that change nothing seen at a port; in the slice's draw at
+  window 160, mutants 4, 13, 21 and 22, none proved equivalent. Mutant 4 holds
+  the ACK ingress ready low for one more cycle, which the interface does not
+  time. The others need states that no input reaches. The base always reaches
+  the cumulative ACK and SACK bits name at most 64 PSNs past it, so the stored
+  bitmap never holds a mark beyond offset 64 (`tests/test_ref.py` checks this
+  on the model), and the upper bitmap macro (offsets 128 to 159) and offsets
+  65 to 127 of the lower one are only ever written with zeros. A timer run's
+  eight PSNs then all lie below offset 73, and the scanner never reads the
+  bit that mutant 13 inverts (99). Mutant 21 swaps the op kind in the
+  rewritten-entry term of the fourth tracker entry. On an ACK that matters
+  only if the newest closed request's last PSN is not next - 1, and on a
+  refused transmit only if older entries are already done, which the ACK
+  that made them done would have completed. Mutant 22 changes which entries
+  a transmit op may move past, and a transmit op never advances the base.
+  The proof cannot rule these out because it takes the macros' read data as
+  free inputs.
 - The bench cannot prove from the ports that a late unreachable notice really
   arrived after the reopening of its connection (case P2), and it does not
   check that pending walks are served lowest connection first. The window,
@@ -177,7 +188,7 @@ lists the three limits as pending in `signoff/pending`.
 |---|---|
 | `rtl/` | SystemVerilog of every level, one module per file |
 | `sim/models/` | simulation models of the SRAM macros and the clock-gate cells |
-| `tb/` | self-checking top-level testbench (eleven runs) and the scan shift bench (`tb/scan/`) |
+| `tb/` | self-checking top-level testbench (twelve runs) and the scan shift bench (`tb/scan/`) |
 | `model/` | Python reference model, vector generator and the two Murphi models |
 | `tests/` | pytest of the reference model and of every own check, each with a bad input; `tests/cases/` holds the generated vectors and the checks' own cases |
 | `constraints/` | SDC of each level by mode (`func`, `shift`) |
