@@ -58,6 +58,7 @@
   "bench": {
     "top": "pds_tb",
     "files": [
+      "tb/pds_tb_sizes.sv",
       "tb/pds_tb_model.sv",
       "tb/pds_tb_traffic.sv",
       "tb/pds_tb.sv"
@@ -78,7 +79,8 @@
       "+test=stall",
       "+test=entropy",
       "+test=vec",
-      "+test=blacklist"
+      "+test=blacklist",
+      "+test=window"
     ]
   },
   "spec": "doc/interface.rst",

@@ -53,6 +53,7 @@
       "rtl/pds_top_queue.sv",
       "rtl/pds_top_reset.sv",
       "rtl/pds_top.sv",
+      "tb/pds_tb_sizes.sv",
       "tb/pds_tb_model.sv",
       "tb/pds_tb_traffic.sv",
       "tb/pds_tb.sv"
@@ -74,7 +75,8 @@
       "+test=stall",
       "+test=entropy",
       "+test=vec",
-      "+test=blacklist"
+      "+test=blacklist",
+      "+test=window"
     ]
   },
   "spec": "doc/interface.rst",
