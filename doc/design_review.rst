@@ -54,7 +54,7 @@ covering run has not been made yet say so.
      - Outlines corrected from the first synthesis would put the final revision at about 66% with scan flops and hold buffers, far over 54%.
      - serious
      - Outlines are sized for the final revision after scan and hold buffers, and scan flops are swapped in at the floorplan.
-     - floorplan check (``scripts/check_floorplan.py``) at placement. The placement with the final drop's logic is not run yet.
+     - floorplan check (``scripts/check_floorplan.py``) at placement. The placement with the final drop's logic is not run yet. The routed first revision showed that the fix fell short (F2).
    * - R8
      - Fast retransmits in the maintenance slot starved the timer sweep and reached their decision at cycle 9 to 18.
      - serious
@@ -74,7 +74,7 @@ covering run has not been made yet say so.
      - With every top strap taken as a feed, neither level measured the lateral drop along M6 and M7.
      - minor
      - Each level is fed where the level above joins it.
-     - IR runs of each level: fed where the top's M7 straps cross their M6 pins (``signoff/feeds``), the slice measured 0.63% and the path monitor 0.73%. The top measured 2.35% (VDD, at the path monitor) against its 1.0% share, still fed over all of its M7 straps, and ``make ir-sum`` adds the levels to 2.99% (``runs/partition_feed_points.rst``).
+     - IR runs of each level: fed where the top's M7 straps cross their M6 pins (``signoff/feeds``), the slice measured 0.63% and the path monitor 0.73%. The top measured 2.35% (VDD, at the path monitor) against its 1.0% share, still fed over all of its M7 straps, and ``make ir-sum`` adds the levels to 2.99% (``runs/partition_feed_points.rst``). The top's own feed is not built yet (F4).
    * - R12
      - Partition status could not be read back over the configuration bus.
      - minor
@@ -110,3 +110,86 @@ covering run has not been made yet say so.
      - serious
      - Each output queue holds two ops' worst case (completion and retransmit queues of 4 runs, report queue of 2).
      - pipeline model (``make model``, planted fault "completion queue of 3"), bench:unreachable (walk under load, 2,000-cycle bound of the bench's own)
+
+Faults of the first full pass
+-----------------------------
+
+Running every level through routing and sign-off for the first time exposed
+five faults that the plan had not foreseen. They are kept in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - At ``PSN_WINDOW`` 128, ``u_bitmap_hi_ram`` was held in the netlist by a keep attribute and never read, so a macro of every slice served no function.
+     - serious
+     - ``PSN_WINDOW`` is 160. ``u_bitmap_lo_ram`` holds offsets 0 to 127 and bits 31:0 of ``u_bitmap_hi_ram`` hold offsets 128 to 159, and the keep attributes are gone.
+     - bench:window, being added and not yet run on this branch (SACK bits on both sides of offset 128, a full window of 160 with the 161st PSN refused, base advances that shift bits from the upper macro into the lower, window updates across the boundary).
+   * - F2
+     - R7 did not hold. The routed first revision of the slice had 24,114 cells against 20,127 at synthesis, 3,348 of them hold buffers, which puts the final revision at about 57% in the 105.03 um core against 54%.
+     - serious
+     - The slice's core is 108.27 um (die 110.43 um). Hold buffers are cut at their cause. Scan chains are stitched after the clock tree and grouped by clock leaf, so a shift step needs a hold buffer only where a chain changes leaf, and gated branches and macros that land late are moved up the tree.
+     - The slice's layout figures (``make layout-figures-pds_slice``, utilization at most 54%) at window 160 with the final drop, not yet run.
+   * - F3
+     - The top's sign-off on the partitions' timing views found -72 ps at SS on the path monitor's scan inputs and passed its report intake at +62 ps, where flat timing gave -193 ps and -72 ps. The views had been written without the extracted wires, so the slice's mean internal latency read 205 ps instead of 258 ps at SS. Port budgets of half the period did not match the top's measured wires, and the report path from a slice to the path monitor needs 1,263 ps at SS against the 1,176 ps period.
+     - serious
+     - The views are written from the extraction read back as SPEF. The top's scan ports keep a 100 ps budget in ``func``, where the chains are idle. A register stage with a two-entry skid buffer is being added on the report path at the merge's output in the top. Partition budgets come from the top's measured wires (``scripts/port_budgets.py``), and the proposed figures are not in the partitions' constraints yet.
+     - Flat timing (``make flat-timing``) on the next full build, not yet run. On the first pass's databases with the new scan budget, flat setup at SS was -72 ps with 14 endpoints left, all at the report intake (``runs/views_against_flat.rst``).
+   * - F4
+     - The top's static drop was 2.35% on VDD at the path monitor against its 1.0% share. The solver brings a partition's current in at the centre of each M6 pin, so most of the drop lies along the path monitor's own M6 pins, and the top was fed over all of its M7 straps. R11 had not been built.
+     - serious
+     - Each partition is fed where the top's M7 straps cross its M6 pins, written from the top's layout by ``scripts/feed_points.py``, and ``scripts/ir_sum.py`` adds the levels at each instance against 3%. Straps over each partition's centre line in the top's grid are in progress.
+     - ``make ir-sum`` and the top's whole sign-off, not yet run at the new outline. On the first pass's layouts the slice read 0.63% and the path monitor 0.73% at their feed points, and the sum reached 2.99% (``runs/partition_feed_points.rst``).
+   * - F5
+     - The workload's throughput depended on the seed. Seeds 16 and 17 gave 398 and 395 events per kcycle for the lowest slice, because the source took the slices in turn and their shares of a port drifted, so the figure measured the workload's shares and not the block's capacity.
+     - minor
+     - After each run of events the workload picks the slice that has been given the fewest, so every slice gets an even share. The bench fails if the source has no event for a slice at its turn.
+     - ``make throughput-seeds`` (seeds 1 to 20): at least 1,691 per kcycle in all and 422 for the lowest slice (``runs/throughput_seeds.rst``).
+
+Review of the revision
+----------------------
+
+The revision that followed the first full pass was reviewed in the same way,
+by working concrete cases through the plan as revised. It found three serious
+faults and two minor ones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - The top's die-area ceiling took the cluster's height with the 12 um column channel, but the slice rows are separated by the 24 um central channel. Two slices of 111.7 um then make the cluster 247.5 um high, and a 2:1 top of about 249.7 x 499.4 um (124,700 um2) was over the ceiling of 122,500 um2.
+     - serious
+     - The ceilings are derived together from the cluster, 12,500 um2 for a slice and 125,000 um2 for the top.
+     - The die-area goals of the slice and the top in every whole sign-off run, not yet run at the new outlines.
+   * - V2
+     - At a window of 192 the final slice needed about 3,830 um2 of cells at 54%, about 2,000 hold buffers more than an outline at the ceiling holds, while the best tree trial had removed 1,436. The 64-PSN step had no basis in the RTL, whose alignment, find-first-zero and scanner take any width.
+     - serious
+     - ``PSN_WINDOW`` is 160 (21,302 cells at synthesis), the smallest window in the 32-PSN grain of the window updates that puts live state in both bitmap macros.
+     - The slice's layout figures at its final revision (utilization at most 54%), not yet run, and bench:window (F1).
+   * - V3
+     - The path monitor's intake has two entries and its ready covers a one-cycle loop. With a register on both data and ready, the merge pushes one report in the cycle that the intake fills and another in the next, so one is lost. A slice's report queue fails the same way on a registered ``rpt_ready``.
+     - serious
+     - A register stage on a valid/ready path gets a skid buffer or intake entries for its round trip, so the report stage has a two-entry skid buffer. Notices have no ready and take plain registers.
+     - bench:stall with the reports of all four slices stalled at one bank of the path monitor, being added and not yet run with the report stage.
+   * - V4
+     - The plan gave the window as 256 and the interface as 128. A transmit engine that kept 192 PSNs outstanding would have had its first packet at base + 192 refused, and the whole work request with it.
+     - minor
+     - Both documents state ``PSN_WINDOW``, which is 160.
+     - bench:window (the 161st PSN refused with its request), being added.
+   * - V5
+     - The revision's timing note put the growth in M2 only. M1, the tightest stage, grows too, because its ``cumulative``, ``sack_on`` and forwarding-select fanouts reach 160 loads and the upper macro's outputs join its forwarding mux.
+     - minor
+     - M1 and M2 are timed on the window-160 synthesis before the slice is placed.
+     - The slice's placed timing at window 160, not recorded yet.
