@@ -35,6 +35,7 @@
     "rtl/pds_top_port_out.sv",
     "rtl/pds_top_queue.sv",
     "rtl/pds_top_reset.sv",
+    "rtl/pds_top_skid.sv",
     "rtl/pds_top.sv"
   ],
   "inc": [],

@@ -52,6 +52,7 @@
       "rtl/pds_top_port_out.sv",
       "rtl/pds_top_queue.sv",
       "rtl/pds_top_reset.sv",
+      "rtl/pds_top_skid.sv",
       "rtl/pds_top.sv",
       "tb/pds_tb_model.sv",
       "tb/pds_tb_traffic.sv",

@@ -561,7 +561,9 @@ event) and passes zeros above it, because the slice only needs to know whether
 any is set.
 
 Path reports (``rpt_valid``, ``rpt_ready``, ``rpt_data``) run from each slice
-(33 bits) through the report merge to the path monitor (35 bits):
+(33 bits) through the report merge and a two-entry register stage to the path
+monitor (35 bits). A report reaches the path monitor one cycle after the merge
+takes it, and the stage passes one a cycle:
 
 .. list-table::
    :header-rows: 1

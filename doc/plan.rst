@@ -59,9 +59,10 @@ takes the same route. The slice merges it into the bitmap, moves the base and
 completes every work request that the base has passed. Completions,
 retransmit requests and path reports leave each slice through small queues,
 and round-robin merges in the hub insert the slice number. Completions leave on
-the west edge and retransmit requests on the north edge. Path reports go to the
-path monitor, whose notices come back to the owning slice. Clean entropy values
-leave the path monitor on the north edge.
+the west edge and retransmit requests on the north edge. Path reports are
+merged the same way and registered again at the path monitor's east edge on
+their way into it, and its notices come back to the owning slice. Clean entropy
+values leave the path monitor on the north edge.
 
 Slice pipeline
 --------------
@@ -255,11 +256,17 @@ word ``e[9:2]``, four to a word by ``e[11:10]``. Each bank runs a
 read-modify-write pipeline with forwarding between back-to-back updates to one
 word, like a slice.
 
-Reports from the four slices arrive merged at the top, one a cycle. A NACK
-report updates the record of its entropy value. A timeout report checks its
-retry count against ``RETRY_LIMIT``. A report that finds the peer unreachable
-sends a notice with the connection and the open count that the report carried.
-Notices are never refused, so report intake depends on nothing downstream.
+Reports from the four slices are merged in the top and reach the path monitor
+through a register stage, one a cycle (section Port budgets). With the slice and
+the path monitor otherwise idle, a NACK's report enters the intake 7 or 8 cycles
+after the NACK's transfer at ``ack_evt``, depending on the slice's slot, and one
+of those cycles is spent in the stage. The stage thus takes one more cycle of
+the t + 40 bound in interface section "Path monitor behaviour", which counts
+from the same transfer. A NACK report updates the record of its entropy value. A
+timeout report checks its retry count against ``RETRY_LIMIT``. A report that
+finds the peer unreachable sends a notice with the connection and the open count
+that the report carried. Notices are never refused, so report intake depends on
+nothing downstream.
 
 The clean-value generator reads a word in every cycle that reports and aging
 leave free and pushes the clean values of that word into a 16-entry FIFO. The
@@ -525,6 +532,25 @@ partition port half the period on each side: an input and output delay of
 588 ps, with a minimum of 0. The partition then has about 500 ps from its pin to
 its first register after buffering, and the top has the same from its register
 to the partition pin.
+
+Reports are the exception, because they run from the slices through the report
+merge to the path monitor in the west column. Flat timing gave that path
+1,263 ps at SS against the 1,176 ps period (runs record "Partition views against
+flat timing"). The top therefore registers the merged report in a two-entry
+stage (``pds_top_skid``, instance ``u_rpt_stage``) that is to be placed at the
+path monitor's east edge. The slice's output, the merge's arbitration and the
+wire across the top then fall before the stage (about 940 ps), and the short
+wire into the intake after it (about 340 ps). We register the merge's output
+rather than the four slices' reports ahead of it, because that takes one stage
+instead of four, the merge's ready then comes from the stage as well, and the
+merge stays the module that the retransmit and completion paths use.
+
+The stage's ready toward the merge comes from a flip-flop, so the path monitor's
+``rpt_ready`` no longer crosses the top either. That ready reaches the merge a
+cycle late, and the path monitor's intake holds only two reports, so a stage of
+one register would take a report from the merge in the cycle after the intake
+filled and have nowhere to keep it. The second entry holds that report, and the
+stage still passes one report a cycle.
 
 Scan
 ----

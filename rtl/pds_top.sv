@@ -1,4 +1,4 @@
-// Pickerel-PDS top: port registers, event hub, output merges, AHB-Lite registers and the configuration bus.
+// Pickerel-PDS top: port registers, event hub, output merges, the report stage, AHB-Lite registers and the configuration bus.
 module pds_top
   import pds_pkg::*;
 (
@@ -404,6 +404,14 @@ module pds_top
     .out_data    (cpl_merged_data)
   );
 
+  // Reports cross from the slices to the path monitor in the west column, so
+  // the merged report is registered at the path monitor's east edge. The stage
+  // needs its skid entry because the intake holds only two reports and its ready
+  // would reach the merge a cycle late.
+  logic             rpt_merged_valid;
+  logic             rpt_merged_ready;
+  logic [RPT_W-1:0] rpt_merged_data;
+
   pds_top_merge #(
     .WIDTH (SLICE_RPT_W)
   ) u_rpt_merge (
@@ -412,9 +420,22 @@ module pds_top
     .slice_valid (slice_rpt_valid),
     .slice_ready (slice_rpt_ready),
     .slice_data  (slice_rpt_data),
-    .out_valid   (rpt_valid),
-    .out_ready   (rpt_ready),
-    .out_data    (rpt_data)
+    .out_valid   (rpt_merged_valid),
+    .out_ready   (rpt_merged_ready),
+    .out_data    (rpt_merged_data)
+  );
+
+  pds_top_skid #(
+    .WIDTH (RPT_W)
+  ) u_rpt_stage (
+    .clk       (core_clk),
+    .rst_n     (rst_n),
+    .in_valid  (rpt_merged_valid),
+    .in_ready  (rpt_merged_ready),
+    .in_data   (rpt_merged_data),
+    .out_valid (rpt_valid),
+    .out_ready (rpt_ready),
+    .out_data  (rpt_data)
   );
 
   // output port registers
