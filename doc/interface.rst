@@ -218,6 +218,21 @@ maintenance operation (op) on a connection sees the results of every earlier op
 on that connection. The outcomes below are those of ops in the order the slice
 serves them.
 
+Event rate
+~~~~~~~~~~
+
+A slice accepts one event every two cycles and, with its timer sweep running,
+sustains at least 400 events per 1,000 cycles. When events are spread evenly
+over the four slices, the block takes at least 1,600 per 1,000 cycles at its
+two event ports (1,691 to 1,693 over 20 seeds of the testbench's workload, at
+least 422 in every slice).
+
+Each event port holds an event until its slice's queue in the hub has room, so
+a burst to one slice also stalls the other slices' events behind it on that
+port. With runs of up to four events to one slice and the slices taken in turn,
+the block sustains 1,507 to 1,544 events per 1,000 cycles over the same 20
+seeds (1,532 on seed 1), and the lowest slice 363 to 381.
+
 Transmit events
 ~~~~~~~~~~~~~~~
 
