@@ -414,12 +414,17 @@ Floorplan
 
 Utilization is the area of standard cells, taps included and fill and decap
 excluded, over the core area less the macros. We size each partition's core so
-that the final revision, with its scan flops and the hold buffers in front of
-the macros, sits at the target (54% for a slice, 52% for the path monitor). The
-first revision then sits about 4 points lower. The final revision is taken as
-the first synthesis plus 8%, plus the scan swap (SDFHx1 is 0.073 um2 larger
-than DFFHQNx1) for every flop, plus five BUFx2 for every macro input, plus the
-taps as placed.
+that the final revision sits at the target (54% for a slice, 52% for the path
+monitor), and the outline, pins and macro placements then stay fixed for both
+revisions.
+
+The first sizing, from the synthesized logic plus fixed allowances for scan,
+macro hold buffers and taps, put the slice at 105.03 um. The routed first
+revision came out 13% above its synthesis (24,114 cells against 20,127 at
+window 128, 3,348 of them hold buffers), and its final revision would have sat
+at about 57%. We now take the final revision as the routed first revision plus
+8%, since the drop adds about 8% of logic and brings its share of scan, tree,
+repair and hold cells with it.
 
 .. list-table::
    :header-rows: 1
@@ -427,43 +432,42 @@ taps as placed.
    * - Area (um2)
      - Slice
      - Path monitor
-   * - logic at the first synthesis
-     - 2,622
-     - 1,124
-   * - scan swap
-     - 3,537 flops, 258
-     - 1,270 flops, 93
-   * - hold buffers at the macros
-     - 488 inputs, 178
-     - 296 inputs, 108
-   * - taps and end caps
-     - 48
-     - 23
-   * - final revision (logic x 1.08 plus the rest)
-     - 3,316
-     - 1,438
+   * - first revision, routed, taps included
+     - 3,318
+     - 1,282
+   * - final revision (first x 1.08)
+     - 3,583
+     - 1,385
    * - free area at the target
-     - 6,140
-     - 2,765
+     - 6,636
+     - 2,663
    * - macros
      - 4,916
      - 2,809
+   * - core needed at the target
+     - 11,552 (107.5 um square)
+     - 5,472
    * - core
-     - 105.03 x 105.03 um (389 rows)
+     - 108.27 x 108.27 um (401 rows)
      - 105.30 x 52.92 um (196 rows, 2:1)
    * - die, with a 1.08 um margin
-     - 107.19 x 107.19 um
-     - 107.46 x 55.08 um
+     - 110.43 x 110.43 um (12,195 um2, ceiling 12,500)
+     - 107.46 x 55.08 um (5,919 um2, ceiling 5,950)
    * - final revision in that core
-     - 54.2%
-     - 52.0%
-   * - first revision, measured at placement
-     - 47.3%
-     - 44.1%
+     - 52.6%
+     - 50.1%
+   * - first revision, routed
+     - 48.7%
+     - 46.4%
 
-The slice is smaller than the plan's first estimate of 109 um because its
-logic came in below the estimate once the window was set. In its own frame the
-slice has every signal pin on the south edge and its macros in a row against
+The figures are those of the routed runs at window 160 (runs record "The
+slice at window 160"). The slice's core was set at 108.27 um before its routed
+figures were known, from an estimate of about 3,680 um2 for the final revision.
+We keep it, since the measured 3,583 um2 leaves 1.4 points of room for tree and
+hold cells that grow faster than the drop's logic. The path monitor's outline
+holds its final revision with room, so it stays as it was.
+
+In its own frame the slice has every signal pin on the south edge and its macros in a row against
 the north edge: ``u_bitmap_lo_ram`` (MY) and ``u_bitmap_hi_ram`` (R0) face each
 other across the merge logic, the two middle macros stand back to back, and
 ``u_ctx_ram`` (MY) and ``u_tracker_ram`` (R0) face each other across the
