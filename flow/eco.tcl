@@ -57,6 +57,8 @@ if {[info exists max_wire_length_um]} {
     repair_design -max_wire_length $max_wire_length_um -slew_margin 10 -cap_margin 10
     size_wire_repeaters $wire_repeater_strength
     set_case_analysis 0 [get_ports test_mode]
+} elseif {[info exists eco_repair_design] && $eco_repair_design} {
+    repair_design -slew_margin 10 -cap_margin 10
 }
 repair_timing -setup -skip_last_gasp -verbose
 repair_timing -hold -hold_margin $eco_hold_margin_ps -verbose
