@@ -115,7 +115,7 @@ Faults of the first full pass
 -----------------------------
 
 Running every level through routing and sign-off for the first time exposed
-five faults that the plan had not foreseen. They are kept in the same form.
+six faults that the plan had not foreseen. They are kept in the same form.
 
 .. list-table::
    :header-rows: 1
@@ -130,12 +130,12 @@ five faults that the plan had not foreseen. They are kept in the same form.
      - At ``PSN_WINDOW`` 128, ``u_bitmap_hi_ram`` was held in the netlist by a keep attribute and never read, so a macro of every slice served no function.
      - serious
      - ``PSN_WINDOW`` is 160. ``u_bitmap_lo_ram`` holds offsets 0 to 127 and bits 31:0 of ``u_bitmap_hi_ram`` hold offsets 128 to 159, and the keep attributes are gone.
-     - bench:window, being added and not yet run on this branch (SACK bits on both sides of offset 128, a full window of 160 with the 161st PSN refused, base advances that shift bits from the upper macro into the lower, window updates across the boundary).
+     - bench:window (SACK bits on both sides of offset 128, a full window of 160 with the 161st PSN refused, base advances that shift bits from the upper macro into the lower, window updates across the boundary). F6 shows that the upper macro still holds only zeros.
    * - F2
      - R7 did not hold. The routed first revision of the slice had 24,114 cells against 20,127 at synthesis, 3,348 of them hold buffers, which puts the final revision at about 57% in the 105.03 um core against 54%.
      - serious
      - The slice's core is 108.27 um (die 110.43 um). Hold buffers are cut at their cause. Scan chains are stitched after the clock tree and grouped by clock leaf, so a shift step needs a hold buffer only where a chain changes leaf, and gated branches and macros that land late are moved up the tree.
-     - The slice's layout figures (``make layout-figures-pds_slice``, utilization at most 54%) at window 160 with the final drop, not yet run.
+     - The slice at window 160 (runs record "The slice at window 160"): 48.7% routed, 52.6% estimated for the final revision, and 2,542 hold cells against 3,761 at window 128. The layout figures of the final drop are not yet run.
    * - F3
      - The top's sign-off on the partitions' timing views found -72 ps at SS on the path monitor's scan inputs and passed its report intake at +62 ps, where flat timing gave -193 ps and -72 ps. The views had been written without the extracted wires, so the slice's mean internal latency read 205 ps instead of 258 ps at SS. Port budgets of half the period did not match the top's measured wires, and the report path from a slice to the path monitor needs 1,263 ps at SS against the 1,176 ps period.
      - serious
@@ -151,6 +151,11 @@ five faults that the plan had not foreseen. They are kept in the same form.
      - minor
      - After each run of events the workload picks the slice that has been given the fewest, so every slice gets an even share. The bench fails if the source has no event for a slice at its turn.
      - ``make throughput-seeds`` (seeds 1 to 20): at least 1,691 per kcycle in all and 422 for the lowest slice (``runs/throughput_seeds.rst``).
+   * - F6
+     - Open. With the ACK format of the interface, the base always reaches the cumulative ACK, and the SACK field names only the 64 PSNs after it. No stored bitmap bit past offset 64 is ever set, so offsets 65 to 127 of ``u_bitmap_lo_ram`` and all of ``u_bitmap_hi_ram`` are written with zeros only, at any window. The macro is read and written but holds no live state, and the reason for a window of 160 in F1 does not hold.
+     - serious
+     - Not fixed. A SACK base offset in the ACK event (bits 127:124 are reserved) would let SACK bits land anywhere in the window, as the specification's 256-PSN bitmap implies. It changes the interface, the model, M1's alignment and the bench, and needs the customer's decision.
+     - ``tests/test_ref.py`` (random ACK streams on the model never set a bit past offset 64); slice mutant 13 survives for the same reason.
 
 Review of the revision
 ----------------------

@@ -76,3 +76,12 @@ grt,pds_top,top-second-route,b889f1c,-0.185,-40.945,-0.011,0,,2641.1,16511,4.6
 grt_repair,pds_top,top-second-route,b889f1c,-0.307,-11.595,0.005,0,,2664.5,16694,4.6
 route,pds_top,top-second-route,b889f1c,-0.023,-1.422,-0.005,0,10,2664.5,16694,4.6
 final,pds_top,top-second-route-eco,2d85022,-0.014,-0.014,0.004,,179,2668.1,16732,4.6
+synth,pds_slice,window-160,33a7c9b,,,,,,2615.3,21302,
+floorplan,pds_slice,window-160,1c5c02a,0.172,0.000,-0.015,,,2980.3,21302,44.5
+place,pds_slice,window-160,1c5c02a,0.081,0.000,0.010,0,,2981.1,21162,44.5
+cts,pds_slice,window-160-old-stitch,33a7c9b,0.033,0.000,0.005,,,3299.8,24521,49.2
+cts,pds_slice,window-160,1c5c02a,0.004,0.000,0.005,,,3252.3,23850,48.5
+route,pds_slice,window-160,1c5c02a,-0.029,-0.187,-0.018,0,0,3252.3,23850,48.5
+final,pds_slice,window-160-eco,005bb23,0.009,0.000,0.012,,0,3268.6,24074,48.7
+cts,pds_pathmon,window-160,1c5c02a,0.157,0.000,0.009,,,1248.0,9671,46.0
+route,pds_pathmon,window-160,1c5c02a,0.106,0.000,0.005,0,0,1248.0,9671,46.0
