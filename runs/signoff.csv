@@ -16,23 +16,23 @@ pds_pathmon,setup_slack_ns,0.124064
 pds_pathmon,synth_cells,9505
 pds_pathmon,timed_endpoints,5764
 pds_pathmon,wire_length_um,53379.1
-pds_slice,bench_cycles,13116
-pds_slice,bench_events_per_kcycle,1641
+pds_slice,bench_cycles,13226
+pds_slice,bench_events_per_kcycle,1692
 pds_slice,bench_nack_latency_cycles,8
-pds_slice,bench_slice_min_events_per_kcycle,408
-pds_slice,bench_walk_under_load_cycles,77
-pds_slice,cell_area_um2,3216.58
-pds_slice,core_area_um2,11031.3
-pds_slice,die_area_um2,11489.7
+pds_slice,bench_slice_min_events_per_kcycle,423
+pds_slice,bench_walk_under_load_cycles,75
+pds_slice,cell_area_um2,3268.59
+pds_slice,core_area_um2,11722.4
+pds_slice,die_area_um2,12194.8
 pds_slice,excepted_endpoints,0
 pds_slice,exceptions,4
-pds_slice,hold_slack_ns,0.006397
+pds_slice,hold_slack_ns,0.011249
 pds_slice,period_ns,1.176
-pds_slice,power_mw,47.0792
-pds_slice,setup_slack_ns,0.00147
-pds_slice,synth_cells,20127
-pds_slice,timed_endpoints,15120
-pds_slice,wire_length_um,131764
+pds_slice,power_mw,47.2334
+pds_slice,setup_slack_ns,0.009413
+pds_slice,synth_cells,21302
+pds_slice,timed_endpoints,15572
+pds_slice,wire_length_um,152495
 pds_top,bench_cycles,13116
 pds_top,bench_events_per_kcycle,1641
 pds_top,bench_nack_latency_cycles,8
