@@ -1,21 +1,21 @@
 name,figure,value
-pds_pathmon,bench_cycles,13116
-pds_pathmon,bench_events_per_kcycle,1641
+pds_pathmon,bench_cycles,13226
+pds_pathmon,bench_events_per_kcycle,1692
 pds_pathmon,bench_nack_latency_cycles,8
-pds_pathmon,bench_slice_min_events_per_kcycle,408
-pds_pathmon,bench_walk_under_load_cycles,77
-pds_pathmon,cell_area_um2,1288.27
+pds_pathmon,bench_slice_min_events_per_kcycle,423
+pds_pathmon,bench_walk_under_load_cycles,75
+pds_pathmon,cell_area_um2,1259.87
 pds_pathmon,core_area_um2,5572.48
 pds_pathmon,die_area_um2,5918.9
 pds_pathmon,excepted_endpoints,0
 pds_pathmon,exceptions,4
-pds_pathmon,hold_slack_ns,0.00578
+pds_pathmon,hold_slack_ns,0.010557
 pds_pathmon,period_ns,1.176
-pds_pathmon,power_mw,32.4394
-pds_pathmon,setup_slack_ns,0.124064
+pds_pathmon,power_mw,32.4591
+pds_pathmon,setup_slack_ns,0.106324
 pds_pathmon,synth_cells,9505
 pds_pathmon,timed_endpoints,5764
-pds_pathmon,wire_length_um,53379.1
+pds_pathmon,wire_length_um,56834
 pds_slice,bench_cycles,13226
 pds_slice,bench_events_per_kcycle,1692
 pds_slice,bench_nack_latency_cycles,8
