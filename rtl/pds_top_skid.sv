@@ -55,15 +55,27 @@ module pds_top_skid #(
     skid_data <= (skid_data & {WIDTH{!load_skid}}) | (in_data & {WIDTH{load_skid}});
   end
 
-  // Ready only with the skid entry free, the skid entry only behind a full main
-  // register, and nothing taken while both are full and stalled, so no report is
-  // lost or sent twice.
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(in_ready && skid_valid));
-      assert (!skid_valid || out_valid);
-      assert (!(in_fire && skid_valid && !main_free));
-    end
-  end
+  // Icarus does not read concurrent assertions, so its four-state run leaves them out.
+`ifndef __ICARUS__
+  // The number held moves only by the transfers in and out, so none is lost or
+  // sent twice, and a transfer taken with both registers full shows as a miscount.
+  a_count: assert property (@(posedge clk) disable iff (!rst_n)
+    $past(rst_n) |-> 32'(out_valid) + 32'(skid_valid) ==
+                     32'($past(out_valid)) + 32'($past(skid_valid)) + 32'($past(in_fire)) - 32'($past(out_fire)));
+
+  // a stalled output holds
+  a_hold: assert property (@(posedge clk) disable iff (!rst_n)
+    out_valid && !out_ready |=> out_valid && $stable(out_data));
+
+  // in order, the skid entry first
+  a_order: assert property (@(posedge clk) disable iff (!rst_n)
+    out_fire && skid_valid |=> out_valid && out_data == $past(skid_data));
+
+  a_direct: assert property (@(posedge clk) disable iff (!rst_n)
+    in_fire && main_free && !skid_valid |=> out_valid && out_data == $past(in_data));
+
+  a_skid: assert property (@(posedge clk) disable iff (!rst_n)
+    in_fire && !main_free |=> skid_valid && skid_data == $past(in_data));
+`endif
 
 endmodule
