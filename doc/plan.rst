@@ -476,14 +476,14 @@ south edge as two facing pairs, its report and notice pins on the east edge and
 its entropy pins on the north edge.
 
 The top's core height is two slice dies plus the 24 um central channel,
-rounded up to whole rows: 238.41 um (883 rows). The die is then 240.57 um high
-and, as a 2:1 rectangle, 481.14 um wide, against the plan's 508 x 254 um that
-assumed 109 um slices. A 135 um column on the west edge holds the path monitor
+rounded up to whole rows: 244.89 um (907 rows). The die is then 247.05 um high
+and, as a 2:1 rectangle, 494.10 um wide (122,067 um2 against the ceiling of
+125,000). A 135 um column on the west edge holds the path monitor
 at its north end (R0), the AHB-Lite block and the completion stage, and the
-reset synchronizer at the south-west corner. The slice cluster starts at
-x = 136.08 um with a 12.04 um channel between its columns. The upper slices
+reset synchronizer at the south-west corner. The slice cluster starts
+135 um into the core with a 12 um channel between its columns. The upper slices
 are R0 and MY and the lower ones MX and R180, so every slice's pin edge faces
-the central channel and the hub. The east end (about 116 um) holds only the
+the central channel and the hub. The east end (about 124 um) holds only the
 test pins, so its rows are cut back to the cluster except for a band at the
 height of those pins (runs record "Top placement: the east end and
 test_mode").
