@@ -22,10 +22,32 @@ check_constrained {scan_out*}
 unset_case_analysis [get_ports scan_en]
 set_input_delay -clock core_clk [expr {$clock_period_ps / 2}] [get_ports scan_en]
 
-# port buffers, then timing-driven global placement
+# Port buffers, held at their pins through global placement. Left free, the placer drew
+# them to their loads: an ACK event input's buffer sat 77 um from its pin, and the port's
+# own driver then drove that wire, 530 ps at SS on the third route.
 remove_buffers
 buffer_ports
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set pinned {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || ![llength [$bterm getBPins]]} continue
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + 1000), [$core xMax] - 2000)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + 1000), [$core yMax] - 2000)}]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![regexp {^(input|output)[0-9]+$} [$inst getName]]} continue
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+        lappend pinned $inst
+    }
+}
 global_placement -timing_driven -routability_driven -density $place_density
+foreach inst $pinned {
+    $inst setPlacementStatus PLACED
+}
 global_connect
 check_supplies false
 estimate_parasitics -placement
