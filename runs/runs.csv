@@ -85,3 +85,8 @@ route,pds_slice,window-160,1c5c02a,-0.029,-0.187,-0.018,0,0,3252.3,23850,48.5
 final,pds_slice,window-160-eco,005bb23,0.009,0.000,0.012,,0,3268.6,24074,48.7
 cts,pds_pathmon,window-160,1c5c02a,0.157,0.000,0.009,,,1248.0,9671,46.0
 route,pds_pathmon,window-160,1c5c02a,0.106,0.000,0.005,0,0,1248.0,9671,46.0
+floorplan,pds_top,top-third-route,888e0c2,0.276,0.000,-0.001,,,2227.1,12609,3.7
+place,pds_top,top-third-route,888e0c2,0.012,0.000,0.010,0,,2276.5,13008,3.8
+cts,pds_top,top-third-route,888e0c2,0.001,0.000,0.008,,,2661.4,16559,4.4
+grt_repair,pds_top,top-third-route,888e0c2,-0.262,-24.350,0.008,0,,2688.6,16727,4.4
+route,pds_top,top-third-route,888e0c2,-0.395,-5.890,-0.007,0,8,2688.6,16727,4.4
