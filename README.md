@@ -12,123 +12,118 @@ slices (`pds_slice`, four SRAM macros each), a hardened path monitor
 the output merges and the AHB-Lite registers.
 
 
-![Routed top level: path monitor in the west column, the four slices around the central channel](runs/pds_top_route.png)
+![Top level on its third route: path monitor in the west column, the four slices around the central channel](runs/pds_top_route.png)
 
-The top level after its timing ECO (run `top-second-route`). The partitions
-are drawn as their abstracts. The top's own cells
-sit in the west column and the central channel, and the scan and test pins on
-the east edge. Each partition's own picture is in `runs/`.
+The top level after its third route (run `top-third-route`), with the
+partitions drawn as their abstracts. The top's own cells sit in the west
+column and the central channel, and the scan and test pins on the east edge.
+Each partition's own picture is in `runs/`.
 
 ## Targets and measured results
 
-Every level was rebuilt from a clean checkout with `make`, the partitions at
-b67cfb6 (4 threads). The top was then built again from its placement at
-b889f1c, with the ECO script of 2d85022 (4 threads, its route and ECO on 12);
-the partitions' stages are the same at these commits. Every figure below
-comes from those builds and their whole sign-off runs unless the row says
-otherwise. Figures
-that rest on the fakeram macros are estimates, since those have only a typical
-view (10% derate). The run table is `runs/runs.csv` and sign-off's recorded
-figures are in `runs/signoff.csv`.
+This revision sets `PSN_WINDOW` to 160 and grows the slice to a 108.27 um
+core. Both partitions were rebuilt with `make` on 4 threads (route and ECO of
+the slice on 8): the slice from synthesis, the path monitor from its unchanged
+placement, with the flow of 59c3b11, and each was signed off at f4cce32. The
+top was rebuilt from synthesis on the new partitions with the flow of 888e0c2
+(route and ECO on 12 threads). Figures that rest on the fakeram macros are
+estimates, since those have only a typical view (10% derate). The run table is
+`runs/runs.csv` and sign-off's recorded figures are in `runs/signoff.csv`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Events accepted, both ports | at least 1,600 per kcycle | 1,692 (1,691 to 1,693 over seeds 1 to 20) | bench `+test=workload`, seed 1, in `signoff --only bench` at the workload's change; `make throughput-seeds` |
+| Events accepted, both ports | at least 1,600 per kcycle | 1,692 (1,691 to 1,693 over seeds 1 to 20) | bench `+test=workload`, seed 1, in every whole run; `make throughput-seeds` |
 | Events of the lowest slice | at least 400 per kcycle | 423 (422 to 423 over seeds 1 to 20) | same |
 | NACK to retransmit request | at most 9 cycles | 8 | bench `+test=retransmit` |
-| RTL coverage, all runs | at least 90% of lines and branches | top 99.6% and 98.7%, slice 100% and 99.2% (runs at 48cbbf3, window 160); path monitor 100% and 98.5% (window 128) | signoff coverage |
-| Mutants caught, own draw (all, control) | 26 of 30, 14 of 20 | top 29 of 30, 19 of 20, slice 26 of 30, 20 of 20 (runs at 48cbbf3, window 160); path monitor 29 of 30, 19 of 20 (window 128) | signoff mutants |
+| RTL coverage, all runs | at least 90% of lines and branches | slice 100% and 99.2%, path monitor 100% and 98.5% (whole runs at f4cce32); top 99.6% and 98.7% | signoff coverage |
+| Mutants caught, own draw (all, control) | 26 of 30, 14 of 20 | slice 26 of 30, 20 of 20; path monitor 29 of 30, 19 of 20; top 29 of 30, 19 of 20 | signoff mutants |
 | Control outputs after reset, four-state | none unknown | none unknown (Icarus, from all-X registers) | `scripts/xprop.py` in pytest |
-| Setup at SS, signed off | at least 0 | top -0.072 ns (missed: `scan_in[16]` to the path monitor, 3 endpoints); slice +0.0015 ns; path monitor +0.124 ns | whole sign-off runs |
-| Hold at FF (and at SS, TT), signed off | at least 0 | top +0.0050 ns at FF, +0.0045 ns at TT, -0.0015 ns at SS (missed: `tx_evt_data[43]`, 1 endpoint); slice +0.0064 ns; path monitor +0.0058 ns | same |
-| Flat setup and hold through the hierarchy | at least 0 | missed: `func` setup -193 ps at SS and -28 ps at TT, inside the path monitor; hold -3 ps at FF inside `u_slice0`; `shift` setup met | `make flat-timing` |
-| `core_clk` insertion delay, flat, SS | at most 590 ps | 544 ps | `make flat-clock` |
-| Clock skew, flat, every corner | at most 100 ps | missed: 143 ps at SS, 108 ps at TT; 89 ps at FF | `make flat-clock` |
-| Clock arrival inside a partition, SS | 240 ps (plan's share of 590 ps) | slice 285 ps (missed), path monitor 142 ps | whole sign-off runs |
-| Clock skew inside a partition | 100 ps | slice 68 ps, path monitor 35 ps | same |
-| Static IR drop | 3% in all, shared as 1% at the top and 2% inside a partition | top 2.35% (missed, at the path monitor, fed over all M7 straps); fed where the top's straps cross their pins, slice 0.63% (mirrored 0.61%) and path monitor 0.73%; sum of the levels 2.99% at the path monitor | whole sign-off runs; `--only ir` at the feed points and `make ir-sum` (`runs/partition_feed_points.rst`) |
-| DRC and LVS | clean | clean at every level; the top's routing check finds one M6 spacing at the path monitor's edge | same |
-| Slew | at most 0.32 ns | top: 0.375 ns at two repeaters (missed); partitions met | same |
-| Partition utilization, plan's definition | slice 54%, path monitor 52% | 53.4% and 47.4% | `make layout-figures-LEVEL` |
-| SLVT share of cells | at most 32% | top 12.7%; slice 9.1%; path monitor 23.1% | same |
-| Plain channels | at most 12 um | none over 12 um in either partition; at the top the east end beyond the slices is 117.5 um wide and holds one logic cell, so it is not counted as plain | same |
-| Scan shift through every chain | every chain shifts | 4 chains of 883 and 884 (slice), 4 of 316 and 317 (path monitor), all 24 of the top with both partitions' netlists | `make scan-shift-LEVEL` |
-| Power, top's workload | none set | top 224 mW (221 mW in the partitions, as the views give it); slice 47.1 mW; path monitor 32.4 mW | whole sign-off runs |
-| Slice cells (first revision) | planned 20,400 | 20,127 at synthesis, 24,114 routed | same |
-| Path monitor cells | planned 17,600, corrected to 9,600 | 9,505 at synthesis, 10,225 routed | same |
-| Top cells of its own | planned 8,300, corrected to 12,200 | 12,363 at synthesis, 16,732 routed | same |
+| Setup at SS, signed off | at least 0 | slice +0.009 ns, path monitor +0.106 ns; top not signed off at this revision: its third route read -0.395 ns at SS on the ACK event inputs (`runs/top_third_route.rst`) | whole sign-off runs |
+| Hold at FF, SS and TT, signed off | at least 0 | slice +0.011 ns, path monitor +0.011 ns; top not measured at this revision | same |
+| Flat setup and hold through the hierarchy | at least 0 | not run at this revision, since it needs the top's sign-off; the second route missed `func` setup by 193 ps at SS and hold by 3 ps at FF | `make flat-timing` |
+| `core_clk` insertion delay, flat, SS | at most 590 ps | not run at this revision; 544 ps on the second route | `make flat-clock` |
+| Clock skew, flat, every corner | at most 100 ps | not run at this revision; the second route missed, 143 ps at SS | `make flat-clock` |
+| Clock arrival inside a partition, SS | 240 ps (plan's share of 590 ps) | slice 274 ps (missed), path monitor 145 ps | whole sign-off runs |
+| Clock skew inside a partition | 100 ps | slice 42 ps, path monitor 46 ps | same |
+| Static IR drop | 3% in all, shared as 1% at the top and 2% inside a partition | slice 1.38% (mirrored 1.38%) and path monitor 0.73%, each fed where the top's M7 straps cross its pins; top not measured at this revision (0.64% VDD and 0.61% VSS with the new grid rebuilt on the second route's database, `runs/top_power_grid_centre.rst`) | same; `make ir-mirrored-slice`, `make ir-sum` |
+| DRC and LVS | clean | slice and path monitor clean; top not run at this revision (8 router markers after its third route) | same |
+| Slew | at most 0.32 ns | slice and path monitor met; top not measured at this revision | same |
+| Die area | slice 12,500 um2, path monitor 5,950 um2, top 125,000 um2 | 12,195, 5,919 and 122,067 um2 | same |
+| Partition utilization, plan's definition | slice 54%, path monitor 52% | first revision 48.7% and 46.4%; final revision estimated at 52.6% and 50.1% | `make layout-figures-LEVEL` |
+| SLVT share of cells | at most 32% | slice 9.0%, path monitor 24.0%; top 12.7% (third route) | same |
+| Plain channels | at most 12 um | none over 12 um in either partition | same |
+| Scan shift through every chain | every chain shifts | 4 chains of 908 (slice), 4 of 316 and 317 (path monitor); the top's chains are stitched (3 of 1,227 and 1,228, 1 of 102) and not simulated at this revision | `make scan-shift-LEVEL` |
+| Power, top's workload | none set | slice 47.2 mW, path monitor 32.5 mW; top not measured at this revision | whole sign-off runs |
+| Slice cells | planned 21,800 at window 160 | 21,302 at synthesis, 24,074 routed, 2,542 of them hold cells (3,761 at window 128) | same; `runs/slice_window160.rst` |
+| Path monitor cells | planned 9,600 | 9,505 at synthesis, 9,834 routed | same |
+| Top cells of its own | planned 12,200 | 12,609 at synthesis (the report stage adds 246); 16,727 routed | same |
 
 ## Status
 
-The RTL is frozen: it has not changed since 6a81d62, and the layout runs
-called for no RTL change (the clock gates' strength, the one change they asked
-of the design, is set in the flow). Each level's outline is that of
-`doc/plan.rst`, section Floorplan:
+Each level's outline is that of `doc/plan.rst`, section Floorplan, and is
+meant to hold both revisions:
 
 | Level | Core (um) | Die (um) | Utilization, first revision (routed) | Estimated final revision |
 |---|---|---|---|---|
-| `pds_slice` | 105.03 x 105.03 | 107.19 x 107.19 | 53.4% | about 57% (over the 54% target) |
-| `pds_pathmon` | 105.30 x 52.92 | 107.46 x 55.08 | 47.4% | about 51% |
-| `pds_top` | 478.98 x 238.41 | 481.14 x 240.57 | 4.6%, routed (no target) | about 5% |
-
-The final estimates add 8% of the synthesized logic and the same share of the
-tree, repair and hold cells to the routed first revision. At about 57%, the
-slice's final drop does not fit its outline at the 54% target. A core of about
-107 x 107 um (die 109.2 um) would hold it, or the slice's hold and tie cells
-(most of the gap between its 20,127 synthesized and 24,114 routed cells) would
-have to shrink.
+| `pds_slice` | 108.27 x 108.27 | 110.43 x 110.43 | 48.7% | 52.6% |
+| `pds_pathmon` | 105.30 x 52.92 | 107.46 x 55.08 | 46.4% | 50.1% |
+| `pds_top` | 491.94 x 244.89 | 494.10 x 247.05 | 4.4%, routed before its ECO (no target) | |
 
 Closed at this commit:
 
-- Specification, plan, design review and models (`doc/`, `model/`), and the
-  RTL of every level at full size, frozen.
-- Top-level testbench: twelve runs, about 6 s together, passing at every level.
-  The partitions' own draws catch 26 (slice) and 29 (path monitor) of 30, and
-  `tests/test_bench_faults.py` plants 19 faults that the bench's checks must
-  catch.
-- Both partitions routed and signed off: SIGNOFF PASS for `pds_slice` and
-  `pds_pathmon` on the rebuilt layouts.
-- The top through placement, scan stitching (three `core_clk` chains of
-  1,203 and 1,204 flops and one `hclk` chain of 102), its clock tree, route,
-  timing ECO and GDS, and its whole sign-off run in both modes
-  (`runs/top_second_route.rst`): 25 checks pass, DRC and LVS among them, and
-  routing, ir, slack and electrical fail, each miss listed in
-  `signoff/pending`. The scan shift simulation of the top's final netlist
-  passes on all 24 chains, and the flat timing and flat clock scripts have run
-  on the whole hierarchy.
+- `PSN_WINDOW` 160: the upper bitmap macro is written and read for offsets
+  128 to 159, and the keep attributes are gone. The specification, plan,
+  reference model, vectors and testbench are at 160, with the new bench run
+  `window` (SACK bits across offset 128, a full window and the 161st PSN
+  refused, base advances that shift bits from the upper macro into the lower,
+  window updates across the boundary).
+- Slice and path monitor: SIGNOFF PASS in their final outlines
+  (`runs/slice_window160.rst`). The slice's hold cells fell from 3,761 to
+  2,542, by stitching the chains after the tree grouped by clock leaf and by
+  moving late gated branches and macros up the tree. Both are fed at the
+  points where the top's straps join them (`signoff/feeds`, review finding
+  R11 for the partitions).
+- The views carry their extracted wires, so the slice's latency reads 242 ps
+  at SS where the old views read 205 (`runs/views_against_flat.rst`).
+- A two-entry skid stage on the report path in the top
+  (`rtl/pds_top_skid.sv`), and a bench case that stalls the path monitor's
+  intake with reports in flight from all four slices.
+- The top's grid has strap pairs over each partition column and its channel
+  rows keep their via stacks (`runs/top_power_grid_centre.rst`).
+- Throughput: the workload keeps every slice supplied, and all 20 seeds meet
+  1,600 in all and 400 per slice (`runs/throughput_seeds.rst`). The interface
+  states what the block sustains under bursts to one slice.
 - Own checks: scan shift simulation through every chain
   (`scripts/scan_shift.py`), flat timing and flat clock insertion and skew
   through the hierarchy (`scripts/flat_timing.py`, `scripts/flat_clock.py`),
   utilization, SLVT share and plain channels (`scripts/layout_figures.py`),
-  the workload's throughput at 20 seeds (`scripts/throughput_seeds.py`),
-  and the sum of the levels' static drop (`scripts/ir_sum.py`), each seen to
-  fail on bad inputs in `tests/`. The partitions' feed points are written
-  from the top's layout by `scripts/feed_points.py` (`make feed-points`).
-- `make signoff` and `make handoff`.
-- CI with coverage and mutants at the top.
+  the workload's throughput at 20 seeds (`scripts/throughput_seeds.py`), and
+  the sum of the levels' static drop (`scripts/ir_sum.py`), each seen to fail
+  on bad inputs in `tests/`. The partitions' feed points are written from the
+  top's layout by `scripts/feed_points.py` (`make feed-points`).
+- `make signoff` and `make handoff`, CI with coverage and mutants at the top.
 
 Open:
 
-- The top is not signed off. Sign-off misses: setup -0.072 ns at SS on the
-  path monitor's scan inputs from the east edge, hold -0.0015 ns at SS at one
-  transmit event input, slew 0.375 ns at two long-wire repeaters, one M6
-  spacing at the path monitor's edge, and IR drop of 2.35% against the top's
-  1.0% share. The flat scripts miss too: setup -193 ps at SS inside the path
-  monitor (its scan inputs, and report intake from the slices), hold -3 ps at
-  FF inside a slice, and clock skew of 143 ps at SS and 108 ps at TT across
-  the hierarchy (limit 100). `runs/top_second_route.rst` gives each cause
-  found so far and the next run's fixes.
-- The slice's clock arrival (285 ps) is over the plan's 240 ps share, because
-  two clock gates drive registers spread over the whole slice
-  (`runs/partition_clock_trees.rst`). The top's trunk and branches take the
-  rest of the 590 ps.
-- Review finding R11 is only partly met. The partitions are fed where the
-  top's M7 straps cross their M6 pins (`signoff/feeds`), but the top is still
-  fed over all of its M7 straps, and its 2.35% is drop in the V6 arrays and
-  along the path monitor's own M6 pins to their centres, where the solver
-  loads a hardened block (`runs/partition_feed_points.rst`).
-- The final RTL drop is not built, and the slice's outline has to grow for it
-  (above).
+- The top is not signed off at this revision. Its third route, on the new
+  slices, missed setup by 395 ps at SS on the ACK event inputs: the input
+  buffers were placed at their loads, 77 um from the pins, so the port's own
+  driver took the whole wire (`runs/top_third_route.rst`). The placement now
+  holds every port buffer at its pin; that run (`top-fourth-route` in the run
+  table) had not reached sign-off at this commit. The ECO, GDS, whole sign-off,
+  flat timing, flat clock, IR sum and scan shift of the top are still to run on
+  the new partitions.
+- The slice's clock arrival (274 ps at SS) is over the plan's 240 ps share.
+- The partitions' port budgets are still half the period. `scripts/port_budgets.py`
+  derives them from the top's measured wires, and its figures are not yet in the
+  partitions' constraints.
+- The upper bitmap macro holds only zeros (design review F6). With the ACK
+  format of the interface, the base always reaches the cumulative ACK and the
+  SACK field names only the 64 PSNs after it, so no stored bit past offset 64
+  is ever set, at any window. A SACK base offset in the ACK event would make
+  the whole window live; it changes the interface and needs the customer's
+  decision.
+- The final RTL drop is not built.
 
 Known weaknesses:
 
@@ -171,7 +166,7 @@ Known weaknesses:
 - `test_mode` reaches no logic inside a partition (its clock gates open on
   `scan_en`, and every reset there is synchronous), so the scan shift
   simulation holding it at 1 tests nothing there. The comment at the slice's
-  port says otherwise and stays, as the RTL is frozen.
+  port says otherwise.
 - The scan shift simulation is zero-delay and shift-only: no capture cycle, no
   timing.
 - A partition's views carry its clock latency from an ideal edge at its clock
@@ -183,12 +178,19 @@ Known weaknesses:
   exactly.
 - The fakeram macros have only a typical view, so every timing and power
   figure that involves them is an estimate.
+- The route and ECO stages record their figures in the session that extracted
+  the wires, and the timer there may not see that extraction. The top's third
+  route recorded exactly its global route's -0.262 ns, while the same
+  extraction read back as SPEF gave -0.395 ns. The run table's `route` and
+  `final` rows may therefore be on estimated wires; the top's third-route row
+  was read back.
+- The upper bitmap macro holds only zeros under the present ACK format (Open,
+  above), so the bench's window cases at offsets past 64 check zeros there.
 
-Limits that misstate the requirements: the locked planned sizes (`cells` in
-`signoff/*.limits.toml`) are 44,000 for the slice, 38,000 for the path monitor
-and 18,000 for the top, twice the specification's estimates of 22,000, 19,000
-and 9,000. The project keeps the specification's figures in `doc/plan.rst` and
-lists the three limits as pending in `signoff/pending`.
+The locked limits agree with the requirements at this revision. The die-area
+ceilings (slice 12,500 um2, path monitor 5,950 um2, top 125,000 um2) are met
+by the outlines above. The locked `cells` figures are ceilings on synthesis,
+twice the specification's estimates, and no check fails under them.
 
 ## Layout of the repository
 
