@@ -230,4 +230,6 @@ Python 3 with pytest, and rumur for `make model`.
 | `make flat-timing`, `make flat-clock`, `make layout-figures-LEVEL` | the own checks on the routed levels and sign-off's parasitics |
 | `make throughput-seeds` | the bench's workload at seeds 1 to 20 against 1,600 events per kcycle in all and 400 per slice (outside CI); `PROBE=1` adds each slice's lost slots |
 | `make signoff` | every level from a clean checkout to GDS, its whole sign-off run, then the own checks (hours, outside CI) |
+| `make feed-points` | the partitions' feed points from the top's layout into `signoff/feeds/` |
+| `make ir-mirrored-slice`, `make ir-sum` | the mirrored slices' own drop, and the top's drop at each partition's feed points added to the partition's own, against 3% per rail |
 | `make handoff` | GDS, netlist, SDC and parasitics of every level, and the partitions' LEF and Liberty, into `build/handoff/` |
