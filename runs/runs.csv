@@ -90,3 +90,7 @@ place,pds_top,top-third-route,888e0c2,0.012,0.000,0.010,0,,2276.5,13008,3.8
 cts,pds_top,top-third-route,888e0c2,0.001,0.000,0.008,,,2661.4,16559,4.4
 grt_repair,pds_top,top-third-route,888e0c2,-0.262,-24.350,0.008,0,,2688.6,16727,4.4
 route,pds_top,top-third-route,888e0c2,-0.395,-5.890,-0.007,0,8,2688.6,16727,4.4
+place,pds_top,top-fourth-route,7d9a91a,0.017,0.000,0.010,0,,2300.1,13303,3.8
+cts,pds_top,top-fourth-route,7d9a91a,0.017,0.000,0.009,,,2707.7,17308,4.5
+grt,pds_top,top-fourth-route,7d9a91a,-0.483,-21.559,0.000,0,,2707.7,17308,4.5
+grt_repair,pds_top,top-fourth-route,7d9a91a,-0.315,-37.140,-0.011,0,,2721.4,17410,4.5

@@ -78,7 +78,21 @@ stopped during its first pass.
 
 The placement now holds every port buffer at its pin through global placement
 (``flow/pds_top/place.tcl``, 7d9a91a). The fourth run, from placement with that
-change, is in the run table as ``top-fourth-route``.
+change (``top-fourth-route`` in the run table), met setup at placement
+(+0.017 ns against +0.012) but read -0.483 ns on the global route and
+-0.315 ns after its repair, again at ``u_ack_port``. The buffers now sit at
+the pins, and the port's 253 flops spread along the whole 111 um of the column
+channel between the lower slices (y from 4 to 115 um), so the buffers drive up
+to 85 um of wire::
+
+   ack_evt_data[12]  pin at (239.3, 0.0)
+   input32 (BUFx2)   at (248.5, 3.8)
+   its loads         at (250.5, 77.0)
+
+The port stage has to sit at its pins, as its own register stage, with the
+hub's queues taking the wire up the channel on a full cycle. That is the next
+run's change: the port stages fenced at their pin edges, or the port nets
+buffered for their length.
 
 Not run
 -------

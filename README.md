@@ -109,8 +109,9 @@ Open:
   slices, missed setup by 395 ps at SS on the ACK event inputs: the input
   buffers were placed at their loads, 77 um from the pins, so the port's own
   driver took the whole wire (`runs/top_third_route.rst`). The placement now
-  holds every port buffer at its pin; that run (`top-fourth-route` in the run
-  table) had not reached sign-off at this commit. The ECO, GDS, whole sign-off,
+  holds every port buffer at its pin, and the fourth run still read -0.315 ns
+  after its global-route repair, because the port's 253 flops spread along the
+  whole 111 um column channel. The port stages have to be held at their pins. The ECO, GDS, whole sign-off,
   flat timing, flat clock, IR sum and scan shift of the top are still to run on
   the new partitions.
 - The slice's clock arrival (274 ps at SS) is over the plan's 240 ps share.
