@@ -90,9 +90,15 @@ to 85 um of wire::
    its loads         at (250.5, 77.0)
 
 The port stage has to sit at its pins, as its own register stage, with the
-hub's queues taking the wire up the channel on a full cycle. That is the next
-run's change: the port stages fenced at their pin edges, or the port nets
-buffered for their length.
+hub's queues taking the wire up the channel on a full cycle. A fifth run tried
+that with fences (``odb::dbRegion_create``, INCLUSIVE, 30 um deep in the column
+channel at the south and north edges, holding ``u_ack_port`` and ``u_tx_port``
+and the port buffers along those edges). Global placement read -0.163 ns at
+SS, and detailed placement stopped with DPL-0036 on 12 cells of the ports'
+input muxes, which carry no hierarchical name, so they had joined no group and
+were left inside a fence that admits only its members. The change was taken
+out again, and the next run needs the ports' whole fan-in in the groups (or a
+soft guide region) and a look at the global route.
 
 Not run
 -------
