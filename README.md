@@ -111,7 +111,9 @@ Open:
   driver took the whole wire (`runs/top_third_route.rst`). The placement now
   holds every port buffer at its pin, and the fourth run still read -0.315 ns
   after its global-route repair, because the port's 253 flops spread along the
-  whole 111 um column channel. The port stages have to be held at their pins. The ECO, GDS, whole sign-off,
+  whole 111 um column channel. The port stages have to be held at their pins;
+  a first trial with fences stopped in legalization on 12 of the ports' mux
+  cells, which had joined no fence. The ECO, GDS, whole sign-off,
   flat timing, flat clock, IR sum and scan shift of the top are still to run on
   the new partitions.
 - The slice's clock arrival (274 ps at SS) is over the plan's 240 ps share.
