@@ -35,8 +35,8 @@ estimates, since those have only a typical view (10% derate). The run table is
 | Events accepted, both ports | at least 1,600 per kcycle | 1,692 (1,691 to 1,693 over seeds 1 to 20) | bench `+test=workload`, seed 1, in every whole run; `make throughput-seeds` |
 | Events of the lowest slice | at least 400 per kcycle | 423 (422 to 423 over seeds 1 to 20) | same |
 | NACK to retransmit request | at most 9 cycles | 8 | bench `+test=retransmit` |
-| RTL coverage, all runs | at least 90% of lines and branches | slice 100% and 99.2%, path monitor 100% and 98.5% (whole runs at f4cce32); top 99.6% and 98.7% | signoff coverage |
-| Mutants caught, own draw (all, control) | 26 of 30, 14 of 20 | slice 26 of 30, 20 of 20; path monitor 29 of 30, 19 of 20; top 29 of 30, 19 of 20 | signoff mutants |
+| RTL coverage, all runs | at least 90% of lines and branches | slice 100% and 99.2%, path monitor 100% and 98.5% (whole runs at f4cce32); top 99.6% and 98.7% (CI run at 4f51e81) | signoff coverage |
+| Mutants caught, own draw (all, control) | 26 of 30, 14 of 20 | slice 26 of 30, 20 of 20; path monitor 29 of 30, 19 of 20; top 29 of 30, 19 of 20 (CI run at 4f51e81) | signoff mutants |
 | Control outputs after reset, four-state | none unknown | none unknown (Icarus, from all-X registers) | `scripts/xprop.py` in pytest |
 | Setup at SS, signed off | at least 0 | slice +0.009 ns, path monitor +0.106 ns; top not signed off at this revision: its third route read -0.395 ns at SS on the ACK event inputs (`runs/top_third_route.rst`) | whole sign-off runs |
 | Hold at FF, SS and TT, signed off | at least 0 | slice +0.011 ns, path monitor +0.011 ns; top not measured at this revision | same |
