@@ -44,6 +44,86 @@ foreach bterm [$block getBTerms] {
         lappend pinned $inst
     }
 }
+
+# Input port stages, held at their pins through global placement. With only the
+# buffers held, the ACK port's 253 flops spread over the whole 111 um of the column
+# channel, so the port buffers drove up to 85 um of wire (-0.315 ns after repair on
+# the fourth run's global route). Each stage's flops go in an array in the mouth of the
+# channel that its pins face, the nearest rows first; their muxes and the reserved bits'
+# OR are left free and follow them. The hub's queues take the wire up the channel on a
+# full cycle.
+proc port_stage_box {block pattern} {
+    set xs {}
+    set ys {}
+    foreach bterm [$block getBTerms] {
+        if {![string match $pattern [$bterm getName]]} continue
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    if {![llength $xs]} {
+        error "port stage: no port matches $pattern"
+    }
+    set centre [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    set core [$block getCoreArea]
+    set south [expr {[lindex $ys 0] < ([$core yMin] + [$core yMax]) / 2}]
+    # the partitions on either side of the pins' centre at that edge bound the channel
+    set left [$core xMin]
+    set right [$core xMax]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getType] ne "BLOCK"} continue
+        set box [$inst getBBox]
+        if {$south && [$box yMin] > [$core yMin] + 20000} continue
+        if {!$south && [$box yMax] < [$core yMax] - 20000} continue
+        if {[$box xMax] <= $centre} {
+            set left [expr {max($left, [$box xMax])}]
+        } elseif {[$box xMin] >= $centre} {
+            set right [expr {min($right, [$box xMin])}]
+        }
+    }
+    return [list [expr {$left + 1000}] [expr {$right - 1000}] $south]
+}
+
+proc pin_port_stage {block prefix pattern} {
+    lassign [port_stage_box $block $pattern] left right south
+    set flops {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![string match "${prefix}.*" $name] || ![[$inst getMaster] isSequential]} continue
+        # control flops first, then each bit's main and skid register side by side
+        set bit -1
+        regexp {_data\\?\[([0-9]+)\\?\]} $name -> bit
+        lappend flops [list $bit [string match *skid* $name] $inst]
+    }
+    if {![llength $flops]} {
+        error "port stage: no flop in $prefix"
+    }
+    set flops [lsort -integer -index 0 [lsort -integer -index 1 $flops]]
+    set master [[lindex $flops 0 2] getMaster]
+    set pitch_x [expr {[$master getWidth] + 650}]
+    set row [$master getHeight]
+    set columns [expr {max(1, ($right - $left) / $pitch_x)}]
+    set core [$block getCoreArea]
+    set index 0
+    set pinned {}
+    foreach entry $flops {
+        set inst [lindex $entry 2]
+        set x [expr {$left + ($index % $columns) * $pitch_x}]
+        set depth [expr {(1 + $index / $columns) * 2 * $row}]
+        set y [expr {$south ? [$core yMin] + $depth : [$core yMax] - $depth - $row}]
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+        lappend pinned $inst
+        incr index
+    }
+    puts [format "port stage: %d flops of %s in %d columns from x %.2f to %.2f, %.1f um deep" \
+        [llength $pinned] $prefix $columns [expr {$left / 1000.0}] [expr {$right / 1000.0}] \
+        [expr {(1 + ($index - 1) / $columns) * 2 * $row / 1000.0}]]
+    return $pinned
+}
+lappend pinned {*}[pin_port_stage $block u_ack_port ack_evt_*]
+lappend pinned {*}[pin_port_stage $block u_tx_port tx_evt_*]
+
 global_placement -timing_driven -routability_driven -density $place_density
 foreach inst $pinned {
     $inst setPlacementStatus PLACED
