@@ -7,6 +7,7 @@ SIGNOFF_JOBS ?= 8
 -include flow.mk
 -include checks.mk
 -include scan.mk
+-include final.mk
 
 .PHONY: ci sim-ci test bench-ci mutants-ci model
 

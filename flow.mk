@@ -47,6 +47,11 @@ endef
 .PHONY: FORCE
 FORCE:
 
+# Floorplan script of each level (FLOORPLAN_LEVEL, by default flow/LEVEL/floorplan.tcl),
+# and the database that it copies its outline, pins and macros from, if any
+# (FLOORPLAN_FROM_LEVEL). The final revision sets both, and the first revision's
+# hashes stay as they were.
+
 define level_rules
 build/$(1)/synth.hash: FORCE
 	$$(call refresh_hash,$$(RTL_$(1)) flow/synth.tcl flow/lib/platform.tcl flow/$(1)/setup.tcl,$$(RTL_$(1)))
@@ -54,11 +59,14 @@ build/$(1)/synth.hash: FORCE
 build/$(1)/synth.v: build/$(1)/synth.hash
 	DESIGN=$(1) BUILD_DIR=build/$(1) RTL_FILES="$$(RTL_$(1))" yosys -q -c flow/synth.tcl -l build/$(1)/synth.log
 
-build/$(1)/floorplan.hash: build/$(1)/synth.v $$(VIEWS_$(1)) FORCE
-	$$(call refresh_hash,build/$(1)/synth.v $$(VIEWS_$(1)) $$(SDC_$(1)) $$(FLOW_LIB) flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl,$$(SDC_$(1)))
+FLOORPLAN_$(1) ?= flow/$(1)/floorplan.tcl
+
+build/$(1)/floorplan.hash: build/$(1)/synth.v $$(VIEWS_$(1)) $$(FLOORPLAN_FROM_$(1)) FORCE
+	$$(call refresh_hash,build/$(1)/synth.v $$(VIEWS_$(1)) $$(SDC_$(1)) $$(FLOW_LIB) flow/$(1)/setup.tcl $$(FLOORPLAN_$(1)) $$(FLOORPLAN_FROM_$(1)),$$(SDC_$(1)))
 
 build/$(1)/floorplan.odb: build/$(1)/floorplan.hash
-	SDC=$$(SDC_$(1)) THREADS=$$(FLOW_THREADS) $$(OPENROAD) -log build/$(1)/floorplan.log flow/$(1)/floorplan.tcl
+	DESIGN=$(1) SDC=$$(SDC_$(1)) THREADS=$$(FLOW_THREADS) FLOORPLAN_FROM=$$(FLOORPLAN_FROM_$(1)) \
+		$$(OPENROAD) -log build/$(1)/floorplan.log $$(FLOORPLAN_$(1))
 
 build/$(1)/place.hash: build/$(1)/floorplan.odb $$(VIEWS_$(1)) FORCE
 	$$(call refresh_hash,build/$(1)/floorplan.odb $$(VIEWS_$(1)) $$(SDC_$(1)) $$(FLOW_LIB) flow/$(1)/setup.tcl flow/$(1)/place.tcl,$$(SDC_$(1)) $$(FLOW_THREADS))

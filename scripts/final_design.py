@@ -1,0 +1,62 @@
+#!/usr/bin/env python3
+"""Design description of a level's final revision, on the patched copies of rtl/ and tb/."""
+
+import argparse
+import json
+import pathlib
+import sys
+
+
+def moved(path, copies):
+    """A source path moved into its patched copy, or None if the patch deleted it."""
+    for folder, copy in copies.items():
+        if path.startswith(folder + "/"):
+            target = copy / path[len(folder) + 1:]
+            return str(target) if target.exists() else None
+    return path
+
+
+def insert_before(lists, anchor, path):
+    """Put path in front of anchor in whichever list holds anchor; False if none does."""
+    for files in lists:
+        if anchor in files:
+            files.insert(files.index(anchor), path)
+            return True
+    return False
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("design", type=pathlib.Path, help="the first revision's design description")
+    parser.add_argument("--rtl", type=pathlib.Path, required=True, help="patched copy of rtl/")
+    parser.add_argument("--tb", type=pathlib.Path, required=True, help="patched copy of tb/")
+    parser.add_argument("--out", type=pathlib.Path, required=True)
+    arguments = parser.parse_args()
+
+    design = json.loads(arguments.design.read_text())
+    copies = {"rtl": arguments.rtl, "tb": arguments.tb}
+    bench = design["bench"]
+    design["files"] = [path for path in (moved(path, copies) for path in design["files"]) if path]
+    bench["files"] = [path for path in (moved(path, copies) for path in bench["files"]) if path]
+
+    # A module file that the drop adds goes in front of its level's top module
+    # (pds_slice_fastq.sv before pds_slice.sv), a bench file in front of the bench's top.
+    faults = []
+    lists = [design["files"], bench["files"]]
+    for folder, anchor_of in (("rtl", lambda stem: "_".join(stem.split("_")[:2]) + ".sv"),
+                              ("tb", lambda stem: "pds_tb.sv")):
+        for added in sorted(copies[folder].glob("*.sv")):
+            if (pathlib.Path(folder) / added.name).exists():
+                continue
+            anchor = str(copies[folder] / anchor_of(added.stem))
+            if not insert_before(lists, anchor, str(added)):
+                faults.append(f"{added}: no {anchor} to put it before")
+    if faults:
+        sys.exit("final_design: " + "; ".join(faults))
+
+    arguments.out.parent.mkdir(parents=True, exist_ok=True)
+    arguments.out.write_text(json.dumps(design, indent=2) + "\n")
+
+
+if __name__ == "__main__":
+    main()
