@@ -108,4 +108,33 @@ throughput-seeds:
 	$(OWN_PYTHON) scripts/throughput_seeds.py --seeds $(THROUGHPUT_SEEDS) --min-total $(EVENTS_MIN_PER_KCYCLE) \
 		--min-slice $(SLICE_EVENTS_MIN_PER_KCYCLE) $(if $(PROBE),--probe) --out $(OWN_CHECKS_DIR)/throughput
 
+# Final revision: its macros where the first revision placed them, which sign-off's
+# [frozen] table can't hold apart from the cells placed again around them. At the top
+# the partitions are the macros.
+FINAL_BUILD := build/final/work/build
+MACRO_MASTERS_pds_slice := fakeram_*
+MACRO_MASTERS_pds_pathmon := fakeram_*
+MACRO_MASTERS_pds_top := pds_slice pds_pathmon
+
+define compare_macros_rule
+.PHONY: compare-macros-$(1)
+compare-macros-$(1):
+	$$(OWN_PYTHON) scripts/compare_macros.py build/$(1)/final.def $$(FINAL_BUILD)/$(1)/final.def \
+		$$(foreach master,$$(MACRO_MASTERS_$(1)),--macro '$$(master)')
+endef
+$(foreach level,pds_slice pds_pathmon pds_top,$(eval $(call compare_macros_rule,$(level))))
+
+# The final revision's other own checks are the first revision's, run in its working
+# folder on its routed levels and sign-off runs. Only the mirrored slices' drop is run
+# from here, since sign-off runs from the checkout.
+IR_MIRRORED_SLICE_FINAL := build/signoff/ir-final-pds_slice-u_slice1
+.PHONY: own-checks-final ir-mirrored-slice-final
+ir-mirrored-slice-final:
+	signoff run signoff/pds_slice_final.toml -j $(SIGNOFF_JOBS) --only ir -D feed=u_slice1 --out $(IR_MIRRORED_SLICE_FINAL)
+
+own-checks-final: compare-macros-pds_slice compare-macros-pds_pathmon compare-macros-pds_top ir-mirrored-slice-final \
+	build/final/rtl/.patched build/final/work/.linked
+	$(FINAL_MAKE) flat-timing flat-clock layout-figures-pds_slice layout-figures-pds_pathmon layout-figures-pds_top \
+		ir-sum scan-shift IR_MIRRORED_SLICE=$(CURDIR)/$(IR_MIRRORED_SLICE_FINAL)
+
 .DEFAULT_GOAL := $(checks_default_goal)
