@@ -52,17 +52,28 @@ signoff:
 	  { echo "signoff/feeds changed with the top: commit it and run the partitions' sign-off again"; exit 1; }
 	$(MAKE) -k own-checks scan-shift
 
-# Hand-off views of every level: GDS, netlist, SDC by mode, and the parasitics that
-# sign-off extracted at each corner; for the partitions also the LEF and Liberty that
-# the top was built with.
+# Hand-off views of both revisions into build/handoff/REVISION/LEVEL: GDS, LEF, Liberty at
+# SS, TT and FF, netlist, SPEF by corner and SDC by mode, each file's source listed in
+# SOURCES. The partitions' LEF and Liberty are the abstracts that the top was built with,
+# and the top's are written the same way (views-pds_top, which needs them all). SPEF is sign-off's extraction
+# where a whole sign-off run judged the same database, else the flow's own. A level that is
+# not routed stops the target here, so that it does not start the flow.
 HANDOFF := build/handoff
-handoff:
+HANDOFF_BUILD_first := build
+HANDOFF_BUILD_final := build/final/work/build
+HANDOFF_STAGE_first :=
+HANDOFF_STAGE_final := final-
+
+.PHONY: handoff handoff-first handoff-final
+handoff: handoff-first handoff-final
+
+handoff-first handoff-final: handoff-%:
+	@for level in $(LEVELS); do for file in final.odb final.def final.v final.gds; do \
+	  test -f $(HANDOFF_BUILD_$*)/$$level/$$file || \
+	    { echo "handoff: $(HANDOFF_BUILD_$*)/$$level/$$file is missing: route $$level of the $* revision first"; exit 1; }; \
+	done; done
+	$(MAKE) $(HANDOFF_STAGE_$*)views-pds_top
 	for level in $(LEVELS); do \
-	  mkdir -p $(HANDOFF)/$$level; \
-	  cp build/$$level/final.gds build/$$level/final.v constraints/$$level/func.sdc constraints/$$level/shift.sdc $(HANDOFF)/$$level/; \
-	  for corner in SS TT FF; do cp build/signoff/full-$$level/parasitics/$$corner.spef $(HANDOFF)/$$level/$$level.$$corner.spef; done; \
-	done
-	for level in $(PARTITIONS); do \
-	  cp build/$$level/views/$$level.lef build/$$level/views/$${level}_SS.lib build/$$level/views/$${level}_TT.lib \
-	    build/$$level/views/$${level}_FF.lib $(HANDOFF)/$$level/; \
+	  /usr/bin/python3 scripts/handoff.py $$level --build $(HANDOFF_BUILD_$*) \
+	    --signoff $(HANDOFF_BUILD_$*)/signoff/full-$$level --out $(HANDOFF)/$*/$$level; \
 	done

@@ -117,6 +117,18 @@ endef
 
 $(foreach part,$(PARTITIONS),$(eval $(call abstract_rules,$(part))))
 
+# Views of the routed top for chip integration, written as the partitions' abstracts are
+build/pds_top/views/views.hash: build/pds_top/final.odb $(VIEWS_pds_top) FORCE
+	$(call refresh_hash,build/pds_top/final.odb $(VIEWS_pds_top) $(SDC_pds_top) flow/pds_top/views.tcl flow/lib/platform.tcl,$(SDC_pds_top))
+
+build/pds_top/views/pds_top_%.lib: build/pds_top/views/views.hash
+	CORNER=$* SDC=$(SDC_pds_top) $(OPENROAD) -log build/pds_top/views/views_$*.log flow/pds_top/views.tcl
+
+build/pds_top/views/pds_top.lef build/pds_top/views/pds_top_SS.latency: build/pds_top/views/pds_top_SS.lib
+
+.PHONY: views-pds_top
+views-pds_top: build/pds_top/views/pds_top.lef build/pds_top/views/pds_top_SS.lib build/pds_top/views/pds_top_TT.lib build/pds_top/views/pds_top_FF.lib
+
 # Every level after placement: scan chains and clock tree (cts.odb), routing and fill
 # (route.odb), the timing ECO on the routed database (final.odb and final.def), and
 # the GDS streamed by KLayout from the DEF with the kit's cell layouts, and at the top
