@@ -126,7 +126,15 @@ Open:
   is ever set, at any window. A SACK base offset in the ACK event would make
   the whole window live; it changes the interface and needs the customer's
   decision.
-- The final RTL drop is not built.
+- The final RTL drop (`eco/rtl.patch`, `eco/bench.patch`) is not there yet.
+  Its flow is in place: `make final-STAGE-LEVEL` builds a level of the final
+  revision in `build/final/work` with the first revision's scripts and a
+  floorplan copied from the first revision's routed database
+  (`flow/final/floorplan.tcl`). It has been run through placement of the slice
+  only, on a stand-in patch that adds one register, where sign-off's `frozen`
+  check found no change of outline, pins or pin order and
+  `scripts/compare_macros.py` found every macro in place. The final
+  configurations (`signoff/*_final.toml`) are validated but have not run.
 
 Known weaknesses:
 
@@ -205,10 +213,10 @@ twice the specification's estimates, and no check fails under them.
 | `model/` | Python reference model, vector generator and the two Murphi models |
 | `tests/` | pytest of the reference model and of every own check, each with a bad input; `tests/cases/` holds the generated vectors and the checks' own cases |
 | `constraints/` | SDC of each level by mode (`func`, `shift`) |
-| `flow/`, `flow.mk` | Yosys and OpenROAD flow: shared procedures in `flow/lib/`, stage scripts, and per level its setup, floorplan, placement, clock and routing settings |
-| `scripts/` | own checks: floorplan and scan targets, four-state reset, scan shift, flat timing and clocks, layout figures |
+| `flow/`, `flow.mk`, `final.mk` | Yosys and OpenROAD flow: shared procedures in `flow/lib/`, stage scripts, per level its setup, floorplan, placement, clock and routing settings, and the final revision's floorplan in `flow/final/` |
+| `scripts/` | own checks: floorplan and scan targets, four-state reset, scan shift, flat timing and clocks, layout figures, macro placements against the first revision; the hand-off and the final revision's design descriptions |
 | `signoff/` | sign-off configuration of each level; `*.limits.toml` are the specification's limits, `pending` the open items |
-| `doc/` | plan, interface, design review, models |
+| `doc/` | plan, interface, design review, models, integration notes |
 | `runs/` | run table, sign-off figures, run records and layout pictures |
 
 ## Tools
@@ -235,4 +243,7 @@ Python 3 with pytest, and rumur for `make model`.
 | `make signoff` | every level from a clean checkout to GDS, its whole sign-off run, then the own checks (hours, outside CI) |
 | `make feed-points` | the partitions' feed points from the top's layout into `signoff/feeds/` |
 | `make ir-mirrored-slice`, `make ir-sum` | the mirrored slices' own drop, and the top's drop at each partition's feed points added to the partition's own, against 3% per rail |
-| `make handoff` | GDS, netlist, SDC and parasitics of every level, and the partitions' LEF and Liberty, into `build/handoff/` |
+| `make final-STAGE-LEVEL` | one flow stage of a level's final revision (`final-place-pds_slice`), on `eco/rtl.patch` applied to a copy of `rtl/` |
+| `make full-final-LEVEL`, `make signoff-final` | the whole sign-off run of a level's final revision (`signoff/LEVEL_final.toml`), and every level of it followed by `make own-checks-final` |
+| `make own-checks-final` | the own checks on the final revision, and its macros against the first revision's (`scripts/compare_macros.py`) |
+| `make handoff` | GDS, netlist, LEF, Liberty at SS, TT and FF, SPEF by corner and SDC by mode of every level of both revisions, into `build/handoff/REVISION/LEVEL/` |
