@@ -7,9 +7,6 @@
 # own (flow/final/floorplan.tcl): it copies the outline, rows, pins and macro placements
 # from the first revision's routed database, which must exist. The top's final revision
 # reads the final partitions' views.
-#
-# make final-STAGE-LEVEL runs one flow target there (final-place-pds_slice), and
-# make full-final-LEVEL its whole sign-off run.
 
 ifneq ($(FINAL_REVISION),1)
 
