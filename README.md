@@ -133,8 +133,9 @@ Open:
   (`flow/final/floorplan.tcl`). It has been run through placement of the slice
   only, on a stand-in patch that adds one register, where sign-off's `frozen`
   check found no change of outline, pins or pin order and
-  `scripts/compare_macros.py` found every macro in place. The final
-  configurations (`signoff/*_final.toml`) are validated but have not run.
+  `scripts/compare_macros.py` found every macro in place. Of the final
+  configurations (`signoff/*_final.toml`) only the lock and design checks have
+  run, on the stand-in patch.
 
 Known weaknesses:
 
