@@ -55,9 +55,10 @@ signoff:
 # Hand-off views of both revisions into build/handoff/REVISION/LEVEL: GDS, LEF, Liberty at
 # SS, TT and FF, netlist, SPEF by corner and SDC by mode, each file's source listed in
 # SOURCES. The partitions' LEF and Liberty are the abstracts that the top was built with,
-# and the top's are written the same way (views-pds_top, which needs them all). SPEF is sign-off's extraction
-# where a whole sign-off run judged the same database, else the flow's own. A level that is
-# not routed stops the target here, so that it does not start the flow.
+# and the top's are written the same way (views-pds_top, which needs them all). SPEF is
+# sign-off's extraction where a whole sign-off run judged the same database, else the
+# flow's own. A level that is not routed stops the target here, so that it does not
+# start the flow.
 HANDOFF := build/handoff
 HANDOFF_BUILD_first := build
 HANDOFF_BUILD_final := build/final/work/build
