@@ -47,6 +47,11 @@ endef
 .PHONY: FORCE
 FORCE:
 
+# Floorplan script of each level (FLOORPLAN_LEVEL, by default flow/LEVEL/floorplan.tcl),
+# and the database that it copies its outline, pins and macros from, if any
+# (FLOORPLAN_FROM_LEVEL). The final revision sets both, and the first revision's
+# hashes stay as they were.
+
 define level_rules
 build/$(1)/synth.hash: FORCE
 	$$(call refresh_hash,$$(RTL_$(1)) flow/synth.tcl flow/lib/platform.tcl flow/$(1)/setup.tcl,$$(RTL_$(1)))
@@ -54,11 +59,14 @@ build/$(1)/synth.hash: FORCE
 build/$(1)/synth.v: build/$(1)/synth.hash
 	DESIGN=$(1) BUILD_DIR=build/$(1) RTL_FILES="$$(RTL_$(1))" yosys -q -c flow/synth.tcl -l build/$(1)/synth.log
 
-build/$(1)/floorplan.hash: build/$(1)/synth.v $$(VIEWS_$(1)) FORCE
-	$$(call refresh_hash,build/$(1)/synth.v $$(VIEWS_$(1)) $$(SDC_$(1)) $$(FLOW_LIB) flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl,$$(SDC_$(1)))
+FLOORPLAN_$(1) ?= flow/$(1)/floorplan.tcl
+
+build/$(1)/floorplan.hash: build/$(1)/synth.v $$(VIEWS_$(1)) $$(FLOORPLAN_FROM_$(1)) FORCE
+	$$(call refresh_hash,build/$(1)/synth.v $$(VIEWS_$(1)) $$(SDC_$(1)) $$(FLOW_LIB) flow/$(1)/setup.tcl $$(FLOORPLAN_$(1)) $$(FLOORPLAN_FROM_$(1)),$$(SDC_$(1)))
 
 build/$(1)/floorplan.odb: build/$(1)/floorplan.hash
-	SDC=$$(SDC_$(1)) THREADS=$$(FLOW_THREADS) $$(OPENROAD) -log build/$(1)/floorplan.log flow/$(1)/floorplan.tcl
+	DESIGN=$(1) SDC=$$(SDC_$(1)) THREADS=$$(FLOW_THREADS) FLOORPLAN_FROM=$$(FLOORPLAN_FROM_$(1)) \
+		$$(OPENROAD) -log build/$(1)/floorplan.log $$(FLOORPLAN_$(1))
 
 build/$(1)/place.hash: build/$(1)/floorplan.odb $$(VIEWS_$(1)) FORCE
 	$$(call refresh_hash,build/$(1)/floorplan.odb $$(VIEWS_$(1)) $$(SDC_$(1)) $$(FLOW_LIB) flow/$(1)/setup.tcl flow/$(1)/place.tcl,$$(SDC_$(1)) $$(FLOW_THREADS))
@@ -108,6 +116,18 @@ abstract-$(1): build/$(1)/views/$(1).lef build/$(1)/views/$(1)_SS.lib build/$(1)
 endef
 
 $(foreach part,$(PARTITIONS),$(eval $(call abstract_rules,$(part))))
+
+# Views of the routed top for chip integration, written as the partitions' abstracts are
+build/pds_top/views/views.hash: build/pds_top/final.odb $(VIEWS_pds_top) FORCE
+	$(call refresh_hash,build/pds_top/final.odb $(VIEWS_pds_top) $(SDC_pds_top) flow/pds_top/views.tcl flow/lib/platform.tcl,$(SDC_pds_top))
+
+build/pds_top/views/pds_top_%.lib: build/pds_top/views/views.hash
+	CORNER=$* SDC=$(SDC_pds_top) $(OPENROAD) -log build/pds_top/views/views_$*.log flow/pds_top/views.tcl
+
+build/pds_top/views/pds_top.lef build/pds_top/views/pds_top_SS.latency: build/pds_top/views/pds_top_SS.lib
+
+.PHONY: views-pds_top
+views-pds_top: build/pds_top/views/pds_top.lef build/pds_top/views/pds_top_SS.lib build/pds_top/views/pds_top_TT.lib build/pds_top/views/pds_top_FF.lib
 
 # Every level after placement: scan chains and clock tree (cts.odb), routing and fill
 # (route.odb), the timing ECO on the routed database (final.odb and final.def), and
