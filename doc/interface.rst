@@ -8,6 +8,10 @@ clean entropy values. Software reaches configuration and status over AHB-Lite.
 This document gives what is seen at the ports and registers, which is what the
 testbench checks.
 
+Two revisions ship. The sections up to "Where requests meet" give the first
+revision, and section "Final revision" gives what the final revision changes
+and adds. Everything else holds for both.
+
 All event and result ports use valid/ready handshakes on ``core_clk``. A
 transfer happens in a cycle where both valid and ready are high. Once valid is
 high, the payload holds and valid stays high until the transfer. Ready may
@@ -142,7 +146,7 @@ ACK/NACK event
      - connection
    * - 11:10
      - ``kind``
-     - 0 ACK, 1 NACK, 2 trimmed NACK (handled as a NACK in this revision), 3 reserved
+     - 0 ACK, 1 NACK, 2 trimmed NACK (handled as a NACK in the first revision), 3 reserved
    * - 43:12
      - ``psn``
      - ACK: the cumulative ACK, the first PSN not received. NACK: the PSN reported lost
@@ -173,7 +177,7 @@ Retransmit request
      - the PSN to send again, or for a window update the new base
    * - 43:42
      - ``kind``
-     - 0 timer expiry, 1 NACK, 2 window update, 3 fast retransmit (final drop only)
+     - 0 timer expiry, 1 NACK, 2 window update, 3 fast retransmit (final revision only)
    * - 63:44
      - zero
      -
@@ -563,6 +567,228 @@ Where requests meet
    * - An AHB access and an ``hclk`` reset
      - The access is abandoned. The next one waits until the core side is idle.
 
+Final revision
+--------------
+
+The final revision handles trimmed NACKs, which a switch sends when it has cut
+a packet down to its header instead of dropping it. Their retransmits leave
+through a fast-retransmit queue of 16 entries in each slice, ahead of timer
+expiries. Each connection also counts its NACKs, and when the count reaches a
+threshold the entropy value of the NACK that reached it is marked suspect, so
+the path monitor stops handing it out for a while. Every rule of the sections
+above holds in the final revision unless this section changes it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Code
+     - Meaning in the final revision
+   * - ``ack_evt_data`` ``kind``
+     - 2
+     - trimmed NACK
+   * - ``rtx_req_data`` ``kind``
+     - 3
+     - fast retransmit, the request made by a trimmed NACK
+   * - path report ``kind``
+     - 2
+     - suspect, a NACK report that also marks its entropy value suspect
+
+Trimmed NACKs
+~~~~~~~~~~~~~
+
+A trimmed NACK is checked exactly like a NACK. On a closed connection it is
+dropped and counted in ``DROP_CLOSED``. For a PSN outside base to next - 1, or
+one already marked received, it is dropped and counted in ``DROP_ACK``.
+Otherwise it makes one retransmit request of kind 3 for its PSN and one path
+report with its echoed entropy value, and it leaves the retry count and the
+timer alone. Its SACK field is ignored. A NACK (kind 1) behaves as in the first
+revision, apart from the NACK count below.
+
+The retransmit decision is made by the trimmed NACK's own op, against the base,
+next PSN and bitmap that the op sees, as for any NACK. The fast-retransmit
+queue only orders the requests that these ops have made. A queued request is
+never checked again and never removed, so it leaves even when an ACK has since
+acknowledged its PSN or a walk has closed its connection. The transmit engine
+must accept such a request, as it already does for the timer runs and NACK
+requests of the first revision.
+
+Fast-retransmit queue
+~~~~~~~~~~~~~~~~~~~~~
+
+Each slice holds its kind 3 requests in a fast-retransmit queue of 16 entries.
+Timer runs, NACK requests and window updates stay in the slice's retransmit
+queue as in the first revision. The slice's output chooses between the two
+queues by these rules:
+
+1. Requests of one queue leave in the order their ops were served.
+2. While the fast queue holds a request, its head leaves next. A timer run
+   gives way between two of its requests.
+3. While the retransmit queue holds a request, at most 16 fast requests leave
+   in a row. The retransmit queue's head then leaves before the next fast
+   request, so it never waits behind more than 16 of them.
+4. A request that has left the queues is never overtaken. While
+   ``rtx_req_ready`` stays low, the slice presents one request and the top's
+   output register holds two more. With one slice active, the three oldest
+   requests therefore leave first and rules 2 and 3 apply from the fourth.
+
+Across slices the round-robin merge of section "Where requests meet" applies
+unchanged.
+
+For example, let a timer expiry make a run of eight requests while
+``rtx_req_ready`` is low, and let a trimmed NACK of the same slice be served
+after it. When ready rises, the first three requests of the run leave, then
+the fast request, then the other five.
+
+A trimmed NACK is granted only when the fast queue has room for its request,
+counting the room promised to ops in flight, and when the report queue has
+room, as every op is. It needs no room in the retransmit queue, and an ACK or a
+NACK needs none in the fast queue. A trimmed NACK that finds the fast queue
+full waits at the head of the slice's ACK ingress queue, and the ACK-port
+events behind it wait with it, while transmit events go on. Once the hub's
+queue for that slice is full too, the ACK port holds its next event for that
+slice and stalls as section "Event rate" describes. No request is lost and
+nothing is counted. A slice serves at most one event every two cycles and
+its output passes one request a cycle, so the queue fills only while
+``rtx_req_ready`` is low or other slices hold the merge.
+
+Each trimmed NACK that passes its checks makes its own request. A second
+trimmed NACK for a PSN already queued adds a second request, and both leave.
+
+NACK count and suspect values
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every connection keeps a 4-bit NACK count in its context. It counts every
+NACK and every trimmed NACK that makes a retransmit request. Dropped ones do
+not count. The count stops at 15, and it returns to 0 when the connection
+opens, when an ACK moves the base, and when it reaches the threshold.
+
+The threshold is the slice's ``NACK_THRESHOLD`` register. When it is not 0 and
+a counted NACK brings the count to ``NACK_THRESHOLD`` or above, that NACK's
+path report goes out with kind 2 (suspect) instead of kind 0 and the count
+returns to 0. The suspect report carries the echoed entropy value and the open
+count like a NACK report, with a retry field of 0, and ``SUSPECT_COUNT`` counts
+it. With ``NACK_THRESHOLD`` at 0 no report is suspect and the count still
+counts, up to 15. A threshold written below the present count makes the next
+counted NACK suspect.
+
+For example, with ``NACK_THRESHOLD`` at 3, NACKs for PSNs 10 and 11 take the
+count to 2. An ACK that moves the base returns it to 0. NACKs for 12, 13 and
+14 then take it to 1, 2 and 3, so the NACK for 14 sends a suspect report and
+the count returns to 0.
+
+The path monitor applies a suspect report exactly as it applies a NACK report
+(the failure count, the blacklist and the ``MIN_CLEAN`` notice rule), and in
+the same update it sets the value's suspect flag. A suspect value is not
+handed out. A value marked while it waits to be handed out is removed like a
+blacklisted one, so a value marked suspect by a NACK accepted at ``ack_evt``
+in cycle t is not presented after cycle t + 40. NACK reports leave the flag as
+it is. The aging step that next visits the value's word clears the flag, so a
+value stays suspect for at most one aging pass (1,024 times
+``AGING_INTERVAL`` cycles), and for as long as aging is stopped. A blacklisted
+value that is released leaves with its flag clear. ``CLEAN_COUNT`` and
+``MIN_CLEAN`` still count the values that are not blacklisted, suspect ones
+included.
+
+Registers of the final revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The final revision adds two registers to each slice and changes ``ID``.
+``RTX_COUNT`` counts fast retransmit requests too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Block
+     - Address
+     - Register
+     - Access
+     - Reset
+     - Meaning
+   * - top (0)
+     - 0x000
+     - ``ID``
+     - RO
+     - 0x50445332
+     - block identity of the final revision
+   * - slice n (2 + n)
+     - + 0x008
+     - ``NACK_THRESHOLD``
+     - RW
+     - 0
+     - NACK count that marks a value suspect (4 bits, 0 marks none)
+   * - slice n
+     - + 0x060
+     - ``SUSPECT_COUNT``
+     - RO
+     - 0
+     - suspect reports sent
+
+Latency and rate
+~~~~~~~~~~~~~~~~
+
+A trimmed NACK is an event and takes an event slot, never a maintenance slot,
+so the timer sweep and the walks keep their share. Its decision is made in its
+own op, like that of any ACK, and is seen by every later op within 9 cycles of
+its transfer at ``ack_evt`` without contention. With the slice and the
+retransmit path otherwise idle, its request reaches ``rtx_req_valid`` within 9
+cycles of that transfer, as a NACK's does.
+
+The event rates of section "Event rate" hold with trimmed NACKs mixed in: at
+least 1,600 events per 1,000 cycles at the two event ports and 400 in the
+lowest slice, with one ACK-port event in ten a trimmed NACK for an outstanding
+PSN and ``rtx_req_ready`` high. Under trimmed NACKs at 0.1 per cycle, timer
+expiries go on retransmitting, because a request of the retransmit queue waits
+behind at most 16 fast ones.
+
+Resets in the final revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A core reset empties the fast-retransmit queue, and its requests are lost with
+the rest of the connection state. The clear sweep returns every NACK count and
+every suspect flag to 0, and ``NACK_THRESHOLD`` and ``SUSPECT_COUNT`` return to
+0. A reset of ``hclk`` alone leaves the queue, the counts, the flags and both
+registers untouched. An AHB access in the first cycle after either reset ends
+behaves as in section "Resets", the new registers included. A trimmed NACK in
+the first cycle that ``ack_evt_ready`` is high after a core reset meets a
+closed connection and is counted in ``DROP_CLOSED``.
+
+Where requests meet in the final revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - A trimmed NACK while timer runs, NACK requests or window updates wait
+     - The fast request leaves first (rules 2 and 4 above), and a waiting
+       request of the retransmit queue waits behind at most 16 fast ones.
+   * - A trimmed NACK and a timer check on one connection
+     - The order is free. Each sees the other's result. A PSN can be asked
+       for by both.
+   * - A trimmed NACK and a NACK for one PSN
+     - Both make a request, of kind 3 and kind 1. Both are counted.
+   * - A second trimmed NACK for a PSN already queued
+     - A second request, and both leave. Both are counted.
+   * - A trimmed NACK and the fast queue full
+     - The trimmed NACK waits at the head of its ingress queue until the queue
+       has room. Nothing is lost or counted.
+   * - An ACK that moves the base past a queued PSN
+     - The queued request still leaves. The ACK returns the NACK count to 0.
+   * - A trimmed NACK and a walk of its connection
+     - The order is free. Served before the walk, it makes its request, which
+       leaves even though the walk then closes the connection. Served after
+       it, it is dropped and counted in ``DROP_CLOSED``.
+   * - A trimmed NACK on a closed connection
+     - Dropped and counted in ``DROP_CLOSED``, with no request, no report and
+       no change to the count.
+   * - A write of ``NACK_THRESHOLD`` and a NACK in the same slice
+     - The order is free. The NACK is compared with the old or the new value.
+   * - A suspect report and an aging step on one value
+     - Applied in the order the path monitor takes them. A report after the
+       step leaves the value suspect until the next pass.
+
 Partition interfaces
 --------------------
 
@@ -591,7 +817,7 @@ takes it, and the stage passes one a cycle:
      - connection (7:0 at the slice, the merge adds 9:8)
    * - 12:10
      - ``kind``
-     - 0 NACK, 1 timeout, 2 suspect (final drop only), others reserved
+     - 0 NACK, 1 timeout, 2 suspect (final revision only), others reserved
    * - 28:13
      - ``entropy``
      - NACK: the echoed entropy value

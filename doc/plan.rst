@@ -222,8 +222,10 @@ and the two bitmap words the received flags of the window.
      - latest work request still sending
    * - 100
      - latest work request refused
-   * - 127:101
-     - spare, written as zero (the final drop puts its NACK count here)
+   * - 104:101
+     - NACK count in the final revision, written as zero in the first
+   * - 127:105
+     - spare, written as zero
 
 The tracker word (``u_tracker_ram``, 256x64) holds eight 8-bit entries, one for
 each work request from its first packet on, in a ring that starts at the head.
@@ -250,9 +252,9 @@ Path monitor
 
 The path monitor keeps a 16-bit record for each of the 4,096 entropy indexes
 ``e[11:0]``: the failure count in bits 7:0, the blacklist flag in bit 8, the
-suspect flag in bit 9 (unused in this revision) and the age in bits 15:10. Bank
-``e[1:0]`` (``u_fail_ram0`` to ``u_fail_ram3``, 256x64) holds the records at
-word ``e[9:2]``, four to a word by ``e[11:10]``. Each bank runs a
+suspect flag in bit 9 (used only in the final revision) and the age in bits
+15:10. Bank ``e[1:0]`` (``u_fail_ram0`` to ``u_fail_ram3``, 256x64) holds the
+records at word ``e[9:2]``, four to a word by ``e[11:10]``. Each bank runs a
 read-modify-write pipeline with forwarding between back-to-back updates to one
 word, like a slice.
 
@@ -568,3 +570,92 @@ synchronizer's first stage. Each partition has 4 chains and the top has 3
 at 100 MHz with ``scan_en`` and ``test_mode`` held at 1. In test mode the reset
 synchronizer passes ``core_rst_n`` straight through, so the reset is
 controllable from the pin.
+
+Final revision
+--------------
+
+The final revision adds the trimmed-NACK handling of interface section "Final
+revision" without new pins, macros or partitions. Its registers take addresses
+that the first revision leaves unlisted, and its state takes context bits and a
+record bit that the first revision writes as zero. Outlines, pins and macro
+placements stay those of the first revision, which were sized for it.
+
+Slice changes
+~~~~~~~~~~~~~
+
+The fast-retransmit queue is a second queue in ``pds_slice_rtxq`` of 16
+entries of 40 bits (``conn[7:0]`` and the PSN, since the kind is always 3),
+each entry behind its own clock gate. A trimmed NACK's op pushes its request at
+WB, where a NACK's op pushes into the retransmit queue, and a request goes
+straight into the output register when both queues are empty, so a trimmed
+NACK keeps the latency of a NACK. The output register loads from the fast
+queue's head whenever it holds a request, unless a 5-bit count of fast requests
+sent in a row while the retransmit queue waits has reached 16. A timer run that
+gives way keeps its scanner state and goes on where it stopped.
+
+The arbiter treats the fast queue as a fourth output resource. A trimmed NACK
+at the head of the ACK FIFO reserves one fast entry and one report entry,
+where a NACK reserves a retransmit entry and a report entry, and the promise is
+released at WB like the others. Sixteen entries are far more than two ops'
+worst case of one request each, so the sizing rule of section Model findings
+holds. Trimmed NACKs never use the maintenance credit, which keeps timer checks
+and walks at their share (design review R8).
+
+The NACK count takes context bits 104:101. M1 works out the new count of a
+NACK op that passes its range check, compares it with ``NACK_THRESHOLD`` and
+passes the suspect decision on to WB, which sets the report's kind. M2 clears
+the count together with the retry count when the base moves, and an open builds
+its context with the count at 0. The count sits in the context word, so the
+forwarding between back-to-back ops covers it with no new path.
+``pds_slice_regs`` gains ``NACK_THRESHOLD`` at word 0x02 and ``SUSPECT_COUNT``
+at word 0x18.
+
+Path monitor changes
+~~~~~~~~~~~~~~~~~~~~
+
+The report intake treats kind 2 as a NACK for the bank queues and the notice
+rule, and each bank queue entry carries a suspect bit. The report update writes
+the suspect flag (record bit 9) as it was or set, where the first revision
+writes it as zero, and the aging step writes it as zero as it already does. The
+generator takes a value as clean only when both flags are clear, and an update
+that newly sets either flag raises the bank's drop output, which removes the
+value from the clean-value FIFO and the output register as a blacklisting does.
+``CLEAN_COUNT`` still follows the blacklist alone.
+
+Top changes
+~~~~~~~~~~~
+
+The top changes only its ``ID`` constant to 0x50445332. The report and
+retransmit payloads keep their widths, since their kind fields already hold the
+new codes.
+
+Size of the final revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - First revision, synthesized
+     - Added (estimate)
+     - Final revision (estimate)
+   * - ``pds_slice``
+     - 21,302
+     - about 1,500
+     - about 22,800 (+7%)
+   * - ``pds_pathmon``
+     - 9,567
+     - about 100
+     - about 9,670 (+1%)
+   * - ``pds_top``
+     - 12,205
+     - none
+     - 12,205
+
+The slice's addition is mostly the fast queue: 640 flops, a 16-way read
+multiplexer of about 600 cells, and about 250 cells of pointers, output
+choice, count logic and registers. These figures are counted from the added
+flops and multiplexers and are not from synthesis. The floorplan takes the
+final revision as the routed first revision plus 8%, so the slice's estimate
+fits inside that allowance and the path monitor's with much room. The block as
+a whole grows by about 6,100 cells, or 6%.
