@@ -20,6 +20,15 @@ FAILURE_COUNT_MAX = 255
 AGING_WORDS = 1024
 WINDOW_UPDATE_STEP = 32
 
+# final revision
+NACK_COUNT_MAX = 15
+FAST_ENTRIES = 16
+FAST_RUN_MAX = 16
+RTX_ENTRIES = 4
+# requests past the slice's queues while rtx_req_ready is low: the one the
+# slice presents and two in the top's output register
+PASSED_REQUESTS = 3
+
 # transmit event fields
 TX_CONN_LO = 0
 TX_PSN_LO = 10
@@ -100,8 +109,11 @@ REG_DROP_ACK = 0x050
 REG_LOST_WR = 0x054
 REG_CPL_COUNT = 0x058
 REG_RTX_COUNT = 0x05C
+REG_NACK_THRESHOLD = 0x008
+REG_SUSPECT_COUNT = 0x060
 
 ID_VALUE = 0x50445331
+ID_VALUE_FINAL = 0x50445332
 
 SLICE_COUNTERS = {
     REG_EVT_COUNT: "EVT_COUNT",
@@ -126,6 +138,9 @@ SLICE_SETTINGS = {
     "SWEEP_INTERVAL": (REG_SWEEP_INTERVAL, 16, 13),
     "RTO": (REG_RTO, 12, 2),
 }
+
+FINAL_SLICE_COUNTERS = {**SLICE_COUNTERS, REG_SUSPECT_COUNT: "SUSPECT_COUNT"}
+FINAL_SLICE_SETTINGS = {**SLICE_SETTINGS, "NACK_THRESHOLD": (REG_NACK_THRESHOLD, 4, 0)}
 
 
 def slice_base_address(index):
@@ -280,6 +295,7 @@ class OpResult:
     retransmits: list = field(default_factory=list)
     reports: list = field(default_factory=list)
     drop: str = ""
+    waiting: bool = False
 
 
 # slice state
@@ -306,6 +322,7 @@ class Connection:
     tracker: list = field(default_factory=list)
     in_progress: bool = False
     latest_refused: bool = False
+    nack_count: int = 0
 
     def outstanding(self):
         return psn_offset(self.next, self.base)
@@ -315,14 +332,17 @@ class Connection:
 
 
 class Slice:
-    def __init__(self, index):
+    def __init__(self, index, final=False):
         self.index = index
+        self.final = final
+        self.setting_table = FINAL_SLICE_SETTINGS if final else SLICE_SETTINGS
+        self.counter_table = FINAL_SLICE_COUNTERS if final else SLICE_COUNTERS
         self.reset()
 
     def reset(self):
         self.connections = [Connection() for _ in range(CONNECTIONS_PER_SLICE)]
-        self.settings = {name: reset for name, (_, _, reset) in SLICE_SETTINGS.items()}
-        self.counters = {name: 0 for name in SLICE_COUNTERS.values()}
+        self.settings = {name: reset for name, (_, _, reset) in self.setting_table.items()}
+        self.counters = {name: 0 for name in self.counter_table.values()}
         self.pending = {}
         self.tick = 0
         self.sweep_position = 0
@@ -501,6 +521,7 @@ class Slice:
         new_base = psn_add(base, advance)
         connection.base = new_base
         connection.retry = 0
+        connection.nack_count = 0
         self.restart_timer(connection)
         # Reaching a multiple of 32 counts as crossing it. Otherwise a base that
         # stops on a multiple would leave up to 63 freed PSNs unreported.
@@ -514,9 +535,19 @@ class Slice:
         if not in_window or connection.is_received(event.psn):
             self.drop(result, "DROP_ACK")
             return
-        self.retransmit(result, entry, event.psn, RTX_KIND_NACK)
+        trimmed = self.final and event.kind == ACK_KIND_TRIMMED
+        self.retransmit(result, entry, event.psn, RTX_KIND_FAST if trimmed else RTX_KIND_NACK)
+        report_kind = RPT_KIND_NACK
+        if self.final:
+            count = min(connection.nack_count + 1, NACK_COUNT_MAX)
+            threshold = self.settings["NACK_THRESHOLD"]
+            if threshold and count >= threshold:
+                report_kind = RPT_KIND_SUSPECT
+                count = 0
+                self.count("SUSPECT_COUNT")
+            connection.nack_count = count
         result.reports.append(
-            Report(self.conn_number(entry), RPT_KIND_NACK, entropy=event.entropy, epoch=connection.epoch)
+            Report(self.conn_number(entry), report_kind, entropy=event.entropy, epoch=connection.epoch)
         )
 
     # timers
@@ -590,10 +621,12 @@ class EntropyState:
     count: int = 0
     blacklisted: bool = False
     age: int = 0
+    suspect: bool = False
 
 
 class PathMonitor:
-    def __init__(self):
+    def __init__(self, final=False):
+        self.final = final
         self.reset()
 
     def reset(self):
@@ -610,11 +643,14 @@ class PathMonitor:
         """Apply one path report and return the notices it makes, as (conn, epoch)."""
         self.report_count = (self.report_count + 1) & COUNTER_MASK
         notify = False
-        if report.kind == RPT_KIND_NACK:
+        suspect = self.final and report.kind == RPT_KIND_SUSPECT
+        if report.kind == RPT_KIND_NACK or suspect:
             # The clean count is taken before this report's own update.
             notify = self.clean_count < self.settings["MIN_CLEAN"]
             value = self.values[report.entropy & 0xFFF]
             value.count = min(value.count + 1, FAILURE_COUNT_MAX)
+            if suspect:
+                value.suspect = True
             if not value.blacklisted and value.count >= self.settings["BLACKLIST_THRESHOLD"]:
                 value.blacklisted = True
                 value.age = 0
@@ -633,6 +669,7 @@ class PathMonitor:
         for part in range(4):
             value = self.values[part << 10 | address << 2 | bank]
             value.count >>= 1
+            value.suspect = False
             if value.blacklisted:
                 value.age = (value.age + 1) & 0x3F
                 if value.age >= self.settings["BLACKLIST_AGE"]:
@@ -651,11 +688,47 @@ class PathMonitor:
         for _ in range(ENTROPY_VALUES):
             index = self.handout_position
             self.handout_position = (index + 1) % ENTROPY_VALUES
-            if not self.values[index].blacklisted:
+            if not self.values[index].blacklisted and not self.values[index].suspect:
                 data = (self.handout_count & 0xF) << 12 | index
                 self.handout_count = (self.handout_count + 1) & 0xF
                 return data
         return None
+
+
+# retransmit output of the final revision
+
+class OrderError(Exception):
+    """A scenario whose output order the port rules leave to timing."""
+
+
+class RetransmitOutput:
+    """A slice's fast-retransmit and retransmit queues, in the order their requests leave."""
+
+    def __init__(self):
+        self.fast = []
+        # one entry per op: a timer run, a NACK request or a window update
+        self.entries = []
+        self.fast_run = 0
+
+    def push(self, retransmits):
+        other = [item for item in retransmits if item.kind != RTX_KIND_FAST]
+        self.fast += [item for item in retransmits if item.kind == RTX_KIND_FAST]
+        if other:
+            self.entries.append(other)
+
+    def pending(self):
+        return bool(self.fast or self.entries)
+
+    def pull(self):
+        if self.fast and (not self.entries or self.fast_run < FAST_RUN_MAX):
+            self.fast_run = self.fast_run + 1 if self.entries else 0
+            return self.fast.pop(0)
+        self.fast_run = 0
+        head = self.entries[0]
+        item = head.pop(0)
+        if not head:
+            self.entries.pop(0)
+        return item
 
 
 # top level
@@ -668,10 +741,12 @@ class AhbResult:
 class Block:
     """Pickerel-PDS as seen at its ports and registers."""
 
-    def __init__(self):
-        self.slices = [Slice(index) for index in range(SLICES)]
-        self.pathmon = PathMonitor()
+    def __init__(self, final=False):
+        self.final = final
+        self.slices = [Slice(index, final) for index in range(SLICES)]
+        self.pathmon = PathMonitor(final)
         self.in_core_reset = False
+        self.rtx_held = False
         self.reset()
 
     def reset(self):
@@ -681,6 +756,10 @@ class Block:
         self.scratch = 0
         self.completions = []
         self.retransmits = []
+        self.outputs = [RetransmitOutput() for _ in range(SLICES)]
+        self.passed = 0
+        self.held_slices = set()
+        self.waiting = []
 
     def begin_core_reset(self):
         self.in_core_reset = True
@@ -692,26 +771,79 @@ class Block:
     def owner(self, conn):
         return self.slices[conn >> 8 & 3]
 
-    def collect(self, result):
+    def collect(self, result, slice_index):
         self.completions.extend(item.encode() for item in result.completions)
-        self.retransmits.extend(item.encode() for item in result.retransmits)
+        if self.final:
+            if self.rtx_held and result.retransmits:
+                self.held_slices.add(slice_index)
+                if len(self.held_slices) > 1:
+                    raise OrderError("two slices make requests while rtx_req_ready is low, so the merge orders them")
+            self.outputs[slice_index].push(result.retransmits)
+            self.drain()
+        else:
+            self.retransmits.extend(item.encode() for item in result.retransmits)
         for report in result.reports:
             for conn, epoch in self.pathmon.report(report):
                 self.owner(conn).notice(conn & 0xFF, epoch)
         return result
 
+    def drain(self):
+        for output in self.outputs:
+            while output.pending() and (not self.rtx_held or self.passed < PASSED_REQUESTS):
+                self.retransmits.append(output.pull().encode())
+                if self.rtx_held:
+                    self.passed += 1
+
+    # rtx_req_ready held low or let go, in the final revision
+    def hold_retransmits(self, held):
+        assert self.final
+        if held:
+            self.rtx_held = True
+            self.passed = 0
+            self.held_slices = set()
+            return OpResult()
+        waiting, self.waiting = self.waiting, []
+        if waiting and any(output.entries for output in self.outputs):
+            raise OrderError("events wait while retransmit queue entries leave, so timing decides the order")
+        self.rtx_held = False
+        self.drain()
+        merged = OpResult()
+        for data in waiting:
+            result = self.send_ack(data)
+            merged.completions += result.completions
+            merged.retransmits += result.retransmits
+        return merged
+
+    # An ACK-port event is granted only with room for its worst case: a trimmed
+    # NACK in the fast queue, any other in the retransmit queue. Events behind
+    # a waiting one wait in order.
+    def must_wait(self, data):
+        if not (self.final and self.rtx_held):
+            return False
+        if self.waiting:
+            return True
+        output = self.outputs[data >> 8 & 3]
+        if bits(data, ACK_KIND_LO, 2) == ACK_KIND_TRIMMED:
+            return len(output.fast) >= FAST_ENTRIES
+        return len(output.entries) >= RTX_ENTRIES
+
     # ports
     def send_tx(self, data):
-        return self.collect(self.owner(data & 0x3FF).transmit(data))
+        return self.collect(self.owner(data & 0x3FF).transmit(data), data >> 8 & 3)
 
     def send_ack(self, data):
-        return self.collect(self.owner(data & 0x3FF).acknowledge(data))
+        if self.must_wait(data):
+            if bits(data, ACK_KIND_LO, 2) != ACK_KIND_TRIMMED:
+                raise OrderError("only trimmed NACKs may wait for room in this model")
+            self.waiting.append(data)
+            return OpResult(waiting=True)
+        return self.collect(self.owner(data & 0x3FF).acknowledge(data), data >> 8 & 3)
 
     def timer_check(self, conn):
-        return self.collect(self.owner(conn).timer_check(conn & 0xFF))
+        return self.collect(self.owner(conn).timer_check(conn & 0xFF), conn >> 8 & 3)
 
     def sweep_step(self, slice_index):
-        return self.collect(self.slices[slice_index].sweep_step())
+        return self.collect(self.slices[slice_index].sweep_step(), slice_index)
 
     def pending_walks(self):
         return any(slice_.pending for slice_ in self.slices)
@@ -720,7 +852,7 @@ class Block:
         merged = OpResult()
         for slice_ in self.slices:
             while slice_.pending:
-                result = self.collect(slice_.walk())
+                result = self.collect(slice_.walk(), slice_.index)
                 merged.completions += result.completions
         return merged
 
@@ -748,7 +880,8 @@ class Block:
 
     def read_register(self, block, offset):
         if block == BLOCK_TOP:
-            return {REG_ID: ID_VALUE, REG_SCRATCH: self.scratch, REG_STATUS: 1}.get(offset, 0)
+            identity = ID_VALUE_FINAL if self.final else ID_VALUE
+            return {REG_ID: identity, REG_SCRATCH: self.scratch, REG_STATUS: 1}.get(offset, 0)
         if block == BLOCK_PATHMON:
             pathmon = self.pathmon
             for name, (register, _, _) in PATHMON_SETTINGS.items():
@@ -760,11 +893,11 @@ class Block:
                 REG_REPORT_COUNT: pathmon.report_count,
             }.get(offset, 0)
         slice_ = self.slices[block - BLOCK_SLICE0]
-        for name, (register, _, _) in SLICE_SETTINGS.items():
+        for name, (register, _, _) in slice_.setting_table.items():
             if offset == register:
                 return slice_.settings[name]
-        if offset in SLICE_COUNTERS:
-            return slice_.counters[SLICE_COUNTERS[offset]]
+        if offset in slice_.counter_table:
+            return slice_.counters[slice_.counter_table[offset]]
         return 0
 
     def write_register(self, block, offset, data):
@@ -776,7 +909,8 @@ class Block:
         if block == BLOCK_PATHMON:
             settings, table = self.pathmon.settings, PATHMON_SETTINGS
         else:
-            settings, table = self.slices[block - BLOCK_SLICE0].settings, SLICE_SETTINGS
+            slice_ = self.slices[block - BLOCK_SLICE0]
+            settings, table = slice_.settings, slice_.setting_table
         for name, (register, width, _) in table.items():
             if offset == register:
                 settings[name] = data & ((1 << width) - 1)

@@ -10,9 +10,13 @@ import gen_cases
 from pds_ref import (
     AhbResult,
     Block,
+    OrderError,
     PSN_WINDOW,
     Report,
+    RetransmitOutput,
+    Retransmit,
     RPT_KIND_NACK,
+    RPT_KIND_SUSPECT,
     RPT_KIND_TIMEOUT,
     encode_ack,
     encode_cpl,
@@ -25,7 +29,8 @@ REPOSITORY = pathlib.Path(__file__).resolve().parent.parent
 CASES = REPOSITORY / "tests" / "cases"
 
 OK, REFUSED, UNREACHABLE, CLOSED = 0, 1, 2, 3
-TIMER, NACK, WINDOW = 0, 1, 2
+TIMER, NACK, WINDOW, FAST = 0, 1, 2, 3
+TRIMMED = 2
 
 
 @pytest.fixture
@@ -619,7 +624,7 @@ def test_cases_match_the_generator():
         assert committed[name] == text, f"{name}.vec is stale, run model/gen_cases.py"
 
 
-PAYLOAD_BITS = {0x01: 96, 0x02: 128, 0x03: 64, 0x04: 64, 0x05: 32, 0x06: 64, 0x07: 64, 0x08: 65, 0x0F: 32}
+PAYLOAD_BITS = {0x01: 96, 0x02: 128, 0x03: 64, 0x04: 64, 0x05: 32, 0x06: 64, 0x07: 64, 0x08: 65, 0x09: 7, 0x0F: 32}
 
 
 @pytest.mark.parametrize("path", sorted(CASES.glob("*.vec")), ids=lambda path: path.stem)
@@ -635,3 +640,251 @@ def test_case_format(path):
         assert value & ((1 << 248) - 1) < 1 << PAYLOAD_BITS[kind], line
     assert int(records[-1], 16) >> 248 == 0x0F
     assert sum(int(line, 16) >> 248 == 0x0F for line in records) == 1
+
+
+# final revision
+
+@pytest.fixture
+def final():
+    return Block(final=True)
+
+
+def reports(result):
+    return [(report.kind, report.entropy) for report in result.reports]
+
+
+def test_final_trimmed_nack_makes_a_fast_request(final):
+    request(final, 0x3C1, 0, 4, open_flag=True)
+    result = nack(final, 0x3C1, 3, entropy=0x0ABC, kind=TRIMMED)
+    assert retransmits(result) == [(0x3C1, 3, FAST)]
+    assert reports(result) == [(RPT_KIND_NACK, 0x0ABC)]
+    assert retransmits(nack(final, 0x3C1, 2)) == [(0x3C1, 2, NACK)]
+    assert counters(final, 3)["RTX_COUNT"] == 2
+
+
+def test_final_trimmed_nack_leaves_retry_and_timer_alone(final):
+    request(final, 0x031, 0, 4, open_flag=True)
+    final.slices[0].advance_ticks(2)
+    final.timer_check(0x031)
+    state = connection(final, 0x031)
+    before = (state.retry, state.deadline)
+    nack(final, 0x031, 1, kind=TRIMMED)
+    assert (state.retry, state.deadline) == before == (1, 4)
+
+
+@pytest.mark.parametrize("psn", [0x0FF, 0x104, 0x108])
+def test_final_trimmed_nack_is_checked_like_a_nack(final, psn):
+    request(final, 0x3C2, 0x100, 8, open_flag=True)
+    ack(final, 0x3C2, 0x100, sack=1 << 3)
+    result = nack(final, 0x3C2, psn, kind=TRIMMED)
+    assert result.drop == "DROP_ACK" and not result.retransmits and not result.reports
+    assert connection(final, 0x3C2).nack_count == 0
+
+
+def test_final_trimmed_nack_on_a_closed_connection(final):
+    result = nack(final, 0x3C3, 5, kind=TRIMMED)
+    assert result.drop == "DROP_CLOSED" and not result.retransmits and not result.reports
+    assert connection(final, 0x3C3).nack_count == 0
+
+
+def test_final_count_example_of_the_interface(final):
+    conn = 0x200
+    final.ahb_write(0x1008, 3)
+    request(final, conn, 10, 8, open_flag=True)
+    nack(final, conn, 10)
+    nack(final, conn, 11, kind=TRIMMED)
+    assert connection(final, conn).nack_count == 2
+    ack(final, conn, 11)
+    assert connection(final, conn).nack_count == 0
+    kinds = [reports(nack(final, conn, psn, entropy=psn))[0][0] for psn in (12, 13, 14)]
+    assert kinds == [RPT_KIND_NACK, RPT_KIND_NACK, RPT_KIND_SUSPECT]
+    assert connection(final, conn).nack_count == 0
+    assert final.ahb_read(0x1060) == (AhbResult.OKAY, 1)
+
+
+def test_final_stale_ack_keeps_the_count(final):
+    conn = 0x201
+    request(final, conn, 10, 8, open_flag=True)
+    nack(final, conn, 12)
+    ack(final, conn, 5, sack=1 << 6)
+    assert connection(final, conn).nack_count == 1
+
+
+def test_final_count_stops_at_15_and_a_lower_threshold_fires_next(final):
+    conn = 0x202
+    request(final, conn, 0, 4, open_flag=True)
+    for _ in range(20):
+        assert reports(nack(final, conn, 1, kind=TRIMMED))[0][0] == RPT_KIND_NACK
+    assert connection(final, conn).nack_count == 15
+    final.ahb_write(0x1008, 15)
+    assert reports(nack(final, conn, 1))[0][0] == RPT_KIND_SUSPECT
+    assert connection(final, conn).nack_count == 0
+
+
+def test_final_threshold_written_below_the_count(final):
+    conn = 0x204
+    request(final, conn, 0, 4, open_flag=True)
+    for _ in range(10):
+        nack(final, conn, 2)
+    final.ahb_write(0x1008, 4)
+    assert reports(nack(final, conn, 2))[0][0] == RPT_KIND_SUSPECT
+    assert [reports(nack(final, conn, 2))[0][0] for _ in range(4)] == [RPT_KIND_NACK] * 3 + [RPT_KIND_SUSPECT]
+
+
+def test_final_open_returns_the_count_to_zero(final):
+    conn = 0x203
+    final.ahb_write(0x1008, 2)
+    request(final, conn, 0, 4, open_flag=True)
+    nack(final, conn, 0)
+    final.slices[2].notice(conn & 0xFF, 1)
+    final.serve_walks()
+    request(final, conn, 50, 4, open_flag=True)
+    assert reports(nack(final, conn, 50))[0][0] == RPT_KIND_NACK
+    assert reports(nack(final, conn, 51))[0][0] == RPT_KIND_SUSPECT
+
+
+def test_final_suspect_report_counts_as_a_failure_and_marks_the_value(final):
+    pathmon = final.pathmon
+    pathmon.settings["BLACKLIST_THRESHOLD"] = 3
+    pathmon.report(Report(0x001, RPT_KIND_NACK, entropy=0x0777))
+    pathmon.report(Report(0x001, RPT_KIND_SUSPECT, entropy=0x0777))
+    value = pathmon.values[0x777]
+    assert (value.count, value.suspect, value.blacklisted) == (2, True, False)
+    assert pathmon.clean_count == 4096
+    pathmon.report(Report(0x001, RPT_KIND_NACK, entropy=0x0777))
+    assert (value.count, value.suspect, value.blacklisted) == (3, True, True)
+    assert pathmon.clean_count == 4095
+
+
+def test_final_suspect_report_makes_a_notice_under_min_clean(final):
+    final.pathmon.settings["MIN_CLEAN"] = 4097
+    assert final.pathmon.report(Report(0x155, RPT_KIND_SUSPECT, entropy=1, epoch=2)) == [(0x155, 2)]
+
+
+def test_final_suspect_value_is_not_handed_out_until_aging_visits_it(final):
+    pathmon = final.pathmon
+    pathmon.report(Report(0x001, RPT_KIND_SUSPECT, entropy=0x1001))
+    pathmon.report(Report(0x001, RPT_KIND_NACK, entropy=0x1001))
+    assert pathmon.values[1].suspect
+    assert [pathmon.next_entropy() & 0xFFF for _ in range(2)] == [0, 2]
+    # value 1 sits in bank 1, word 0: the second aging step
+    pathmon.aging_step()
+    assert pathmon.values[1].suspect
+    pathmon.aging_step()
+    assert not pathmon.values[1].suspect and pathmon.values[1].count == 1
+
+
+def test_first_revision_ignores_suspect_reports(block):
+    block.pathmon.report(Report(0x001, RPT_KIND_SUSPECT, entropy=5))
+    assert (block.pathmon.values[5].count, block.pathmon.values[5].suspect) == (0, False)
+    assert block.pathmon.report_count == 1
+
+
+def test_final_fast_requests_pass_a_held_timer_run(final):
+    conn = 0x140
+    final.ahb_write(0xC04, 1)
+    request(final, conn, 1020, 12, open_flag=True)
+    final.hold_retransmits(True)
+    final.slices[1].advance_ticks(1)
+    final.timer_check(conn)
+    nack(final, conn, 1025, kind=TRIMMED)
+    nack(final, conn, 1029)
+    final.hold_retransmits(False)
+    order = [(data >> 10 & 0xFFFFFFFF, data >> 42 & 3) for data in final.retransmits]
+    run = [(psn, TIMER) for psn in range(1020, 1028)]
+    assert order == run[:3] + [(1025, FAST)] + run[3:] + [(1029, NACK)]
+
+
+def test_final_retransmit_queue_waits_behind_at_most_16_fast():
+    output = RetransmitOutput()
+    output.push([Retransmit(1, psn, TIMER) for psn in range(3)])
+    output.push([Retransmit(1, 100 + index, FAST) for index in range(20)])
+    kinds = []
+    while output.pending():
+        kinds.append(output.pull().kind)
+    assert kinds == [FAST] * 16 + [TIMER] + [FAST] * 4 + [TIMER] * 2
+
+
+def test_final_fast_queue_full_waits_and_loses_nothing(final):
+    conn = 0x3A0
+    request(final, conn, 0, 16, open_flag=True)
+    final.hold_retransmits(True)
+    results = [nack(final, conn, index % 8, entropy=index, kind=TRIMMED) for index in range(22)]
+    assert [result.waiting for result in results] == [False] * 19 + [True] * 3
+    assert final.ahb_read(0x1440)[1] == 16 + 19
+    assert len(final.retransmits) == 3
+    final.hold_retransmits(False)
+    assert [data >> 10 & 0xFFFFFFFF for data in final.retransmits] == [index % 8 for index in range(22)]
+    assert final.ahb_read(0x1440)[1] == 16 + 22
+    assert counters(final, 3).get("DROP_ACK", 0) == 0
+
+
+def test_final_duplicate_trimmed_nacks_both_leave(final):
+    request(final, 0x100, 0, 4, open_flag=True)
+    final.hold_retransmits(True)
+    for _ in range(5):
+        nack(final, 0x100, 2, kind=TRIMMED)
+    final.hold_retransmits(False)
+    assert [(data >> 10 & 0xFFFFFFFF, data >> 42 & 3) for data in final.retransmits] == [(2, FAST)] * 5
+    assert connection(final, 0x100).nack_count == 5
+
+
+def test_final_base_passing_a_queued_psn_still_sends_it(final):
+    conn = 0x104
+    request(final, conn, 20, 12, open_flag=True)
+    final.hold_retransmits(True)
+    for psn in (20, 21, 22, 23):
+        nack(final, conn, psn, kind=TRIMMED)
+    ack(final, conn, 32)
+    final.hold_retransmits(False)
+    assert [(data >> 10 & 0xFFFFFFFF, data >> 42 & 3) for data in final.retransmits] == [
+        (20, FAST), (21, FAST), (22, FAST), (23, FAST), (32, WINDOW)]
+
+
+def test_final_order_left_to_timing_is_refused(final):
+    request(final, 0x001, 0, 4, open_flag=True)
+    request(final, 0x101, 0, 4, open_flag=True)
+    final.hold_retransmits(True)
+    nack(final, 0x001, 0, kind=TRIMMED)
+    with pytest.raises(OrderError):
+        nack(final, 0x101, 0, kind=TRIMMED)
+
+
+def test_final_registers(final):
+    assert final.ahb_read(0x000) == (AhbResult.OKAY, 0x50445332)
+    for base in (0x800, 0xC00, 0x1000, 0x1400):
+        assert final.ahb_read(base + 0x008) == (AhbResult.OKAY, 0)
+        assert final.ahb_read(base + 0x060) == (AhbResult.OKAY, 0)
+    final.ahb_write(0xC08, 0xFFFFFFFF)
+    final.ahb_write(0xC60, 0xFFFF)
+    assert final.ahb_read(0xC08)[1] == 0xF
+    assert final.ahb_read(0xC60)[1] == 0
+    assert Block().ahb_read(0x808)[1] == 0
+
+
+def test_final_core_reset_clears_queue_counts_and_threshold(final):
+    conn = 0x005
+    final.ahb_write(0x808, 9)
+    request(final, conn, 0, 4, open_flag=True)
+    final.hold_retransmits(True)
+    for _ in range(5):
+        nack(final, conn, 1, kind=TRIMMED)
+    final.begin_core_reset()
+    final.end_core_reset()
+    final.hold_retransmits(False)
+    assert final.retransmits == []
+    assert final.ahb_read(0x808)[1] == 0
+    request(final, conn, 0, 4, open_flag=True)
+    assert connection(final, conn).nack_count == 0
+
+
+def test_final_bench_sizes_match_the_generator():
+    assert (REPOSITORY / "tb" / "pds_tb_final_sizes.sv").read_text() == gen_cases.bench_final_sizes()
+
+
+def test_final_figures_match_the_interface_specification():
+    text = " ".join((REPOSITORY / "doc" / "interface.rst").read_text().split())
+    assert "a fast-retransmit queue of 16 entries" in text
+    assert "at most 16 fast requests leave in a row" in text
+    assert "the three oldest requests therefore leave first" in text
+    assert "- ``NACK_THRESHOLD`` - RW - 0 -" in text
