@@ -204,14 +204,67 @@ The model leaves out the op semantics, which the protocol model, the Python
 reference model and the bench cover, and with them the window checks and timer
 deadlines that M1 makes from forwarded data. It also leaves out the IN stage's
 format checks, the clear sweep after reset, the sweep's pacing (a timer check may
-be due at any time, which is harder than the design), the hub, and the final RTL
-drop's fast-retransmit queue. The environment may take any number of outputs
-between two pairs of cycles, which only adds behaviour.
+be due at any time, which is harder than the design), and the hub. The final
+revision's fast-retransmit queue is in its own variant, below. The environment
+may take any number of outputs between two pairs of cycles, which only adds
+behaviour.
+
+Final revision variant
+----------------------
+
+``make model`` also builds ``pds_pipeline_final``, the pipeline model with its
+constant ``FINAL`` set to true (the Makefile writes it to the build folder with
+that one line changed). It adds the fast-retransmit queue of interface section
+"Final revision" at its smallest size, with two connections, so that a trimmed
+NACK can race a timer expiry and an ACK that moves the base on the same
+connection or the other one.
+
+A trimmed NACK is an event op in the ACK FIFO. It reserves one entry of the
+fast queue and one report entry at grant, releases them at WB and pushes its
+request, or nothing when its checks drop it. The slice's retransmit output
+takes the fast queue's head first, unless ``FAST_RUN_MAX`` fast requests have
+left in a row while the retransmit queue waited, in which case the retransmit
+queue's head goes next. Trimmed NACKs write the context like every other op, so
+the version check covers the NACK count in the context word.
+
+The checks are those of the first variant, with the fast queue in the room
+invariants, the overflow checks and the drain measure. The progress checks keep
+the ACK FIFO busy with trimmed NACKs (the storm of design review R8), and the
+timer check is also made with the transmit FIFO idle, which gives the trimmed
+NACKs every event slot. In these checks the retransmit output passes one
+request every two cycles, the slice's share when another slice contends for the
+merge, which is the rate at which trimmed NACKs can keep the fast queue from
+emptying. An event at the head of its FIFO is then granted within 6 slots and a
+timer check within 8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Size
+     - Model
+     - Design
+   * - fast-retransmit queue
+     - 2
+     - 16
+   * - fast requests in a row while the retransmit queue waits
+     - 2
+     - 16
+   * - worst case per op: fast requests, reports (trimmed NACK)
+     - 1, 1
+     - 1, 1
+
+The variant leaves out walks and notices, which the final revision does not
+change and the first variant checks. It sends trimmed NACKs in place of NACKs,
+since a NACK is served as in the first revision. It also leaves out the values
+that ops compute (the NACK count, the threshold and the suspect decision, which
+the reference model and the bench cover), the request that the slice presents
+and the two in the top's output register, and the path monitor.
 
 Results
 -------
 
-From one ``make model`` run (rumur 2025.02.02, gcc 12.4, two threads):
+From one ``make model`` run (rumur 2025.02.02, gcc 12.4, two threads, 6 min 31 s in
+all):
 
 .. list-table::
    :header-rows: 1
@@ -224,12 +277,17 @@ From one ``make model`` run (rumur 2025.02.02, gcc 12.4, two threads):
    * - ``pds_protocol``
      - 1,203,925
      - 11,282,741
-     - 25 s
+     - 23 s
      - no error
    * - ``pds_pipeline``
      - 3,030,240
      - 36,176,272
-     - 171 s
+     - 178 s
+     - no error
+   * - ``pds_pipeline_final``
+     - 4,133,802
+     - 45,242,229
+     - 175 s
      - no error
 
 Each model was also run with one line changed to a known fault (``make -C model
@@ -259,6 +317,12 @@ planted``). Every fault was caught within 25,000 states and a second.
    * - no window updates
      - protocol
      - ``transmit engine stuck without window``
+   * - the count of fast requests in a row never counts
+     - pipeline, final
+     - ``timer check starved``
+   * - grant ignores the fast queue's room
+     - pipeline, final
+     - invariant ``promised room within the queues``
 
 Findings
 --------
@@ -297,6 +361,23 @@ its window view never moves again. The interface has the engine reuse that PSN,
 which it can only learn from the refused completion. Refusals are covered by the
 directed bench runs instead.
 
+**Fast requests must give way to the retransmit queue.** With the fast queue
+always first, the final variant found a timer check that is never granted. Two
+timer expiries fill the retransmit queue, and trimmed NACKs then arrive in every
+slot while the output passes one request every two cycles. The fast queue never
+empties, the retransmit queue never drains, and the next timer check never finds
+room for its run. This is the starvation of design review R8 in another place,
+so interface rule 3 (at most 16 fast requests in a row while the retransmit
+queue waits) is part of the design, and the planted fault above removes it. The
+directed case ``final_fast_run`` checks the rule at the ports: a held timer run
+gets the output after 16 fast requests, while three more trimmed NACKs are
+waiting.
+
+**The final variant's bounds.** An event waits at most 6 slots and a timer
+check at most 8 under the trimmed-NACK storm, the smallest bounds that pass (5
+and 7 fail). They are not comparable with the first variant's 9 and 16, which
+include walks.
+
 Decisions
 ---------
 
@@ -314,3 +395,7 @@ These rules were fixed while writing the models. They are what the models check.
   released at WB whatever the op pushed.
 * M1 compares connections with the op in the M2 register only. The op before that
   has written back by the time the read is issued.
+* A trimmed NACK reserves a fast-queue entry and a report entry, never a
+  retransmit-queue entry, and is served in an event slot.
+* The output counts fast requests sent in a row while the retransmit queue
+  waits, and the count returns to 0 when that queue sends or empties.

@@ -590,8 +590,10 @@ WB, where a NACK's op pushes into the retransmit queue, and a request goes
 straight into the output register when both queues are empty, so a trimmed
 NACK keeps the latency of a NACK. The output register loads from the fast
 queue's head whenever it holds a request, unless a 5-bit count of fast requests
-sent in a row while the retransmit queue waits has reached 16. A timer run that
-gives way keeps its scanner state and goes on where it stopped.
+sent in a row while the retransmit queue waits has reached 16. Without that
+count the final variant of the pipeline model found the timer sweep starved
+behind a storm of trimmed NACKs (:doc:`models`, section Findings). A timer run
+that gives way keeps its scanner state and goes on where it stopped.
 
 The arbiter treats the fast queue as a fourth output resource. A trimmed NACK
 at the head of the ACK FIFO reserves one fast entry and one report entry,

@@ -6,7 +6,7 @@ BUILD ?= ../build/model
 THREADS ?= 2
 TIME_LIMIT ?= 300
 
-MODELS := pds_protocol pds_pipeline
+MODELS := pds_protocol pds_pipeline pds_pipeline_final
 RUMUR_FLAGS := --threads $(THREADS) --colour off
 CFLAGS := -O2 -mcx16
 
@@ -14,6 +14,9 @@ CFLAGS := -O2 -mcx16
 # (stuttering) deadlock check would report.
 pds_protocol_FLAGS := --deadlock-detection stuck
 pds_pipeline_FLAGS := --deadlock-detection stuttering
+pds_pipeline_final_FLAGS := --deadlock-detection stuttering
+
+FINAL_LINE := '^  FINAL: false;$$'
 
 .PHONY: model planted clean
 .SECONDARY:
@@ -25,6 +28,14 @@ $(BUILD) $(BUILD)/planted:
 
 $(BUILD)/%.c: %.m | $(BUILD)
 	rumur $(RUMUR_FLAGS) $($*_FLAGS) --output $@ $<
+
+# the final revision's variant of the pipeline model
+$(BUILD)/pds_pipeline_final.m: pds_pipeline.m | $(BUILD)
+	test "$$(grep -c $(FINAL_LINE) $<)" = 1
+	sed 's/^  FINAL: false;$$/  FINAL: true;/' $< > $@
+
+$(BUILD)/pds_pipeline_final.c: $(BUILD)/pds_pipeline_final.m
+	rumur $(RUMUR_FLAGS) $(pds_pipeline_final_FLAGS) --output $@ $<
 
 $(BUILD)/%.verifier: $(BUILD)/%.c
 	gcc $(CFLAGS) -o $@ $< -lpthread
@@ -43,14 +54,16 @@ $(BUILD)/%.log: $(BUILD)/%.verifier
 
 # Each planted fault replaces one line of a model and must make the run fail with the
 # message given. The models themselves stay correct.
-planted: | $(BUILD)/planted
+planted: $(BUILD)/pds_pipeline_final.m | $(BUILD)/planted
 	plant() { \
 	  name=$$1; model=$$2; line=$$3; replacement=$$4; message=$$5; \
-	  if [ "$$(grep -cxF -- "$$line" $$model.m)" != 1 ]; then \
-	    echo "$$name: the line to replace is not in $$model.m exactly once"; return 1; \
+	  source=$$model.m; \
+	  if [ $$model = pds_pipeline_final ]; then source=$(BUILD)/pds_pipeline_final.m; fi; \
+	  if [ "$$(grep -cxF -- "$$line" $$source)" != 1 ]; then \
+	    echo "$$name: the line to replace is not in $$source exactly once"; return 1; \
 	  fi; \
 	  awk -v line="$$line" -v replacement="$$replacement" \
-	    '$$0 == line { print replacement; next } { print }' $$model.m > $(BUILD)/planted/$$name.m; \
+	    '$$0 == line { print replacement; next } { print }' $$source > $(BUILD)/planted/$$name.m; \
 	  if [ $$model = pds_protocol ]; then flags="$(pds_protocol_FLAGS)"; else flags="$(pds_pipeline_FLAGS)"; fi; \
 	  rumur $(RUMUR_FLAGS) $$flags --output $(BUILD)/planted/$$name.c $(BUILD)/planted/$$name.m; \
 	  gcc $(CFLAGS) -o $(BUILD)/planted/$$name.verifier $(BUILD)/planted/$$name.c -lpthread; \
@@ -85,7 +98,15 @@ planted: | $(BUILD)/planted
 	plant window_update_missing pds_protocol \
 	  '    if old_base % UPDATE_STEP + moved >= UPDATE_STEP then' \
 	  '    if false then' \
-	  'transmit engine stuck without window'
+	  'transmit engine stuck without window'; \
+	plant fast_run_uncounted pds_pipeline_final \
+	  '      fast_run := fast_run + 1;' \
+	  '      fast_run := 0;' \
+	  'timer check starved'; \
+	plant fast_room_ignored pds_pipeline_final \
+	  '       & fast_used + fast_held + fast_worst(kind) <= FAST_DEPTH;' \
+	  '       & true;' \
+	  'invariant "promised room within the queues" failed'
 
 clean:
 	rm -rf $(BUILD)

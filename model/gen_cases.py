@@ -840,7 +840,28 @@ def final_registers():
     return case
 
 
-FINAL_SCENARIOS = [final_fast_queue, final_queue_full, final_suspect, final_registers]
+def final_fast_run():
+    case = Case("final_fast_run", "a waiting timer run gets the output after 16 fast requests in a row", final=True)
+    conn = 0x0C0
+    start = 0x00FFFFF8
+
+    case.write(slice_address(0, "RTO"), 1)
+    case.work_request(conn, start, 20, open_flag=True, peer=0x0C0)
+    case.note("a timer run of eight waits, three of its requests past the queues")
+    case.hold_retransmits(True)
+    case.sweep_until(0, conn & 0xFF, 2000)
+    case.note("sixteen trimmed NACKs fill the fast queue and three more wait")
+    for index in range(19):
+        case.nack(conn, start + 8 + index % 12, 0x0300 + index, kind=ACK_KIND_TRIMMED)
+    case.note("sixteen fast requests leave in a row, then one of the run, then the other three")
+    case.hold_retransmits(False)
+
+    case.ack(conn, start + 20)
+    case.read_slice(0)
+    return case
+
+
+FINAL_SCENARIOS = [final_fast_queue, final_queue_full, final_suspect, final_registers, final_fast_run]
 
 
 def generate():

@@ -1,6 +1,9 @@
 -- Pickerel-PDS slice pipeline, cycle by cycle
 
 const
+  -- The Makefile builds the final revision's variant with this set to true.
+  FINAL: false;
+
   CONNS: 2;
   VERSIONS: 4;
 
@@ -16,16 +19,24 @@ const
   RTX_DEPTH: 4;
   RPT_DEPTH: 2;
 
-  -- bounds of the progress checks
+  -- final revision: fast-retransmit queue, and the fast requests that may leave in a
+  -- row while the retransmit queue waits (16 and 16 in the design)
+  FAST_DEPTH: 2;
+  FAST_RUN_MAX: 2;
+
+  -- bounds of the progress checks, in slots
   EVENT_WAIT_MAX: 9;
   TIMER_WAIT_MAX: 16;
   WALK_WAIT_MAX: 11;
+  FINAL_EVENT_WAIT_MAX: 6;
+  FINAL_TIMER_WAIT_MAX: 8;
+  WAIT_RANGE: 16;
 
 type
   conn_t: 0..CONNS-1;
   version_t: 0..VERSIONS-1;
 
-  op_kind_t: enum { OP_TX, OP_ACK, OP_NACK, OP_TIMER, OP_WALK };
+  op_kind_t: enum { OP_TX, OP_ACK, OP_NACK, OP_TIMER, OP_WALK, OP_TRIM };
 
   op_t: record
     kind: op_kind_t;
@@ -80,6 +91,12 @@ var
   rtx_held: 0..RTX_DEPTH;
   rpt_held: 0..RPT_DEPTH;
 
+  -- final revision: fast-retransmit queue, its promised room, and the fast requests
+  -- sent in a row while the retransmit queue waits
+  fast_used: 0..FAST_DEPTH;
+  fast_held: 0..FAST_DEPTH;
+  fast_run: 0..FAST_RUN_MAX;
+
 -- worst-case outputs per op kind
 
 function cpl_worst(kind: op_kind_t): 0..TRACKER;
@@ -107,15 +124,22 @@ begin
   switch kind
   case OP_NACK: return 1;
   case OP_TIMER: return 1;
+  case OP_TRIM: return 1;
   else return 0;
   end;
+end;
+
+function fast_worst(kind: op_kind_t): 0..1;
+begin
+  return kind = OP_TRIM ? 1 : 0;
 end;
 
 function has_room(kind: op_kind_t): boolean;
 begin
   return cpl_used + cpl_held + cpl_worst(kind) <= CPL_DEPTH
        & rtx_used + rtx_held + rtx_worst(kind) <= RTX_DEPTH
-       & rpt_used + rpt_held + rpt_worst(kind) <= RPT_DEPTH;
+       & rpt_used + rpt_held + rpt_worst(kind) <= RPT_DEPTH
+       & fast_used + fast_held + fast_worst(kind) <= FAST_DEPTH;
 end;
 
 procedure fifo_pop(var f: fifo_t);
@@ -207,6 +231,7 @@ begin
   cpl_held := cpl_held + cpl_worst(op.kind);
   rtx_held := rtx_held + rtx_worst(op.kind);
   rpt_held := rpt_held + rpt_worst(op.kind);
+  fast_held := fast_held + fast_worst(op.kind);
 
   granted.valid := true;
   granted.op := op;
@@ -215,7 +240,8 @@ end;
 -- odd cycle: M1 takes each table's word from the macro read, or from the M2 register
 -- when the op there names the same connection, and WB writes the op before it
 
-procedure write_back(cpl_count: 0..TRACKER; rtx_count: 0..RTX_BURST; rpt_count: 0..1);
+procedure write_back(cpl_count: 0..TRACKER; rtx_count: 0..RTX_BURST; rpt_count: 0..1;
+                     fast_count: 0..1);
 var c: conn_t;
 begin
   c := back.op.conn;
@@ -234,16 +260,19 @@ begin
   assert cpl_used + cpl_count <= CPL_DEPTH "completion queue overflow";
   assert rtx_used + rtx_count <= RTX_DEPTH "retransmit queue overflow";
   assert rpt_used + rpt_count <= RPT_DEPTH "report queue overflow";
+  assert fast_used + fast_count <= FAST_DEPTH "fast-retransmit queue overflow";
   cpl_used := cpl_used + cpl_count;
   rtx_used := rtx_used + rtx_count;
   rpt_used := rpt_used + rpt_count;
+  fast_used := fast_used + fast_count;
   cpl_held := cpl_held - cpl_worst(back.op.kind);
   rtx_held := rtx_held - rtx_worst(back.op.kind);
   rpt_held := rpt_held - rpt_worst(back.op.kind);
+  fast_held := fast_held - fast_worst(back.op.kind);
 end;
 
 procedure odd_cycle(var granted: stage_t; cpl_count: 0..TRACKER; rtx_count: 0..RTX_BURST;
-                    rpt_count: 0..1);
+                    rpt_count: 0..1; fast_count: 0..1);
 var c: conn_t;
 begin
   -- The macro read was issued in the even cycle and no write came between, so the
@@ -260,7 +289,7 @@ begin
   end;
 
   if back.valid then
-    write_back(cpl_count, rtx_count, rpt_count);
+    write_back(cpl_count, rtx_count, rpt_count, fast_count);
   end;
 
   back := granted;
@@ -284,37 +313,58 @@ begin
   end;
 end;
 
-procedure two_cycles(cpl_count: 0..TRACKER; rtx_count: 0..RTX_BURST; rpt_count: 0..1);
+procedure two_cycles(cpl_count: 0..TRACKER; rtx_count: 0..RTX_BURST; rpt_count: 0..1;
+                     fast_count: 0..1);
 var granted: stage_t;
 begin
   arbitrate(granted);
-  odd_cycle(granted, cpl_count, rtx_count, rpt_count);
+  odd_cycle(granted, cpl_count, rtx_count, rpt_count, fast_count);
   rebase_versions();
 end;
 
 function quiet(): boolean;
 begin
   return tx_fifo.count = 0 & ack_fifo.count = 0 & !back.valid & !timer_due
-       & cpl_used = 0 & rtx_used = 0 & rpt_used = 0
+       & cpl_used = 0 & rtx_used = 0 & rpt_used = 0 & fast_used = 0
        & forall c: conn_t do !pending[c] end;
+end;
+
+-- The slice's retransmit output takes one request: the fast queue's head first, unless
+-- FAST_RUN_MAX fast requests have left in a row while the retransmit queue waited.
+procedure take_retransmit();
+begin
+  if fast_used > 0 & (rtx_used = 0 | fast_run < FAST_RUN_MAX) then
+    fast_used := fast_used - 1;
+    if rtx_used > 0 then
+      fast_run := fast_run + 1;
+    end;
+  else
+    rtx_used := rtx_used - 1;
+    fast_run := 0;
+  end;
+  if rtx_used = 0 then
+    fast_run := 0;
+  end;
 end;
 
 -- The data is not modeled, so the op at WB pushes either nothing or its worst case to
 -- each queue. Free counts in between gave exactly the same states in a trial run,
 -- since every queue is also taken one entry at a time.
-ruleset cpl_full: boolean; rtx_full: boolean; rpt_full: boolean do
+ruleset cpl_full: boolean; rtx_full: boolean; rpt_full: boolean; fast_full: boolean do
   rule "two cycles"
     (cpl_full -> back.valid & cpl_worst(back.op.kind) > 0)
     & (rtx_full -> back.valid & rtx_worst(back.op.kind) > 0)
     & (rpt_full -> back.valid & rpt_worst(back.op.kind) > 0)
+    & (fast_full -> back.valid & fast_worst(back.op.kind) > 0)
   ==>
   begin
     if back.valid then
       two_cycles(cpl_full ? cpl_worst(back.op.kind) : 0,
                  rtx_full ? rtx_worst(back.op.kind) : 0,
-                 rpt_full ? rpt_worst(back.op.kind) : 0);
+                 rpt_full ? rpt_worst(back.op.kind) : 0,
+                 fast_full ? fast_worst(back.op.kind) : 0);
     else
-      two_cycles(0, 0, 0);
+      two_cycles(0, 0, 0, 0);
     end;
   end;
 end;
@@ -330,19 +380,22 @@ ruleset c: conn_t do
   end;
 end;
 
+-- The final variant sends trimmed NACKs in place of NACKs, whose handling is the first
+-- revision's.
 ruleset c: conn_t; nack: boolean do
   rule "ACK or NACK event"
     ack_fifo.count < FIFO_DEPTH
   ==>
   begin
-    fifo_push(ack_fifo, nack ? OP_NACK : OP_ACK, c);
+    fifo_push(ack_fifo, nack ? (FINAL ? OP_TRIM : OP_NACK) : OP_ACK, c);
   end;
 end;
 
 -- notices are always accepted, and one for a connection already pending merges with it
+-- (the final variant leaves walks out)
 ruleset c: conn_t do
   rule "unreachable notice"
-    !pending[c]
+    !pending[c] & !FINAL
   ==>
   begin
     pending[c] := true;
@@ -367,10 +420,10 @@ begin
 end;
 
 rule "retransmit request taken"
-  rtx_used > 0
+  rtx_used > 0 | fast_used > 0
 ==>
 begin
-  rtx_used := rtx_used - 1;
+  take_retransmit();
 end;
 
 rule "report taken"
@@ -382,16 +435,26 @@ end;
 
 -- Two cycles in which the WB op pushes its worst case and every output queue is
 -- taken once a cycle. The checks below run the slice on from a state this way.
+-- In the final variant the retransmit output passes one request every two cycles
+-- instead, the slice's share when another slice contends for the merge. A storm of
+-- trimmed NACKs can then keep the fast queue from emptying.
 procedure two_cycles_taken();
 begin
   if back.valid then
-    two_cycles(cpl_worst(back.op.kind), rtx_worst(back.op.kind), rpt_worst(back.op.kind));
+    two_cycles(cpl_worst(back.op.kind), rtx_worst(back.op.kind), rpt_worst(back.op.kind),
+               fast_worst(back.op.kind));
   else
-    two_cycles(0, 0, 0);
+    two_cycles(0, 0, 0, 0);
   end;
   cpl_used := cpl_used > 2 ? cpl_used - 2 : 0;
-  rtx_used := rtx_used > 2 ? rtx_used - 2 : 0;
   rpt_used := rpt_used > 2 ? rpt_used - 2 : 0;
+  if FINAL then
+    if rtx_used > 0 | fast_used > 0 then
+      take_retransmit();
+    end;
+  else
+    rtx_used := rtx_used > 2 ? rtx_used - 2 : 0;
+  end;
 end;
 
 -- Deadlock: with no new work and the outputs taken, every pair of cycles grants an op,
@@ -415,16 +478,16 @@ rule "drain step"
 ==>
 var old_waiting: 0..2*FIFO_DEPTH+1+CONNS;
     old_back: boolean;
-    old_used: 0..CPL_DEPTH+RTX_DEPTH+RPT_DEPTH;
+    old_used: 0..CPL_DEPTH+RTX_DEPTH+RPT_DEPTH+FAST_DEPTH;
 begin
   old_waiting := waiting();
   old_back := back.valid;
-  old_used := cpl_used + rtx_used + rpt_used;
+  old_used := cpl_used + rtx_used + rpt_used + fast_used;
   two_cycles_taken();
   assert waiting() < old_waiting
          | (waiting() = old_waiting & old_back & !back.valid)
          | (waiting() = old_waiting & !old_back & !back.valid
-            & cpl_used + rtx_used + rpt_used < old_used) "slice does not drain";
+            & cpl_used + rtx_used + rpt_used + fast_used < old_used) "slice does not drain";
 end;
 
 -- Progress: with every other candidate always asking, an event at the head of its FIFO
@@ -438,20 +501,31 @@ begin
     timer_due := true;
     timer_conn := 0;
   end;
-  pending[CONNS-1] := true;
+  if !FINAL then
+    pending[CONNS-1] := true;
+  end;
+end;
+
+-- In the final variant the ACK FIFO is kept busy with trimmed NACKs, the storm of the
+-- design review's R8, and the timer check is also made with the transmit FIFO idle,
+-- which gives the trimmed NACKs every event slot.
+
+function ack_filler(): op_kind_t;
+begin
+  return FINAL ? OP_TRIM : OP_ACK;
 end;
 
 rule "transmit event waits"
   tx_fifo.count > 0
 ==>
-var slots: 0..EVENT_WAIT_MAX;
+var slots: 0..WAIT_RANGE;
 begin
   slots := 0;
   while tx_fifo.count > 0 do
-    assert slots < EVENT_WAIT_MAX "transmit event starved";
+    assert slots < (FINAL ? FINAL_EVENT_WAIT_MAX : EVENT_WAIT_MAX) "transmit event starved";
     keep_maintenance_busy();
     if ack_fifo.count = 0 then
-      fifo_push(ack_fifo, OP_ACK, 0);
+      fifo_push(ack_fifo, ack_filler(), 0);
     end;
     two_cycles_taken();
     slots := slots + 1;
@@ -461,11 +535,11 @@ end;
 rule "ACK event waits"
   ack_fifo.count > 0
 ==>
-var slots: 0..EVENT_WAIT_MAX;
+var slots: 0..WAIT_RANGE;
 begin
   slots := 0;
   while ack_fifo.count > 0 do
-    assert slots < EVENT_WAIT_MAX "ACK event starved";
+    assert slots < (FINAL ? FINAL_EVENT_WAIT_MAX : EVENT_WAIT_MAX) "ACK event starved";
     keep_maintenance_busy();
     if tx_fifo.count = 0 then
       fifo_push(tx_fifo, OP_TX, 0);
@@ -475,27 +549,29 @@ begin
   end;
 end;
 
-procedure keep_events_busy();
+procedure keep_events_busy(transmits: boolean);
 begin
-  if tx_fifo.count = 0 then
+  if transmits & tx_fifo.count = 0 then
     fifo_push(tx_fifo, OP_TX, 0);
   end;
   if ack_fifo.count = 0 then
-    fifo_push(ack_fifo, OP_ACK, 0);
+    fifo_push(ack_fifo, ack_filler(), 0);
   end;
 end;
 
-rule "timer check waits"
-  timer_due
-==>
-var slots: 0..TIMER_WAIT_MAX;
-begin
-  slots := 0;
-  while timer_due do
-    assert slots < TIMER_WAIT_MAX "timer check starved";
-    keep_events_busy();
-    two_cycles_taken();
-    slots := slots + 1;
+ruleset transmits: boolean do
+  rule "timer check waits"
+    timer_due & (transmits | FINAL)
+  ==>
+  var slots: 0..WAIT_RANGE;
+  begin
+    slots := 0;
+    while timer_due do
+      assert slots < (FINAL ? FINAL_TIMER_WAIT_MAX : TIMER_WAIT_MAX) "timer check starved";
+      keep_events_busy(transmits);
+      two_cycles_taken();
+      slots := slots + 1;
+    end;
   end;
 end;
 
@@ -503,12 +579,12 @@ ruleset c: conn_t do
   rule "walk waits"
     pending[c]
   ==>
-  var slots: 0..WALK_WAIT_MAX;
+  var slots: 0..WAIT_RANGE;
   begin
     slots := 0;
     while pending[c] do
       assert slots < WALK_WAIT_MAX "unreachable walk starved";
-      keep_events_busy();
+      keep_events_busy(true);
       if !timer_due then
         timer_due := true;
         timer_conn := 0;
@@ -544,13 +620,17 @@ begin
   cpl_held := 0;
   rtx_held := 0;
   rpt_held := 0;
+  fast_used := 0;
+  fast_held := 0;
+  fast_run := 0;
 end;
 
 invariant "promised room within the queues"
-  cpl_used + cpl_held <= CPL_DEPTH & rtx_used + rtx_held <= RTX_DEPTH & rpt_used + rpt_held <= RPT_DEPTH;
+  cpl_used + cpl_held <= CPL_DEPTH & rtx_used + rtx_held <= RTX_DEPTH & rpt_used + rpt_held <= RPT_DEPTH
+  & fast_used + fast_held <= FAST_DEPTH;
 
 invariant "room promised only to the op in flight"
   (back.valid
    -> cpl_held = cpl_worst(back.op.kind) & rtx_held = rtx_worst(back.op.kind)
-      & rpt_held = rpt_worst(back.op.kind))
-  & (!back.valid -> cpl_held = 0 & rtx_held = 0 & rpt_held = 0);
+      & rpt_held = rpt_worst(back.op.kind) & fast_held = fast_worst(back.op.kind))
+  & (!back.valid -> cpl_held = 0 & rtx_held = 0 & rpt_held = 0 & fast_held = 0);

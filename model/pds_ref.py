@@ -802,16 +802,20 @@ class Block:
             self.passed = 0
             self.held_slices = set()
             return OpResult()
+        # Events wait only behind a full fast queue, which then sends for 16
+        # cycles, while the slice serves the waiting trimmed NACKs one every two
+        # cycles. Their requests therefore join the fast queue before it runs
+        # dry, as long as no more than an ingress FIFO's worth wait.
         waiting, self.waiting = self.waiting, []
-        if waiting and any(output.entries for output in self.outputs):
-            raise OrderError("events wait while retransmit queue entries leave, so timing decides the order")
-        self.rtx_held = False
-        self.drain()
+        if len(waiting) > 4 or any(bits(data, ACK_KIND_LO, 2) != ACK_KIND_TRIMMED for data in waiting):
+            raise OrderError("more waits than a full fast queue covers, so timing decides the order")
         merged = OpResult()
         for data in waiting:
-            result = self.send_ack(data)
+            result = self.collect(self.owner(data & 0x3FF).acknowledge(data), data >> 8 & 3)
             merged.completions += result.completions
             merged.retransmits += result.retransmits
+        self.rtx_held = False
+        self.drain()
         return merged
 
     # An ACK-port event is granted only with room for its worst case: a trimmed
@@ -833,8 +837,6 @@ class Block:
 
     def send_ack(self, data):
         if self.must_wait(data):
-            if bits(data, ACK_KIND_LO, 2) != ACK_KIND_TRIMMED:
-                raise OrderError("only trimmed NACKs may wait for room in this model")
             self.waiting.append(data)
             return OpResult(waiting=True)
         return self.collect(self.owner(data & 0x3FF).acknowledge(data), data >> 8 & 3)

@@ -805,6 +805,31 @@ def test_final_retransmit_queue_waits_behind_at_most_16_fast():
     assert kinds == [FAST] * 16 + [TIMER] + [FAST] * 4 + [TIMER] * 2
 
 
+def test_final_run_gets_the_output_after_16_fast_in_a_row(final):
+    # The pipeline model's counterexample with rule 3 left out: trimmed NACKs
+    # that keep the fast queue from emptying starve the timer run behind it.
+    conn = 0x0C0
+    final.ahb_write(0x804, 1)
+    request(final, conn, 0, 20, open_flag=True)
+    final.hold_retransmits(True)
+    final.slices[0].advance_ticks(1)
+    final.timer_check(conn)
+    results = [nack(final, conn, 8 + index % 12, kind=TRIMMED) for index in range(19)]
+    assert sum(result.waiting for result in results) == 3
+    final.hold_retransmits(False)
+    kinds = [data >> 42 & 3 for data in final.retransmits]
+    assert kinds == [TIMER] * 3 + [FAST] * 16 + [TIMER] + [FAST] * 3 + [TIMER] * 4
+
+
+def test_final_more_waiting_events_than_the_model_orders(final):
+    request(final, 0x3A0, 0, 16, open_flag=True)
+    final.hold_retransmits(True)
+    for index in range(24):
+        nack(final, 0x3A0, index % 8, kind=TRIMMED)
+    with pytest.raises(OrderError):
+        final.hold_retransmits(False)
+
+
 def test_final_fast_queue_full_waits_and_loses_nothing(final):
     conn = 0x3A0
     request(final, conn, 0, 16, open_flag=True)

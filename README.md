@@ -126,7 +126,11 @@ Open:
   is ever set, at any window. A SACK base offset in the ACK event would make
   the whole window live; it changes the interface and needs the customer's
   decision.
-- The final RTL drop is not built.
+- The final RTL drop is not built. Its specification (sections "Final revision"
+  of the interface and the plan), reference model (`Block(final=True)` in
+  `model/pds_ref.py`), directed cases (`tests/cases/final_*.vec`) and the final
+  variant of the pipeline model are written; the bench does not yet play the
+  final cases.
 
 Known weaknesses:
 
@@ -225,7 +229,7 @@ Python 3 with pytest, and rumur for `make model`.
 |---|---|
 | `make ci` | the test command of CI: pytest, then `signoff run --only lock,design,bench` on every level and `--only coverage,mutants` at the top, beside the flow through global placement of `pds_slice` with `scripts/check_floorplan.py` and `signoff run --early` on every level |
 | `make test` | pytest of the reference model and of the own checks |
-| `make model` | the two Murphi models (outside CI) |
+| `make model` | the two Murphi models and the pipeline model's final variant (outside CI) |
 | `make synth-LEVEL`, `floorplan-LEVEL`, `place-LEVEL`, `cts-LEVEL`, `route-LEVEL`, `eco-LEVEL`, `gds-LEVEL` | one flow stage of a level, rerun only when its inputs' content or the thread count (`FLOW_THREADS`, 4) changes |
 | `make abstract-LEVEL` | LEF and Liberty (SS, TT, FF) of a routed partition for the top, one corner a session |
 | `make full-LEVEL` | the whole `signoff run` of a level into `build/signoff/full-LEVEL`; `SIGNOFF_ARGS=--record` renews its figures in `runs/signoff.csv` |
