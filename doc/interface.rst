@@ -640,10 +640,10 @@ For example, let a timer expiry make a run of eight requests while
 after it. When ready rises, the first three requests of the run leave, then
 the fast request, then the other five.
 
-A trimmed NACK is granted only when the fast queue has room for its request,
-counting the room promised to ops in flight, and when the report queue has
-room, as every op is. It needs no room in the retransmit queue, and an ACK or a
-NACK needs none in the fast queue. A trimmed NACK that finds the fast queue
+A trimmed NACK is served only when the fast queue has room for its request,
+counting the room promised to ops in flight, and the report queue has room for
+its report. It needs no room in the retransmit queue, and an ACK or a NACK
+needs none in the fast queue. A trimmed NACK that finds the fast queue
 full waits at the head of the slice's ACK ingress queue, and the ACK-port
 events behind it wait with it, while transmit events go on. Once the hub's
 queue for that slice is full too, the ACK port holds its next event for that
