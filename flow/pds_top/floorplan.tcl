@@ -68,13 +68,22 @@ set cluster_middle [expr {$cluster_left + $slice_width + $column_channel / 2}]
 pin_at core_clk M5 [expr {$core_left + 2.0}] 0
 pin_at core_rst_n M5 [expr {$core_left + 4.0}] 0
 pins_on_edge top [expr {$pathmon_left + 0.6 * $pathmon_width}] [expr {$pathmon_left + $pathmon_width}] {ent_*}
-pins_on_edge top [expr {$cluster_middle - 20}] [expr {$cluster_middle + 2}] {tx_evt_*}
-pins_on_edge top [expr {$cluster_middle + 3}] [expr {$cluster_middle + 20}] {rtx_req_*}
-pins_on_edge bottom [expr {$cluster_middle - 15}] [expr {$cluster_middle + 15}] {ack_evt_*}
+
+# The event inputs stay inside the mouth of the column channel, on M3 and M5. A pin
+# under a slice reaches the channel only through the 1.1 um strip below the slice's
+# edge, and the global route took the ACK inputs around it: 75 fF and 458 ps at SS
+# from one pin 3.5 um west of the channel.
+set mouth_left [expr {[[[lindex $slices 2] getBBox] xMax] / 1000.0 + 0.5}]
+set mouth_right [expr {[[[lindex $slices 3] getBBox] xMin] / 1000.0 - 0.5}]
+# A pin group keeps to one layer, which holds 77 pins in the mouth, so these two
+# buses are held to the span without an order.
+set_io_pin_constraint -pin_names [port_names {tx_evt_*}] -region top:$mouth_left-$mouth_right
+pins_on_edge top [expr {$mouth_right + 1}] [expr {$mouth_right + 18}] {rtx_req_*}
+set_io_pin_constraint -pin_names [port_names {ack_evt_*}] -region bottom:$mouth_left-$mouth_right
 pins_on_edge left [expr {$die_height * 0.10}] [expr {$die_height * 0.35}] {cpl_*}
 pins_on_edge left [expr {$die_height * 0.37}] [expr {$die_height * 0.75}] {hclk hresetn ahb_*}
 pins_on_edge right [expr {$die_height * 0.40}] [expr {$die_height * 0.60}] {scan_en test_mode scan_in* scan_out*}
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.144
+place_pins -hor_layers M4 -ver_layers {M3 M5} -min_distance 0.144
 
 # supplies, then scan flops
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
