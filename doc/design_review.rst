@@ -198,3 +198,57 @@ faults and two minor ones.
      - minor
      - M1 and M2 are timed on the window-160 synthesis before the slice is placed.
      - The slice's placed timing at window 160, not recorded yet.
+
+Review of the final RTL drop
+----------------------------
+
+The plan of the final RTL drop, given in the sections "Final revision" of the
+plan and the interface, was reviewed in the same way against the specification.
+Cases were worked through the fast-retransmit queue, the NACK count, the
+suspect marking, the decision latency, the event rate, the resets and the area
+in the frozen outlines. The outline arithmetic of section Floorplan, the rate of
+423 events per slice and kcycle (500 slots less 77 timer checks), the NACK
+count's saturation and threshold rules and the new register addresses
+recompute as stated. The review found three serious faults and three minor
+ones. The fixes below are proposals, and none of the covering runs has been
+made yet. Cell areas are those of the kit's Liberty files (RVT, SS).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The final slice was sized as the routed first revision plus 8% (3,583 um2, 52.6% in the 108.27 um core), because the drop's 1,500 cells are 7% of the cells. Most of them are flops, which are much larger than the slice's average cell. The 640 queue flops (SDFHx1, 0.3645 um2) take 233 um2, which is already 7.0% of the 3,318 um2. With 16 ICGx1, the 600-cell read multiplexer (NAND2 to AO222 cells) and the 250 cells of control with their 40 or so flops, the drop adds 287 to 375 um2 (8.7 to 11.3%). The final slice then sits at 53.0 to 54.3% before its share of hold and tree cells, and at 53.5 to 55.0% if that share is the 13% that routing added to the first revision. The 1.4 points of room in section Floorplan are not there, and the estimate of 22,800 cells is also above the 22,000 of the Levels table.
+     - serious
+     - The drop is counted in area, not cells. The final slice is synthesized and placed in the frozen core before the outline is taken as holding it. The outline can't grow, so any shortfall has to come from the 2,542 hold cells left after F2 (about 150 to 185 um2), whose removal at their cause is to be carried on.
+     - Floorplan check (``scripts/check_floorplan.py``) on the final slice's placement, utilization at most 54%, and the area of its synthesis. Not yet run.
+   * - D2
+     - Suspect values are never handed out but still count as clean for ``MIN_CLEAN``. With the reset values (``MIN_CLEAN`` 64, ``AGING_INTERVAL`` 64) and ``NACK_THRESHOLD`` at 1, let 4,032 values be blacklisted and a counted NACK arrive for each of the other 64. All 64 turn suspect and no value is handed out until aging reaches their words (up to 65,536 cycles, and for good with aging stopped). ``CLEAN_COUNT`` stays at 64, so no NACK report makes a notice. The paths have run out, but no peer is declared unreachable as the specification requires.
+     - serious
+     - The notice rule compares ``MIN_CLEAN`` with the values that have both flags clear. The path monitor keeps a second count for it, moved by the same writes that set and clear either flag, and ``CLEAN_COUNT`` keeps following the blacklist for software.
+     - bench:entropy with all but 64 values blacklisted and those 64 marked suspect, expecting a notice for the next NACK report. Not yet written.
+   * - D3
+     - A bank update reads its word and writes it at least two cycles later, since forwarding between back-to-back updates needs that gap. The clean-value generator can read the same word in the free cycle between. It gets the flags from before the update, the update's drop output compares only the values already queued, and the value is pushed after the drop. A value marked suspect by a NACK at cycle t can then wait in the FIFO with ``ent_ready`` low and be presented long after t + 40, although the interface says a suspect value is not handed out. The plan gives the generator's read no forwarding. The first revision's blacklisting has the same gap.
+     - serious
+     - The generator skips a word that an update holds between its read and its write, found by comparing the word address with the bank pipeline's stages. Comparing the drop with the values still on their way into the FIFO also works.
+     - A path monitor assertion, run under bench:entropy with reports aimed at the words the generator is about to read, that no value enters the FIFO with either flag set in the latest write of its word. Not yet written.
+   * - D4
+     - Rule 3 of the fast queue bounds the wait "while the retransmit queue holds a request", and the plan's 5-bit count runs "while the retransmit queue waits". A timer run that has sent its first request is held by the scanner. Let a run of eight start while trimmed NACKs waiting in the ACK ingress queue keep the fast queue full, with ``rtx_req_ready`` high one cycle in ten. Read as written, the count never starts, the other seven requests never leave, and the slice's timer checks, which wait for the scanner, stop for as long as the storm lasts. The pipeline model leaves out that wait, so the bound of 8 slots in R8 does not cover this case.
+     - minor
+     - The interface and the plan say that a run counts as waiting from its expiry until its last request has left, so every one of its requests waits behind at most 16 fast ones.
+     - A bench case in which a run has sent one request before a storm of trimmed NACKs fills the fast queue, checking the run's other seven requests against rule 3. Not yet written.
+   * - D5
+     - The interface allows an event to be served 64 cycles after its transfer while its slice keeps up, but says that a value marked suspect (or blacklisted) by a NACK accepted at cycle t is not presented after t + 40. A NACK served at t + 50, which that rule allows, sends its report to the path monitor about four cycles later, and until the update the value can still be loaded into ``ent_data`` (at t + 45, for example). The bound can't be met under load.
+     - minor
+     - The bound is stated with the slice and the path monitor otherwise idle, where the plan derives it, or counted from the cycle the slice serves the NACK.
+     - bench:entropy, with the checker's bound taken from the corrected rule. Not yet written.
+   * - D6
+     - The next aging step at a value's word clears its suspect flag, whenever the flag was set. A value marked just before the sweep reaches its word is clean again at that step, so with ``AGING_INTERVAL`` at 64 it can be handed out about 64 cycles after the NACK that marked it, while one marked just after the step stays out for 65,536 cycles. How long a value is withheld depends on where the sweep happens to be, not on the NACKs.
+     - minor
+     - The flag is cleared at the second aging visit, with the first visit held in the age field, which is unused while a value is not blacklisted, provided a blacklisting starts the age at 0. A value then stays suspect for one to two passes. If a mark of a single step is intended, the interface gives that minimum beside its maximum.
+     - bench:entropy with suspect reports just before and just after the sweep passes the value's word. Not yet written.
