@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Write the directed cases tests/cases/*.vec from scenarios run through the reference model,
 and the testbench's size packages tb/pds_tb_sizes.sv and tb/pds_tb_final_sizes.sv from the
-model's sizes. The cases named final_* are those of the final revision.
+model's sizes. The cases named final_* are those of the final revision, and tests/cases/final/
+holds the first revision's cases with the final revision's expected outputs.
 
 Both are made from the repository root with ``python3 model/gen_cases.py`` and
 committed. Run it again after any change to the model or to a scenario, since the
@@ -299,8 +300,8 @@ class Case:
 
 # scenarios
 
-def back_to_back():
-    case = Case("back_to_back", "back-to-back events to one connection, stale ACKs, transmit at the window edge")
+def back_to_back(final=False):
+    case = Case("back_to_back", "back-to-back events to one connection, stale ACKs, transmit at the window edge", final)
     conn = 0x005
     other = 0x006
 
@@ -340,8 +341,8 @@ def back_to_back():
     return case
 
 
-def sack_wrap():
-    case = Case("sack_wrap", "SACK merging and window updates with PSNs wrapping across 2^32")
+def sack_wrap(final=False):
+    case = Case("sack_wrap", "SACK merging and window updates with PSNs wrapping across 2^32", final)
     conn = 0x1A7
     start = 0xFFFFFFE0
 
@@ -400,8 +401,8 @@ def sack_wrap():
     return case
 
 
-def refusal():
-    case = Case("refusal", "refused and lost work requests complete in their place")
+def refusal(final=False):
+    case = Case("refusal", "refused and lost work requests complete in their place", final)
     conn = 0x205
 
     case.note("seven one-packet work requests")
@@ -458,8 +459,8 @@ def refusal():
     return case
 
 
-def nack():
-    case = Case("nack", "NACK retransmits and NACKs outside the window")
+def nack(final=False):
+    case = Case("nack", "NACK retransmits and NACKs outside the window", final)
     conn = 0x3C0
     entropy = 0xA5A5
 
@@ -494,8 +495,8 @@ def nack():
     return case
 
 
-def unreachable():
-    case = Case("unreachable", "closed connections, notices from NACK and timer reports, walks")
+def unreachable(final=False):
+    case = Case("unreachable", "closed connections, notices from NACK and timer reports, walks", final)
 
     conn = 0x011
     case.note("a connection that was never opened")
@@ -540,8 +541,8 @@ def unreachable():
     return case
 
 
-def formats():
-    case = Case("formats", "malformed events and their drop order")
+def formats(final=False):
+    case = Case("formats", "malformed events and their drop order", final)
     conn = 0x0C3
 
     case.note("format checks come before the closed check")
@@ -564,8 +565,8 @@ def formats():
     return case
 
 
-def registers():
-    case = Case("registers", "every partition's registers after known traffic, unmapped and bad accesses")
+def registers(final=False):
+    case = Case("registers", "every partition's registers after known traffic, unmapped and bad accesses", final)
 
     case.read(REG_ID, "ID")
     case.read(REG_SCRATCH, "SCRATCH")
@@ -604,9 +605,12 @@ def registers():
     case.read(slice_base_address(1) + 0x058, "slice 1 CPL_COUNT")
 
     case.note("unlisted registers read 0 and ignore writes")
+    listed = {0x808: "slice 0 NACK_THRESHOLD", 0x860: "slice 0 SUSPECT_COUNT"} if final else {}
+    if listed:
+        case.note("the final revision lists 0x808 and 0x860")
     for address in [0x00C, 0x3FC, 0x414, 0x43C, 0x44C, 0x808, 0x83C, 0x860, 0x17FC]:
         case.write(address, 0xFFFFFFFF)
-        case.read(address, "unlisted")
+        case.read(address, listed.get(address, "unlisted"))
 
     case.note("blocks 6 and 7 and unaligned addresses answer ERROR")
     for address, write in [(0x1800, False), (0x1800, True), (0x1C00, False), (0x1FFC, True)]:
@@ -618,8 +622,8 @@ def registers():
     return case
 
 
-def wide_window():
-    case = Case("wide_window", "a window of 160 PSNs across both bitmap macros, advances of 128 and more")
+def wide_window(final=False):
+    case = Case("wide_window", "a window of 160 PSNs across both bitmap macros, advances of 128 and more", final)
     conn = 0x0A7
     start = 0x00012340
     entropy = 0x0500
@@ -864,8 +868,12 @@ def final_fast_run():
 FINAL_SCENARIOS = [final_fast_queue, final_queue_full, final_suspect, final_registers, final_fast_run]
 
 
+# The first revision's scenarios again, with the final revision's outputs, go in
+# tests/cases/final/ under the same names.
 def generate():
-    return {scenario.__name__: scenario().end() for scenario in SCENARIOS + FINAL_SCENARIOS}
+    cases = {scenario.__name__: scenario().end() for scenario in SCENARIOS + FINAL_SCENARIOS}
+    cases.update({f"final/{scenario.__name__}": scenario(final=True).end() for scenario in SCENARIOS})
+    return cases
 
 
 def bench_sizes():
@@ -897,7 +905,9 @@ def main():
     arguments = parser.parse_args()
     arguments.out.mkdir(parents=True, exist_ok=True)
     for name, text in generate().items():
-        (arguments.out / f"{name}.vec").write_text(text)
+        path = arguments.out / f"{name}.vec"
+        path.parent.mkdir(exist_ok=True)
+        path.write_text(text)
         print(f"{name}.vec: {sum(1 for line in text.splitlines() if not line.startswith('//'))} records")
     BENCH_SIZES.write_text(bench_sizes())
     print(f"{BENCH_SIZES.name}: PSN_WINDOW {PSN_WINDOW}")
