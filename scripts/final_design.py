@@ -40,17 +40,28 @@ def main():
     bench["files"] = [path for path in (moved(path, copies) for path in bench["files"]) if path]
 
     # A module file that the drop adds goes in front of its level's top module
-    # (pds_slice_fastq.sv before pds_slice.sv), a bench file in front of the bench's top.
+    # (pds_slice_fastq.sv before pds_slice.sv).
     faults = []
     lists = [design["files"], bench["files"]]
-    for folder, anchor_of in (("rtl", lambda stem: "_".join(stem.split("_")[:2]) + ".sv"),
-                              ("tb", lambda stem: "pds_tb.sv")):
-        for added in sorted(copies[folder].glob("*.sv")):
-            if (pathlib.Path(folder) / added.name).exists():
-                continue
-            anchor = str(copies[folder] / anchor_of(added.stem))
-            if not insert_before(lists, anchor, str(added)):
-                faults.append(f"{added}: no {anchor} to put it before")
+    for added in sorted(copies["rtl"].glob("*.sv")):
+        if (pathlib.Path("rtl") / added.name).exists():
+            continue
+        anchor = str(copies["rtl"] / ("_".join(added.stem.split("_")[:2]) + ".sv"))
+        if not insert_before(lists, anchor, str(added)):
+            faults.append(f"{added}: no {anchor} to put it before")
+
+    # A bench file that the first revision's bench does not list goes in front of
+    # its first bench file, since it may hold a package that the others import
+    # (pds_tb_final_sizes.sv).
+    bench_copies = [path for path in bench["files"] if path.startswith(str(copies["tb"]) + "/")]
+    if not bench_copies:
+        faults.append(f"the bench lists no file of {copies['tb']}")
+    else:
+        position = bench["files"].index(bench_copies[0])
+        for added in sorted(copies["tb"].glob("*.sv")):
+            if str(added) not in bench["files"]:
+                bench["files"].insert(position, str(added))
+                position += 1
     if faults:
         sys.exit("final_design: " + "; ".join(faults))
 
