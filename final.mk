@@ -51,6 +51,13 @@ $(FINAL)/designs/$(1).json: $(FIRST_DESIGN_$(1)) scripts/final_design.py $(FINAL
 endef
 $(foreach level,$(LEVELS),$(eval $(call final_design_rule,$(level))))
 
+# The bench's workload at many seeds on the final revision's RTL and bench (outside CI)
+.PHONY: throughput-seeds-final
+throughput-seeds-final: $(FINAL)/designs/pds_top.json
+	$(OWN_PYTHON) scripts/throughput_seeds.py --design $< --seeds $(THROUGHPUT_SEEDS) \
+		--min-total $(EVENTS_MIN_PER_KCYCLE) --min-slice $(SLICE_EVENTS_MIN_PER_KCYCLE) $(if $(PROBE),--probe) \
+		--out $(OWN_CHECKS_DIR)/throughput-final
+
 # Make in the working folder, with the floorplan read from the first revision
 FINAL_MAKE = $(MAKE) -C $(FINAL_WORK) -f $(CURDIR)/Makefile -I $(CURDIR) FINAL_REVISION=1 \
 	$(foreach level,$(LEVELS),FLOORPLAN_$(level)=flow/final/floorplan.tcl FLOORPLAN_FROM_$(level)=first/$(level)/final.odb)

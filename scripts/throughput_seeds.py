@@ -27,10 +27,9 @@ class Missed(Exception):
     pass
 
 
-def build(out, probe):
+def build(design, out, probe):
     if shutil.which("verilator") is None:
         raise Missed("Verilator is needed to build the testbench")
-    design = json.loads((ROOT / "design.json").read_text())
     bench = design["bench"]
     sources = [ROOT / "sim" / "models" / name for name in MODELS]
     sources += [ROOT / name for name in design["files"] + bench["files"]]
@@ -114,6 +113,9 @@ def main():
     parser.add_argument("--min-total", type=int, default=1600, help="events per kcycle at both ports")
     parser.add_argument("--min-slice", type=int, default=400, help="events per kcycle of every slice")
     parser.add_argument("--plusarg", action="append", default=[], help="more plusargs for every run, e.g. +burst=4")
+    parser.add_argument("--design", type=pathlib.Path, default=ROOT / "design.json",
+                        help="design description whose RTL and bench are built, e.g. the final revision's "
+                             "build/final/designs/pds_top.json")
     parser.add_argument("--bench", type=pathlib.Path, help="a bench already built, instead of building one")
     parser.add_argument("--probe", action="store_true", help="bind the slot and queue counters into the design")
     parser.add_argument("--jobs", type=int, default=4)
@@ -121,9 +123,12 @@ def main():
     args = parser.parse_args()
 
     args.out.mkdir(parents=True, exist_ok=True)
-    period = json.loads((ROOT / "design.json").read_text())["clocks"][0]["period_ns"]
     try:
-        bench = args.bench.resolve() if args.bench else build(args.out, args.probe)
+        if not args.design.is_file():
+            raise Missed(f"no design description at {args.design}")
+        design = json.loads(args.design.read_text())
+        period = design["clocks"][0]["period_ns"]
+        bench = args.bench.resolve() if args.bench else build(design, args.out, args.probe)
         if not os.access(bench, os.X_OK):
             raise Missed(f"no bench at {bench}")
     except Missed as error:

@@ -45,3 +45,9 @@ def test_a_missing_bench_fails(tmp_path):
                              str(tmp_path / "none"), "--out", str(tmp_path)], capture_output=True, text=True, cwd=ROOT)
     assert result.returncode == 1
     assert "THROUGHPUT FAIL no bench" in result.stdout
+
+
+def test_a_missing_design_description_fails(tmp_path):
+    result = run(tmp_path, "--seeds", 1, "--design", tmp_path / "none.json")
+    assert result.returncode == 1
+    assert "THROUGHPUT FAIL no design description" in result.stdout
