@@ -59,7 +59,7 @@ covering run has not been made yet say so.
      - Fast retransmits in the maintenance slot starved the timer sweep and reached their decision at cycle 9 to 18.
      - serious
      - A trimmed NACK's own op makes the decision, and the final drop's queue only orders requests at the output.
-     - bench:retransmit (NACK latency 8 cycles, timers under a NACK storm). For the final revision, the pipeline model's final variant grants a timer check within 8 slots under a trimmed-NACK storm (:doc:`models`), and the directed case ``final_fast_run`` checks the output rule that this needs. The final drop's RTL and bench run are not built yet.
+     - bench:retransmit (NACK latency 8 cycles, timers under a NACK storm). For the final revision, the pipeline model's final variant grants a timer check within 8 slots under a trimmed-NACK storm (:doc:`models`), and the directed case ``final_fast_run`` checks the output rule that this needs. The final revision's bench keeps the storm in bench:retransmit, with the trimmed NACKs' requests of kind 3, and its hclk_reset run holds a timer run behind a full fast queue. The final drop's RTL is not built yet, so neither has run on it.
    * - R9
      - The clock trunk with the platform's defaults took 614 to 736 ps of insertion, over the 590 ps limit.
      - serious

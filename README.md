@@ -128,11 +128,17 @@ Open:
   decision.
 - The final RTL drop is not built. Its specification (sections "Final revision"
   of the interface and the plan), reference model (`Block(final=True)` in
-  `model/pds_ref.py`), directed cases (`tests/cases/final_*.vec`) and the final
-  variant of the pipeline model are written; the bench does not yet play the
-  final cases.
-- The final revision's RTL and bench patches (`eco/rtl.patch`,
-  `eco/bench.patch`) are not there yet. Its flow is in place: `make final-STAGE-LEVEL` builds a level of the final
+  `model/pds_ref.py`), directed cases (`tests/cases/final_*.vec`, and in
+  `tests/cases/final/` the first revision's cases with the final revision's
+  outputs) and the final variant of the pipeline model are written.
+- The final revision's bench is `eco/bench.patch`, applied to a copy of `tb/`.
+  It has run only on the first revision's RTL, where `unreachable`, `stall` and
+  `window` pass and the other nine runs stop at their first final-only
+  difference: a trimmed NACK's request of kind 1 instead of 3, the first
+  revision's `ID`, or no `NACK_THRESHOLD`. Its fast-queue, NACK count and
+  suspect checks have therefore never seen a design that passes them.
+- The final revision's RTL patch (`eco/rtl.patch`) is not there yet. Its flow
+  is in place: `make final-STAGE-LEVEL` builds a level of the final
   revision in `build/final/work` with the first revision's scripts and a
   floorplan copied from the first revision's routed database
   (`flow/final/floorplan.tcl`). It has been run through placement of the slice
@@ -216,6 +222,7 @@ twice the specification's estimates, and no check fails under them.
 | `rtl/` | SystemVerilog of every level, one module per file |
 | `sim/models/` | simulation models of the SRAM macros and the clock-gate cells |
 | `tb/` | self-checking top-level testbench (twelve runs) and the scan shift bench (`tb/scan/`) |
+| `eco/` | the final revision's bench as a patch to `tb/` |
 | `model/` | Python reference model, vector generator and the two Murphi models |
 | `tests/` | pytest of the reference model and of every own check, each with a bad input; `tests/cases/` holds the generated vectors and the checks' own cases |
 | `constraints/` | SDC of each level by mode (`func`, `shift`) |
@@ -246,6 +253,7 @@ Python 3 with pytest, and rumur for `make model`.
 | `make scan-shift-LEVEL` | the scan shift simulation of a level's final netlist |
 | `make flat-timing`, `make flat-clock`, `make layout-figures-LEVEL` | the own checks on the routed levels and sign-off's parasitics |
 | `make throughput-seeds` | the bench's workload at seeds 1 to 20 against 1,600 events per kcycle in all and 400 per slice (outside CI); `PROBE=1` adds each slice's lost slots |
+| `make throughput-seeds-final` | the same on the final revision's bench and RTL, whose workload makes one ACK-port event in ten a trimmed NACK |
 | `make signoff` | every level from a clean checkout to GDS, its whole sign-off run, then the own checks (hours, outside CI) |
 | `make feed-points` | the partitions' feed points from the top's layout into `signoff/feeds/` |
 | `make ir-mirrored-slice`, `make ir-sum` | the mirrored slices' own drop, and the top's drop at each partition's feed points added to the partition's own, against 3% per rail |
