@@ -75,15 +75,16 @@ pins_on_edge top [expr {$pathmon_left + 0.6 * $pathmon_width}] [expr {$pathmon_l
 # from one pin 3.5 um west of the channel.
 set mouth_left [expr {[[[lindex $slices 2] getBBox] xMax] / 1000.0 + 0.5}]
 set mouth_right [expr {[[[lindex $slices 3] getBBox] xMin] / 1000.0 - 0.5}]
-# A pin group keeps to one layer, which holds 77 pins in the mouth, so these two
-# buses are held to the span without an order.
-set_io_pin_constraint -pin_names [port_names {tx_evt_*}] -region top:$mouth_left-$mouth_right
-pins_on_edge top [expr {$mouth_right + 1}] [expr {$mouth_right + 18}] {rtx_req_*}
+# The retransmit pins join the transmit pins there: on M3 above the slice, the
+# retransmit ready took the same way round (73 fF, 551 ps at SS on the sixth run).
+# A pin group keeps to one layer, so these buses are held to the span without an order,
+# and the pins stand two M5 tracks apart to fit the 164 pins of the north edge.
+set_io_pin_constraint -pin_names [port_names {tx_evt_* rtx_req_*}] -region top:$mouth_left-$mouth_right
 set_io_pin_constraint -pin_names [port_names {ack_evt_*}] -region bottom:$mouth_left-$mouth_right
 pins_on_edge left [expr {$die_height * 0.10}] [expr {$die_height * 0.35}] {cpl_*}
 pins_on_edge left [expr {$die_height * 0.37}] [expr {$die_height * 0.75}] {hclk hresetn ahb_*}
 pins_on_edge right [expr {$die_height * 0.40}] [expr {$die_height * 0.60}] {scan_en test_mode scan_in* scan_out*}
-place_pins -hor_layers M4 -ver_layers {M3 M5} -min_distance 0.144
+place_pins -hor_layers M4 -ver_layers {M3 M5} -min_distance 0.096
 
 # supplies, then scan flops
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

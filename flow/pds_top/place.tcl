@@ -45,10 +45,11 @@ foreach bterm [$block getBTerms] {
     }
 }
 
-# Input port stages, held at their pins through global placement. With only the
+# Event port stages, held at their pins through global placement. With only the
 # buffers held, the ACK port's 253 flops spread over the whole 111 um of the column
 # channel, so the port buffers drove up to 85 um of wire (-0.315 ns after repair on
-# the fourth run's global route). Each stage's flops go in an array in the mouth of the
+# the fourth run's global route). The retransmit output stage shares the north mouth,
+# since its ready input fans out to every one of its registers. Each stage's flops go in an array in the mouth of the
 # channel that its pins face, the nearest rows first; their muxes and the reserved bits'
 # OR are left free and follow them. The hub's queues take the wire up the channel on a
 # full cycle.
@@ -84,19 +85,26 @@ proc port_stage_box {block pattern} {
     return [list [expr {$left + 1000}] [expr {$right - 1000}] $south]
 }
 
-proc pin_port_stage {block prefix pattern} {
+proc pin_port_stage {block prefixes pattern} {
     lassign [port_stage_box $block $pattern] left right south
     set flops {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {![string match "${prefix}.*" $name] || ![[$inst getMaster] isSequential]} continue
+        if {![[$inst getMaster] isSequential]} continue
+        set member 0
+        foreach prefix $prefixes {
+            if {[string match "${prefix}.*" $name]} {
+                set member 1
+            }
+        }
+        if {!$member} continue
         # control flops first, then each bit's main and skid register side by side
         set bit -1
         regexp {_data\\?\[([0-9]+)\\?\]} $name -> bit
         lappend flops [list $bit [string match *skid* $name] $inst]
     }
     if {![llength $flops]} {
-        error "port stage: no flop in $prefix"
+        error "port stage: no flop in $prefixes"
     }
     set flops [lsort -integer -index 0 [lsort -integer -index 1 $flops]]
     set master [[lindex $flops 0 2] getMaster]
@@ -117,12 +125,12 @@ proc pin_port_stage {block prefix pattern} {
         incr index
     }
     puts [format "port stage: %d flops of %s in %d columns from x %.2f to %.2f, %.1f um deep" \
-        [llength $pinned] $prefix $columns [expr {$left / 1000.0}] [expr {$right / 1000.0}] \
+        [llength $pinned] $prefixes $columns [expr {$left / 1000.0}] [expr {$right / 1000.0}] \
         [expr {(1 + ($index - 1) / $columns) * 2 * $row / 1000.0}]]
     return $pinned
 }
 lappend pinned {*}[pin_port_stage $block u_ack_port ack_evt_*]
-lappend pinned {*}[pin_port_stage $block u_tx_port tx_evt_*]
+lappend pinned {*}[pin_port_stage $block {u_tx_port u_rtx_port} tx_evt_*]
 
 global_placement -timing_driven -routability_driven -density $place_density
 foreach inst $pinned {
