@@ -116,4 +116,4 @@ reason = "the core reset is asserted asynchronously and released through the res
 [[crossing]]
 scheme = "static"
 from = ["u_slice*.cfg_rdata", "u_slice*.rpt_data", "u_pathmon.cfg_rdata"]
-reason = "tied low inside the partitions (their constant outputs cfg_rdata[31:16] and rpt_data[10:9]), so the partitions' timing views give them no clock arc"
+reason = "tied low inside the partitions (their constant outputs cfg_rdata[31:16] and rpt_data[10]), so the partitions' timing views give them no clock arc"
