@@ -94,3 +94,13 @@ place,pds_top,top-fourth-route,7d9a91a,0.017,0.000,0.010,0,,2300.1,13303,3.8
 cts,pds_top,top-fourth-route,7d9a91a,0.017,0.000,0.009,,,2707.7,17308,4.5
 grt,pds_top,top-fourth-route,7d9a91a,-0.483,-21.559,0.000,0,,2707.7,17308,4.5
 grt_repair,pds_top,top-fourth-route,7d9a91a,-0.315,-37.140,-0.011,0,,2721.4,17410,4.5
+place,pds_top,top-fifth-route,faea6a9,0.005,0.000,0.010,0,,2309.1,13394,3.9
+cts,pds_top,top-fifth-route,faea6a9,-0.001,-0.003,0.009,,,2751.4,17775,4.5
+grt,pds_top,top-fifth-route,faea6a9,-0.465,-67.640,-0.009,0,,2751.4,17775,4.5
+place,pds_top,top-sixth-route,3133b1d,0.002,0.000,0.010,0,,2318.5,13411,3.9
+cts,pds_top,top-sixth-route,3133b1d,0.011,0.000,0.009,,,2743.1,17743,4.5
+grt,pds_top,top-sixth-route,3133b1d,-0.523,-245.772,-0.011,0,,2743.1,17743,4.5
+place,pds_top,top-seventh-route,438205e,0.002,0.000,0.010,0,,2301.1,13295,3.8
+cts,pds_top,top-seventh-route,438205e,-0.004,-0.004,0.009,,,2758.8,17905,4.5
+grt,pds_top,top-seventh-route,438205e,-0.076,-38.910,-0.012,0,,2758.8,17905,4.5
+grt_repair,pds_top,top-seventh-route,438205e,-0.042,-24.908,0.005,0,,2794.0,18294,4.6
