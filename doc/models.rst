@@ -9,7 +9,7 @@ the output room reservation. Each model is cut to the smallest size at which its
 requests still collide, and each checks ownership, data, order and deadlock.
 
 ``make model`` runs both with rumur, outside CI. It translates each model to C,
-compiles it with ``gcc -O2 -mcx16`` and runs the verifier with two threads. A model
+compiles it with ``gcc -O2 -mcx16`` and runs the verifier with four threads. A model
 fails when the verifier reports an error, when it ends without its summary line, or
 when it runs past 300 s. ``make -C model planted`` runs the planted faults below.
 ``THREADS``, ``TIME_LIMIT`` and ``BUILD`` can be set on the command line.
@@ -224,8 +224,17 @@ fast queue and one report entry at grant, releases them at WB and pushes its
 request, or nothing when its checks drop it. The slice's retransmit output
 takes the fast queue's head first, unless ``FAST_RUN_MAX`` fast requests have
 left in a row while the retransmit queue waited, in which case the retransmit
-queue's head goes next. Trimmed NACKs write the context like every other op, so
-the version check covers the NACK count in the context word.
+queue's head goes next. Every request in the retransmit queue waits, those of a
+timer run whose first request has left included. Trimmed NACKs write the
+context like every other op, so the version check covers the NACK count in the
+context word.
+
+This variant also has the retransmit scanner. A timer op that pushes its run
+loads the scanner, which then holds the run until its last request has left the
+retransmit queue, behind whatever was queued before it. A timer check is
+granted only while the scanner is free and no timer op is in M2, as in the plan.
+The model keeps the scanner as the number of requests up to the run's last one
+(``run_end``), since only its end matters to the timer check.
 
 The checks are those of the first variant, with the fast queue in the room
 invariants, the overflow checks and the drain measure. The progress checks keep
@@ -234,8 +243,8 @@ timer check is also made with the transmit FIFO idle, which gives the trimmed
 NACKs every event slot. In these checks the retransmit output passes one
 request every two cycles, the slice's share when another slice contends for the
 merge, which is the rate at which trimmed NACKs can keep the fast queue from
-emptying. An event at the head of its FIFO is then granted within 6 slots and a
-timer check within 8.
+emptying. An event at the head of its FIFO is then granted within 5 slots and a
+timer check within 13, the wait for the scanner's run included.
 
 .. list-table::
    :header-rows: 1
@@ -254,7 +263,8 @@ timer check within 8.
      - 1, 1
 
 The variant leaves out walks and notices, which the final revision does not
-change and the first variant checks. It sends trimmed NACKs in place of NACKs,
+change and the first variant checks. Its scanner holds at most the 2 requests
+of the model's run, where the design's holds 8. It sends trimmed NACKs in place of NACKs,
 since a NACK is served as in the first revision. It also leaves out the values
 that ops compute (the NACK count, the threshold and the suspect decision, which
 the reference model and the bench cover), the request that the slice presents
@@ -263,8 +273,8 @@ and the two in the top's output register, and the path monitor.
 Results
 -------
 
-From one ``make model`` run (rumur 2025.02.02, gcc 12.4, two threads, 6 min 31 s in
-all):
+From one ``make model`` run (rumur 2025.02.02, gcc 12.4, four threads, 5 min 30 s in
+all, on a machine shared with other runs):
 
 .. list-table::
    :header-rows: 1
@@ -277,17 +287,17 @@ all):
    * - ``pds_protocol``
      - 1,203,925
      - 11,282,741
-     - 23 s
+     - 11 s
      - no error
    * - ``pds_pipeline``
      - 3,030,240
      - 36,176,272
-     - 178 s
+     - 80 s
      - no error
    * - ``pds_pipeline_final``
-     - 4,133,802
-     - 45,242,229
-     - 175 s
+     - 10,589,736
+     - 113,598,273
+     - 229 s
      - no error
 
 Each model was also run with one line changed to a known fault (``make -C model
@@ -322,7 +332,10 @@ planted``). Every fault was caught within 25,000 states and a second.
      - ``timer check starved``
    * - grant ignores the fast queue's room
      - pipeline, final
-     - invariant ``promised room within the queues``
+     - ``fast-retransmit queue overflow``
+   * - a timer run held by the scanner never counts as waiting
+     - pipeline, final
+     - ``timer check starved``
 
 Findings
 --------
@@ -373,10 +386,20 @@ directed case ``final_fast_run`` checks the rule at the ports: a held timer run
 gets the output after 16 fast requests, while three more trimmed NACKs are
 waiting.
 
-**The final variant's bounds.** An event waits at most 6 slots and a timer
-check at most 8 under the trimmed-NACK storm, the smallest bounds that pass (5
-and 7 fail). They are not comparable with the first variant's 9 and 16, which
-include walks.
+**A timer run that has started still waits.** With the count of fast requests
+in a row kept only while the retransmit queue holds requests beyond the
+scanner's run, the final variant found the same starvation: the scanner holds
+the run, the fast queue never empties, and the next timer check waits for the
+scanner for ever. The interface's rule 3 therefore counts every request of a
+run until it has left (design review D4), and the planted fault
+``scanner_run_uncounted`` checks it.
+
+**The final variant's bounds.** An event waits at most 5 slots and a timer
+check at most 13 under the trimmed-NACK storm, the smallest bounds that pass (4
+and 12 fail). The timer check's 13 include the wait for the scanner to send the
+previous run, whose requests can each wait behind two fast ones. Before the
+scanner was modeled they were 6 and 8. They are not comparable with the first
+variant's 9 and 16, which include walks.
 
 Decisions
 ---------
@@ -398,4 +421,5 @@ These rules were fixed while writing the models. They are what the models check.
 * A trimmed NACK reserves a fast-queue entry and a report entry, never a
   retransmit-queue entry, and is served in an event slot.
 * The output counts fast requests sent in a row while the retransmit queue
-  waits, and the count returns to 0 when that queue sends or empties.
+  waits, and the count returns to 0 when that queue sends or empties. A timer
+  run waits until its last request has left.

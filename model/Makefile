@@ -3,7 +3,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eu -o pipefail -c
 
 BUILD ?= ../build/model
-THREADS ?= 2
+THREADS ?= 4
 TIME_LIMIT ?= 300
 
 MODELS := pds_protocol pds_pipeline pds_pipeline_final
@@ -106,7 +106,11 @@ planted: $(BUILD)/pds_pipeline_final.m | $(BUILD)/planted
 	plant fast_room_ignored pds_pipeline_final \
 	  '       & fast_used + fast_held + fast_worst(kind) <= FAST_DEPTH;' \
 	  '       & true;' \
-	  'invariant "promised room within the queues" failed'
+	  'fast-retransmit queue overflow'; \
+	plant scanner_run_uncounted pds_pipeline_final \
+	  '  waiting := rtx_used > 0;' \
+	  '  waiting := rtx_used > run_end;' \
+	  'timer check starved'
 
 clean:
 	rm -rf $(BUILD)

@@ -28,8 +28,8 @@ const
   EVENT_WAIT_MAX: 9;
   TIMER_WAIT_MAX: 16;
   WALK_WAIT_MAX: 11;
-  FINAL_EVENT_WAIT_MAX: 6;
-  FINAL_TIMER_WAIT_MAX: 8;
+  FINAL_EVENT_WAIT_MAX: 5;
+  FINAL_TIMER_WAIT_MAX: 13;
   WAIT_RANGE: 16;
 
 type
@@ -97,6 +97,10 @@ var
   fast_held: 0..FAST_DEPTH;
   fast_run: 0..FAST_RUN_MAX;
 
+  -- final revision: the requests of the retransmit queue up to the last one of the run
+  -- that the scanner holds
+  run_end: 0..RTX_DEPTH;
+
 -- worst-case outputs per op kind
 
 function cpl_worst(kind: op_kind_t): 0..TRACKER;
@@ -132,6 +136,13 @@ end;
 function fast_worst(kind: op_kind_t): 0..1;
 begin
   return kind = OP_TRIM ? 1 : 0;
+end;
+
+-- The scanner holds one run from its expiry's write-back until the run's last request
+-- has left, and an expiry in M2 is about to load it. A timer check waits for both.
+function scanner_free(): boolean;
+begin
+  return run_end = 0 & !(back.valid & back.op.kind = OP_TIMER);
 end;
 
 function has_room(kind: op_kind_t): boolean;
@@ -179,7 +190,7 @@ begin
   tx_want := tx_fifo.count > 0 & has_room(tx_fifo.entry[0].kind);
   ack_want := ack_fifo.count > 0 & has_room(ack_fifo.entry[0].kind);
   walk_want := (exists c: conn_t do pending[c] end) & has_room(OP_WALK);
-  timer_want := timer_due & has_room(OP_TIMER);
+  timer_want := timer_due & has_room(OP_TIMER) & (!FINAL | scanner_free());
   maint_want := walk_want | timer_want;
   event_want := tx_want | ack_want;
 
@@ -261,6 +272,10 @@ begin
   assert rtx_used + rtx_count <= RTX_DEPTH "retransmit queue overflow";
   assert rpt_used + rpt_count <= RPT_DEPTH "report queue overflow";
   assert fast_used + fast_count <= FAST_DEPTH "fast-retransmit queue overflow";
+  if FINAL & back.op.kind = OP_TIMER & rtx_count > 0 then
+    assert run_end = 0 "scanner loaded with a second run";
+    run_end := rtx_used + rtx_count;
+  end;
   cpl_used := cpl_used + cpl_count;
   rtx_used := rtx_used + rtx_count;
   rpt_used := rpt_used + rpt_count;
@@ -330,17 +345,23 @@ begin
 end;
 
 -- The slice's retransmit output takes one request: the fast queue's head first, unless
--- FAST_RUN_MAX fast requests have left in a row while the retransmit queue waited.
+-- FAST_RUN_MAX fast requests have left in a row while the retransmit queue waited. Every
+-- request in that queue waits, those of a timer run whose first requests have left too.
 procedure take_retransmit();
+var waiting: boolean;
 begin
-  if fast_used > 0 & (rtx_used = 0 | fast_run < FAST_RUN_MAX) then
+  waiting := rtx_used > 0;
+  if fast_used > 0 & (!waiting | fast_run < FAST_RUN_MAX) then
     fast_used := fast_used - 1;
-    if rtx_used > 0 then
+    if waiting then
       fast_run := fast_run + 1;
     end;
   else
     rtx_used := rtx_used - 1;
     fast_run := 0;
+    if run_end > 0 then
+      run_end := run_end - 1;
+    end;
   end;
   if rtx_used = 0 then
     fast_run := 0;
@@ -623,6 +644,7 @@ begin
   fast_used := 0;
   fast_held := 0;
   fast_run := 0;
+  run_end := 0;
 end;
 
 invariant "promised room within the queues"
@@ -634,3 +656,6 @@ invariant "room promised only to the op in flight"
    -> cpl_held = cpl_worst(back.op.kind) & rtx_held = rtx_worst(back.op.kind)
       & rpt_held = rpt_worst(back.op.kind) & fast_held = fast_worst(back.op.kind))
   & (!back.valid -> cpl_held = 0 & rtx_held = 0 & rpt_held = 0 & fast_held = 0);
+
+invariant "scanner's run within the retransmit queue"
+  run_end <= rtx_used & (!FINAL -> run_end = 0);
