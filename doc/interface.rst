@@ -363,8 +363,16 @@ clean count before the report's own blacklisting.
 Clean values are read from the failure tables in cycles that reports and
 aging leave free and queued for ``ent_data``. A value blacklisted while queued
 is removed from the queue. A value already presented on ``ent_data`` stays
-until it is taken, so a value blacklisted by a NACK accepted at ``ack_evt`` in
-cycle t is not presented after cycle t + 40.
+until it is taken.
+
+A value blacklisted by a NACK is not newly presented on ``ent_data`` more than
+16 cycles after its slice serves the NACK while no other path reports are on
+their way to the path monitor, and not more than 64 cycles after it in any case.
+The bound counts from the cycle the slice serves the NACK because an event may
+wait up to 64 cycles to be served (section "Where requests meet"). With the
+slice and the path monitor otherwise idle, a NACK is served within 4 cycles of
+its transfer at ``ack_evt``, so the value is not newly presented more than 20
+cycles after that transfer.
 
 Resets
 ------
@@ -555,6 +563,11 @@ Where requests meet
      - The slice alternates between its two ingress queues. The order is free.
    * - Reports from four slices to one path monitor bank
      - Merged round-robin, all applied. The order is free.
+   * - A blacklisting NACK report and the clean-value generator on one value
+     - The value is not newly presented later than the bound of section "Path
+       monitor behaviour", whether the generator read it before the report or
+       reads it while the report is being applied. A value already presented
+       stays until it is taken.
    * - Completions, or retransmit requests, of several slices at once
      - Merged round-robin. After a slice's result leaves, every other slice
        that has one waiting sends one before that slice sends again, so with
@@ -624,9 +637,12 @@ queues by these rules:
 1. Requests of one queue leave in the order their ops were served.
 2. While the fast queue holds a request, its head leaves next. A timer run
    gives way between two of its requests.
-3. While the retransmit queue holds a request, at most 16 fast requests leave
-   in a row. The retransmit queue's head then leaves before the next fast
-   request, so it never waits behind more than 16 of them.
+3. A request of the retransmit queue waits from the op that made it until it
+   leaves. Every request of a timer run counts, including those still to leave
+   after the run's first requests have gone. While a request waits, at most 16
+   fast requests leave in a row, and the retransmit queue's next request then
+   leaves before the next fast one. A request therefore never waits behind more
+   than 16 fast ones, and the requests of a run leave at least one in every 17.
 4. A request that has left the queues is never overtaken. While
    ``rtx_req_ready`` stays low, the slice presents one request and the top's
    output register holds two more. With one slice active, the three oldest
@@ -681,20 +697,35 @@ The path monitor applies a suspect report exactly as it applies a NACK report
 (the failure count, the blacklist and the ``MIN_CLEAN`` notice rule), and in
 the same update it sets the value's suspect flag. A suspect value is not
 handed out. A value marked while it waits to be handed out is removed like a
-blacklisted one, so a value marked suspect by a NACK accepted at ``ack_evt``
-in cycle t is not presented after cycle t + 40. NACK reports leave the flag as
-it is. The aging step that next visits the value's word clears the flag, so a
-value stays suspect for at most one aging pass (1,024 times
-``AGING_INTERVAL`` cycles), and for as long as aging is stopped. A blacklisted
-value that is released leaves with its flag clear. ``CLEAN_COUNT`` and
-``MIN_CLEAN`` still count the values that are not blacklisted, suspect ones
-included.
+blacklisted one, and the bound of section "Path monitor behaviour" holds for a
+suspect report as for a blacklisting. NACK reports leave the flag as it is. A
+blacklisted value that is released leaves with its flag clear.
+
+The aging step that next visits the value's word clears the flag, wherever the
+sweep is when the value is marked. A value therefore stays suspect for only a
+few cycles when the sweep's step at its word follows right after the mark, and
+for up to one aging pass (1,024 times ``AGING_INTERVAL`` cycles) when the sweep
+has just passed it. It stays suspect for as long as aging is stopped. For
+example, with ``AGING_INTERVAL`` at 64, a value marked in the cycle before the
+sweep's step at its word can be handed out again as soon as the generator next
+reads that word, while one marked in the cycle after is withheld for about
+65,536 cycles.
+
+In the final revision a value is clean when it is neither blacklisted nor
+suspect. ``CLEAN_COUNT`` counts those values, and the ``MIN_CLEAN`` rule
+compares with that count, so suspect values never keep the rule satisfied
+once every other value is blacklisted. A report that marks a value that is
+already blacklisted, or blacklists one that is already suspect, leaves the
+count as it is. For example, with ``MIN_CLEAN`` at 4,096 a first suspect
+report makes no notice, since 4,096 values were clean before it. It leaves
+4,095 clean, so the next NACK report of any kind makes a notice.
 
 Registers of the final revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The final revision adds two registers to each slice and changes ``ID``.
-``RTX_COUNT`` counts fast retransmit requests too.
+``RTX_COUNT`` counts fast retransmit requests too, and ``CLEAN_COUNT`` counts
+the values that are neither blacklisted nor suspect.
 
 .. list-table::
    :header-rows: 1
@@ -739,7 +770,10 @@ least 1,600 events per 1,000 cycles at the two event ports and 400 in the
 lowest slice, with one ACK-port event in ten a trimmed NACK for an outstanding
 PSN and ``rtx_req_ready`` high. Under trimmed NACKs at 0.1 per cycle, timer
 expiries go on retransmitting, because a request of the retransmit queue waits
-behind at most 16 fast ones.
+behind at most 16 fast ones. The rest of a run of eight that has started to
+leave is therefore sent within 119 more transfers of the slice's output (7
+times 17), and the timer checks that wait for it (section "Timers") go on
+after that.
 
 Resets in the final revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -788,6 +822,8 @@ Where requests meet in the final revision
    * - A suspect report and an aging step on one value
      - Applied in the order the path monitor takes them. A report after the
        step leaves the value suspect until the next pass.
+   * - A suspect report and the clean-value generator on one value
+     - As for a NACK report in section "Where requests meet", with both flags.
 
 Partition interfaces
 --------------------

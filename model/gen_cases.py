@@ -24,6 +24,8 @@ from pds_ref import (  # noqa: E402
     FAST_ENTRIES,
     FAST_RUN_MAX,
     FINAL_SLICE_SETTINGS,
+    MARK_CYCLES,
+    MARK_CYCLES_IDLE,
     NACK_COUNT_MAX,
     PASSED_REQUESTS,
     PATHMON_SETTINGS,
@@ -861,7 +863,48 @@ def final_fast_run():
     return case
 
 
-FINAL_SCENARIOS = [final_fast_queue, final_queue_full, final_suspect, final_registers, final_fast_run]
+def final_clean_count():
+    case = Case("final_clean_count", "suspect values are not clean, so the MIN_CLEAN rule sees them run out",
+                final=True)
+    conn = 0x1C4
+
+    case.write(pathmon_address("AGING_INTERVAL"), 0, "stop aging, which would clear the suspect flags")
+    case.write(pathmon_address("BLACKLIST_THRESHOLD"), 2)
+    case.write(slice_address(1, "NACK_THRESHOLD"), 1, "every counted NACK is suspect")
+    case.write(pathmon_address("MIN_CLEAN"), 4096, "every value must stay clean")
+    case.work_request(conn, 300, 8, open_flag=True, peer=0x1C4)
+
+    case.note("4,096 values are clean before the first suspect report, so it makes no notice and leaves 4,095")
+    case.nack(conn, 300, 0x0321, kind=ACK_KIND_TRIMMED)
+    case.read(PATHMON_BASE + REG_CLEAN_COUNT, "CLEAN_COUNT")
+    case.read(PATHMON_BASE + REG_NOTICE_COUNT, "NOTICE_COUNT")
+    case.note("the next report finds 4,095 clean values and makes a notice, and the walk closes the connection")
+    case.nack(conn, 301, 0x0322)
+    case.read(PATHMON_BASE + REG_CLEAN_COUNT, "CLEAN_COUNT")
+    case.read(PATHMON_BASE + REG_NOTICE_COUNT, "NOTICE_COUNT")
+
+    case.write(pathmon_address("MIN_CLEAN"), 64)
+    case.note("blacklisting a value that is already suspect leaves the count as it is")
+    case.work_request(conn, 400, 4, open_flag=True, peer=0x1C4)
+    case.nack(conn, 400, 0x0321)
+    case.read(PATHMON_BASE + REG_CLEAN_COUNT, "CLEAN_COUNT")
+    case.note("a value blacklisted before it is marked suspect leaves the count once")
+    case.write(slice_address(1, "NACK_THRESHOLD"), 0)
+    case.nack(conn, 401, 0x0A00)
+    case.nack(conn, 402, 0x0A00)
+    case.read(PATHMON_BASE + REG_CLEAN_COUNT, "CLEAN_COUNT")
+    case.write(slice_address(1, "NACK_THRESHOLD"), 1)
+    case.nack(conn, 403, 0x0A00)
+    case.read(PATHMON_BASE + REG_CLEAN_COUNT, "CLEAN_COUNT")
+    case.ack(conn, 404)
+
+    case.read_slice(1)
+    case.read_pathmon()
+    return case
+
+
+FINAL_SCENARIOS = [final_fast_queue, final_queue_full, final_suspect, final_registers, final_fast_run,
+                   final_clean_count]
 
 
 def generate():
@@ -886,6 +929,8 @@ def bench_final_sizes():
         f"  localparam int FAST_RUN_MAX = {FAST_RUN_MAX};",
         f"  localparam int PASSED_REQUESTS = {PASSED_REQUESTS};",
         f"  localparam int NACK_COUNT_MAX = {NACK_COUNT_MAX};",
+        f"  localparam int MARK_CYCLES_IDLE = {MARK_CYCLES_IDLE};",
+        f"  localparam int MARK_CYCLES = {MARK_CYCLES};",
         "endpackage",
     ]
     return "\n".join(lines) + "\n"

@@ -20,6 +20,12 @@ FAILURE_COUNT_MAX = 255
 AGING_WORDS = 1024
 WINDOW_UPDATE_STEP = 32
 
+# A value blacklisted or marked suspect by a NACK is not newly presented at
+# ent_data more than this many cycles after its slice serves the NACK: with no
+# other reports on their way to the path monitor, and in any case
+MARK_CYCLES_IDLE = 16
+MARK_CYCLES = 64
+
 # final revision
 NACK_COUNT_MAX = 15
 FAST_ENTRIES = 16
@@ -639,6 +645,11 @@ class PathMonitor:
         self.handout_position = 0
         self.handout_count = 0
 
+    # A value is clean while it may be handed out. In the final revision a suspect
+    # value is not clean, so CLEAN_COUNT and the MIN_CLEAN rule leave it out.
+    def clean(self, value):
+        return not value.blacklisted and not value.suspect
+
     def report(self, report):
         """Apply one path report and return the notices it makes, as (conn, epoch)."""
         self.report_count = (self.report_count + 1) & COUNTER_MASK
@@ -648,12 +659,14 @@ class PathMonitor:
             # The clean count is taken before this report's own update.
             notify = self.clean_count < self.settings["MIN_CLEAN"]
             value = self.values[report.entropy & 0xFFF]
+            was_clean = self.clean(value)
             value.count = min(value.count + 1, FAILURE_COUNT_MAX)
             if suspect:
                 value.suspect = True
             if not value.blacklisted and value.count >= self.settings["BLACKLIST_THRESHOLD"]:
                 value.blacklisted = True
                 value.age = 0
+            if was_clean and not self.clean(value):
                 self.clean_count -= 1
         elif report.kind == RPT_KIND_TIMEOUT:
             notify = report.retry >= self.settings["RETRY_LIMIT"]
@@ -668,6 +681,7 @@ class PathMonitor:
         address = word >> 2
         for part in range(4):
             value = self.values[part << 10 | address << 2 | bank]
+            was_clean = self.clean(value)
             value.count >>= 1
             value.suspect = False
             if value.blacklisted:
@@ -676,7 +690,8 @@ class PathMonitor:
                     value.blacklisted = False
                     value.count = 0
                     value.age = 0
-                    self.clean_count += 1
+            if not was_clean and self.clean(value):
+                self.clean_count += 1
         self.aging_position = (word + 1) % AGING_WORDS
 
     def aging_pass(self):
@@ -688,7 +703,7 @@ class PathMonitor:
         for _ in range(ENTROPY_VALUES):
             index = self.handout_position
             self.handout_position = (index + 1) % ENTROPY_VALUES
-            if not self.values[index].blacklisted and not self.values[index].suspect:
+            if self.clean(self.values[index]):
                 data = (self.handout_count & 0xF) << 12 | index
                 self.handout_count = (self.handout_count + 1) & 0xF
                 return data

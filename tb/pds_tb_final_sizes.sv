@@ -4,4 +4,6 @@ package pds_tb_final_sizes_pkg;
   localparam int FAST_RUN_MAX = 16;
   localparam int PASSED_REQUESTS = 3;
   localparam int NACK_COUNT_MAX = 15;
+  localparam int MARK_CYCLES_IDLE = 16;
+  localparam int MARK_CYCLES = 64;
 endpackage

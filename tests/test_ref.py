@@ -8,8 +8,11 @@ import pytest
 
 import gen_cases
 from pds_ref import (
+    AGING_WORDS,
     AhbResult,
     Block,
+    MARK_CYCLES,
+    MARK_CYCLES_IDLE,
     OrderError,
     PSN_WINDOW,
     Report,
@@ -750,7 +753,7 @@ def test_final_suspect_report_counts_as_a_failure_and_marks_the_value(final):
     pathmon.report(Report(0x001, RPT_KIND_SUSPECT, entropy=0x0777))
     value = pathmon.values[0x777]
     assert (value.count, value.suspect, value.blacklisted) == (2, True, False)
-    assert pathmon.clean_count == 4096
+    assert pathmon.clean_count == 4095
     pathmon.report(Report(0x001, RPT_KIND_NACK, entropy=0x0777))
     assert (value.count, value.suspect, value.blacklisted) == (3, True, True)
     assert pathmon.clean_count == 4095
@@ -772,6 +775,73 @@ def test_final_suspect_value_is_not_handed_out_until_aging_visits_it(final):
     assert pathmon.values[1].suspect
     pathmon.aging_step()
     assert not pathmon.values[1].suspect and pathmon.values[1].count == 1
+
+
+def test_final_suspect_values_running_out_make_a_notice(final):
+    # All but 64 values blacklisted and the other 64 marked suspect leave none to
+    # hand out, so the NACK reports themselves must find the clean values short.
+    pathmon = final.pathmon
+    pathmon.settings["BLACKLIST_THRESHOLD"] = 1
+    for index in range(64, 4096):
+        assert pathmon.report(Report(0x001, RPT_KIND_NACK, entropy=index)) == []
+    pathmon.settings["BLACKLIST_THRESHOLD"] = 8
+    assert pathmon.clean_count == 64
+    notices = [pathmon.report(Report(0x002, RPT_KIND_SUSPECT, entropy=index, epoch=1)) for index in range(64)]
+    assert notices == [[]] + [[(0x002, 1)]] * 63
+    assert pathmon.clean_count == 0 and pathmon.next_entropy() is None
+    assert pathmon.report(Report(0x003, RPT_KIND_NACK, entropy=0x123, epoch=2)) == [(0x003, 2)]
+    assert final.ahb_read(0x440) == (AhbResult.OKAY, 0)
+
+
+def test_final_clean_count_follows_both_flags():
+    # Random reports, aging steps and hand-outs: the count is always the number of
+    # values with both flags clear, and no value with a flag set is handed out.
+    generator = random.Random(2)
+    block = Block(final=True)
+    pathmon = block.pathmon
+    pathmon.settings["BLACKLIST_THRESHOLD"] = 3
+    pathmon.settings["BLACKLIST_AGE"] = 2
+    for step in range(20000):
+        choice = generator.random()
+        if choice < 0.5:
+            kind = RPT_KIND_SUSPECT if generator.random() < 0.4 else RPT_KIND_NACK
+            pathmon.report(Report(0x001, kind, entropy=generator.randrange(64)))
+        elif choice < 0.8:
+            pathmon.aging_step()
+        else:
+            data = pathmon.next_entropy()
+            assert data is not None
+            value = pathmon.values[data & 0xFFF]
+            assert not value.blacklisted and not value.suspect, step
+        assert pathmon.clean_count == sum(not value.blacklisted and not value.suspect for value in pathmon.values)
+    assert pathmon.clean_count < 4096
+
+
+def test_final_suspect_flag_lasts_until_the_sweep_reaches_its_word(final):
+    # Value 5 (bank 1, word 1) is visited by the sixth aging step of a pass. Marked
+    # just before that step it is clean again at once, marked just after it stays
+    # suspect for a whole pass.
+    pathmon = final.pathmon
+    for _ in range(5):
+        pathmon.aging_step()
+    pathmon.report(Report(0x001, RPT_KIND_SUSPECT, entropy=5))
+    assert pathmon.clean_count == 4095
+    pathmon.aging_step()
+    assert not pathmon.values[5].suspect and pathmon.clean_count == 4096
+    pathmon.report(Report(0x001, RPT_KIND_SUSPECT, entropy=5))
+    for _ in range(AGING_WORDS - 1):
+        pathmon.aging_step()
+        assert pathmon.values[5].suspect
+    pathmon.aging_step()
+    assert not pathmon.values[5].suspect and pathmon.clean_count == 4096
+
+
+def test_final_value_marked_at_the_generator_is_withheld(final):
+    # The generator is about to offer value 1 when a suspect report marks it.
+    pathmon = final.pathmon
+    assert pathmon.next_entropy() & 0xFFF == 0
+    pathmon.report(Report(0x001, RPT_KIND_SUSPECT, entropy=1))
+    assert [pathmon.next_entropy() & 0xFFF for _ in range(2)] == [2, 3]
 
 
 def test_first_revision_ignores_suspect_reports(block):
@@ -803,6 +873,21 @@ def test_final_retransmit_queue_waits_behind_at_most_16_fast():
     while output.pending():
         kinds.append(output.pull().kind)
     assert kinds == [FAST] * 16 + [TIMER] + [FAST] * 4 + [TIMER] * 2
+
+
+def test_final_partly_sent_run_still_counts_as_waiting():
+    # A timer run whose first request has left still waits: each of its other
+    # seven requests leaves after at most 16 fast ones.
+    output = RetransmitOutput()
+    output.push([Retransmit(1, psn, TIMER) for psn in range(8)])
+    assert output.pull().psn == 0
+    output.push([Retransmit(1, 100 + index, FAST) for index in range(200)])
+    order = []
+    while output.pending():
+        order.append(output.pull())
+    timer_positions = [index for index, item in enumerate(order) if item.kind == TIMER]
+    assert [order[index].psn for index in timer_positions] == list(range(1, 8))
+    assert timer_positions == [16 + 17 * run for run in range(7)]
 
 
 def test_final_run_gets_the_output_after_16_fast_in_a_row(final):
@@ -909,6 +994,8 @@ def test_final_bench_sizes_match_the_generator():
 
 def test_final_figures_match_the_interface_specification():
     text = " ".join((REPOSITORY / "doc" / "interface.rst").read_text().split())
+    assert f"more than {MARK_CYCLES_IDLE} cycles after its slice serves the NACK" in text
+    assert f"more than {MARK_CYCLES} cycles after it in any case" in text
     assert "a fast-retransmit queue of 16 entries" in text
     assert "at most 16 fast requests leave in a row" in text
     assert "the three oldest requests therefore leave first" in text
