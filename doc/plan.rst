@@ -31,15 +31,15 @@ Levels
      - ``u_slice0`` to ``u_slice3``
      - ``u_ctx_ram``, ``u_bitmap_lo_ram``, ``u_bitmap_hi_ram`` (256x128),
        ``u_tracker_ram`` (256x64)
-     - 20,400 / 22,000
+     - 20,400 / 22,900 (corrected, see Size of the final revision)
    * - ``pds_pathmon``
      - ``u_pathmon``
      - ``u_fail_ram0`` to ``u_fail_ram3`` (256x64)
-     - 9,600 / 10,400 (corrected, see Sizing)
+     - 9,600 / 9,700 (corrected, see Sizing)
    * - ``pds_top``
      - the block
      - none of its own
-     - 12,200 / 13,200 (corrected, see Sizing)
+     - 12,200 / 12,200 (corrected, see Sizing)
 
 A slice owns the connections whose ``conn[9:8]`` equals its number and uses
 ``conn[7:0]`` as the address of all four of its macros, so one read fetches
@@ -178,10 +178,12 @@ pending connection first, and a notice that arrives in the cycle its walk takes
 the pending bit sets the bit again.
 
 The models leave out the values that ops compute (window checks, deadlines,
-bitmap contents), refusals by a transmit engine that breaks its limits, and the
-timer check's wait for the retransmit scanner. The transmit engine learns of a
-refusal only from the refused completion, in order, so how it takes back the PSN
-of a refused first packet is left to the engine. :doc:`models` gives their sizes,
+bitmap contents) and refusals by a transmit engine that breaks its limits. The
+first revision's variant also leaves out the timer check's wait for the
+retransmit scanner. The final revision's variant models it, because a storm of
+trimmed NACKs can hold a run in the scanner (design review D4). The transmit
+engine learns of a refusal only from the refused completion, in order, so how
+it takes back the PSN of a refused first packet is left to the engine. :doc:`models` gives their sizes,
 run times and planted faults.
 
 Memories
@@ -255,27 +257,62 @@ The path monitor keeps a 16-bit record for each of the 4,096 entropy indexes
 suspect flag in bit 9 (used only in the final revision) and the age in bits
 15:10. Bank ``e[1:0]`` (``u_fail_ram0`` to ``u_fail_ram3``, 256x64) holds the
 records at word ``e[9:2]``, four to a word by ``e[11:10]``. Each bank runs a
-read-modify-write pipeline with forwarding between back-to-back updates to one
-word, like a slice.
+read-modify-write pipeline like a slice's. An op (a report's update, an aging
+step or a generator read) is issued in a read slot, every other cycle, passes
+M1 and M2 and writes back in the cycle between two slots. The next op's read
+comes one cycle before that write, so M1 takes the word from the op in M2
+whenever both name the same word. This forwarding serves every read, the
+generator's included, so a generator read never misses an update that read its
+word before it. An update that reads the word after the generator finds the
+generator's values already queued when it writes back, and removes them (see
+below). ``tests/test_pathmon_forwarding.py`` runs a bank with generator reads
+one slot before and one and two slots after a report to the same word, and
+again with the forwarding taken out, which it catches.
 
 Reports from the four slices are merged in the top and reach the path monitor
-through a register stage, one a cycle (section Port budgets). With the slice and
-the path monitor otherwise idle, a NACK's report enters the intake 7 or 8 cycles
-after the NACK's transfer at ``ack_evt``, depending on the slice's slot, and one
-of those cycles is spent in the stage. The stage thus takes one more cycle of
-the t + 40 bound in interface section "Path monitor behaviour", which counts
-from the same transfer. A NACK report updates the record of its entropy value. A
-timeout report checks its retry count against ``RETRY_LIMIT``. A report that
-finds the peer unreachable sends a notice with the connection and the open count
-that the report carried. Notices are never refused, so report intake depends on
-nothing downstream.
+through a register stage, one a cycle (section Port budgets). A NACK report
+updates the record of its entropy value. A timeout report checks its retry
+count against ``RETRY_LIMIT``. A report that finds the peer unreachable sends a
+notice with the connection and the open count that the report carried. Notices
+are never refused, so report intake depends on nothing downstream.
+
+The bound in interface section "Path monitor behaviour" counts from the cycle
+the slice serves the NACK, because that is where the path monitor's part
+starts. The NACK's op writes back 3 cycles after it is granted and pushes its
+report, which is in the slice's output register a cycle later and in the
+stage another cycle later, so the intake takes it 5 cycles after the grant.
+The intake passes it to its bank's queue in the next cycle, the bank issues it
+in the next slot or the one after, 2 cycles later when an aging step has the
+slot, and the update writes back 3 cycles after that. That is 5 to 8 cycles
+after the intake took the report. A value that was loaded into the path
+monitor's output register before the write-back can still pass to the top's
+output register in that cycle, so it is newly presented at most 14 cycles after
+the grant, against the 16 of the interface. With the slice idle, the NACK is
+granted within 4 cycles of its transfer at ``ack_evt`` (a cycle each in the
+hub and the slice's ingress, and one or two to reach a read slot), which gives
+the 20 cycles of the interface.
+
+Under load the report waits behind others. When the NACK is granted, the
+slice's report queue has promised room to it, so at most one report is ahead of
+it in the queue or in flight and one more in the output register. The merge
+lets at most three reports of other slices pass before each of the slice's own,
+so at most 11 reports go through it ahead of this one, and at most 6 more wait
+in the stage, the intake and the bank's queue. With all of them for the same
+bank, the bank issues 18 reports, one a slot, and aging steps take at most one
+slot in four of any bank, so they need at most 24 slots (48 cycles). Counting
+the 3 cycles before the first of them reaches the bank and the 4 cycles from the
+last issue to the top's output register, the value is newly presented at most
+55 cycles after the grant, against the 64 of the interface.
 
 The clean-value generator reads a word in every cycle that reports and aging
 leave free and pushes the clean values of that word into a 16-entry FIFO. The
 FIFO compares each queued value with every blacklisting as it happens and drops
 matches, so a value that turned bad while it waited is never handed out (case
-P5). A value already in the top's output register stays there until it is
-taken, and interface section "Path monitor behaviour" gives the bound on it.
+P5). The generator's values of a word enter the FIFO from M2, two cycles before
+an update that reads the same word in the next slot can write back, so the
+drop always finds them there. A value already in the top's output register
+stays there until it is taken, and interface section "Path monitor behaviour"
+gives the bound on it.
 The aging sweep steps through the words at ``AGING_INTERVAL``.
 
 Clocks
@@ -407,9 +444,9 @@ function. The path monitor needs far less logic than planned: it holds 1,270
 flops in four short bank pipelines and a 16-entry FIFO. The top is larger
 because the hub holds a 4-entry queue per slice for each event port, 32 entries
 of 94 or 126 bits, which is about 3,500 of its 3,714 flops. The corrected first
-revision sizes are 9,600 cells for the path monitor and 12,200 for the top,
-and the final drop's are those plus 8%. The outlines below are derived from
-these counts.
+revision sizes are 9,600 cells for the path monitor and 12,200 for the top.
+Section "Size of the final revision" gives the drop's additions, and the
+outlines below are derived from cell area.
 
 Floorplan
 ---------
@@ -424,9 +461,20 @@ The first sizing, from the synthesized logic plus fixed allowances for scan,
 macro hold buffers and taps, put the slice at 105.03 um. The routed first
 revision came out 13% above its synthesis (24,114 cells against 20,127 at
 window 128, 3,348 of them hold buffers), and its final revision would have sat
-at about 57%. We now take the final revision as the routed first revision plus
-8%, since the drop adds about 8% of logic and brings its share of scan, tree,
-repair and hold cells with it.
+at about 57%. The cores below were then set for the final revision, and they
+are now frozen together with the pins and macro placements, so the final
+revision has to fit what the first leaves.
+
+We count the final revision in cell area, not in cells. Most of the drop's
+cells are flops, which sit in the layout as SDFHx1 scan flops of 0.3645 um2,
+while the routed slice's cells average 0.136 um2. A count of cells therefore
+understates the drop by more than half. The final revision is the routed first
+revision plus the drop's cells at synthesis, with every flop at its scan flop's
+area, plus the tree, hold and repair cells that the drop brings. The first
+revision's cells grew by 9.7% from the floorplan to the routed ECO (2,980 to
+3,269 um2), 131 um2 of it in the clock tree. We take 7% for the drop, which is
+its new clock sinks' share of the tree and the hold cells of 16 more clock
+leaves, and 9.7% as the upper end.
 
 .. list-table::
    :header-rows: 1
@@ -434,40 +482,58 @@ repair and hold cells with it.
    * - Area (um2)
      - Slice
      - Path monitor
-   * - first revision, routed, taps included
-     - 3,318
-     - 1,282
-   * - final revision (first x 1.08)
-     - 3,583
-     - 1,385
-   * - free area at the target
-     - 6,636
-     - 2,663
-   * - macros
-     - 4,916
-     - 2,809
-   * - core needed at the target
-     - 11,552 (107.5 um square)
-     - 5,472
    * - core
      - 108.27 x 108.27 um (401 rows)
      - 105.30 x 52.92 um (196 rows, 2:1)
    * - die, with a 1.08 um margin
      - 110.43 x 110.43 um (12,195 um2, ceiling 12,500)
      - 107.46 x 55.08 um (5,919 um2, ceiling 5,950)
-   * - final revision in that core
-     - 52.6%
-     - 50.1%
-   * - first revision, routed
-     - 48.7%
-     - 46.4%
+   * - macros
+     - 4,916
+     - 2,809
+   * - free area (core less macros)
+     - 6,806
+     - 2,764
+   * - cells at the target (54% and 52%)
+     - 3,675
+     - 1,437
+   * - first revision, routed, taps included
+     - 3,318 (48.7%)
+     - 1,282 (46.4%)
+   * - room for the drop
+     - 357
+     - 155
+   * - drop at synthesis, scan flops counted (estimate)
+     - 343 to 363
+     - about 17
+   * - drop with its tree, hold and repair cells (x 1.07 to x 1.097)
+     - 367 to 398
+     - about 19
+   * - final revision in that core (estimate)
+     - 54.1 to 54.6%
+     - 47.1%
 
-The figures are those of the routed runs at window 160 (runs record "The
-slice at window 160"). The slice's core was set at 108.27 um before its routed
-figures were known, from an estimate of about 3,680 um2 for the final revision.
-We keep it, since the measured 3,583 um2 leaves 1.4 points of room for tree and
-hold cells that grow faster than the drop's logic. The path monitor's outline
-holds its final revision with room, so it stays as it was.
+The first revision's figures are those of the routed runs at window 160 (runs
+record "The slice at window 160"), and the drop's are counted in section "Size
+of the final revision". The path monitor holds its final revision with room.
+The slice does not: the estimate is 10 to 41 um2 over its 357 um2 of room, and
+the core can't grow. The rule for the slice is therefore:
+
+* The drop is built to the structure of section "Slice changes" (40-bit queue
+  entries written by their clock gates, one-hot pointers and an AND-OR read),
+  which is what the estimate assumes.
+* Its synthesized cells, scan flops counted, must stay within 333 um2 (357 um2
+  less 7%), plus whatever the first revision's routed area loses before the
+  final slice is placed.
+* The rest must come out of the first revision's 2,542 hold cells (about 150 to
+  185 um2), cut at their cause as in the runs record above. A quarter of them
+  covers the upper end of the estimate.
+* The outline is taken as holding the final slice only when the floorplan check
+  on its placement in the frozen core reads at most 54%.
+
+None of this is measured yet. The drop's RTL and its synthesis are being built,
+and the figure above is confirmed or corrected only by that synthesis and the
+placement that follows it.
 
 In its own frame the slice has every signal pin on the south edge and its macros in a row against
 the north edge: ``u_bitmap_lo_ram`` (MY) and ``u_bitmap_hi_ram`` (R0) face each
@@ -578,22 +644,36 @@ The final revision adds the trimmed-NACK handling of interface section "Final
 revision" without new pins, macros or partitions. Its registers take addresses
 that the first revision leaves unlisted, and its state takes context bits and a
 record bit that the first revision writes as zero. Outlines, pins and macro
-placements stay those of the first revision, which were sized for it.
+placements stay those of the first revision, and section Floorplan gives how
+much of the drop they hold.
 
 Slice changes
 ~~~~~~~~~~~~~
 
 The fast-retransmit queue is a second queue in ``pds_slice_rtxq`` of 16
-entries of 40 bits (``conn[7:0]`` and the PSN, since the kind is always 3),
-each entry behind its own clock gate. A trimmed NACK's op pushes its request at
-WB, where a NACK's op pushes into the retransmit queue, and a request goes
-straight into the output register when both queues are empty, so a trimmed
-NACK keeps the latency of a NACK. The output register loads from the fast
-queue's head whenever it holds a request, unless a 5-bit count of fast requests
-sent in a row while the retransmit queue waits has reached 16. Without that
-count the final variant of the pipeline model found the timer sweep starved
-behind a storm of trimmed NACKs (:doc:`models`, section Findings). A timer run
-that gives way keeps its scanner state and goes on where it stopped.
+entries of 40 bits, each entry behind its own clock gate. An entry holds
+``conn[7:0]`` and the PSN and nothing else. The kind is always 3 and the slice
+number is added by the merge, but the PSN can't be rebuilt at the output,
+because a request may stay queued while its connection's base moves any
+distance. The gates load the entries straight from WB's request, so the
+entries need no enable multiplexer, and one-hot write and read pointers make
+the read one AND-OR per bit, which joins the output register's own choice of
+source. No other register keeps a copy of a queued request. Section Floorplan
+counts the queue in this form, and it takes most of the slice's room.
+
+A trimmed NACK's op pushes its request at WB, where a NACK's op pushes into the
+retransmit queue, and a request goes straight into the output register when
+both queues are empty, so a trimmed NACK keeps the latency of a NACK. The
+output register loads from the fast queue's head whenever it holds a request,
+unless a 5-bit count of fast requests sent in a row while the retransmit queue
+holds an entry has reached 16. A timer run's entry stays at the head of the
+retransmit queue until the scanner has sent its last request, so a run whose
+first requests have left still counts, and every request of the run leaves
+within 16 fast ones of the one before it (design review D4). Without that count
+the final variant of the pipeline model found the timer sweep starved behind a
+storm of trimmed NACKs, and with the count stopped while a run is part sent it
+found the same (:doc:`models`, section Findings). A timer run that gives way
+keeps its scanner state and goes on where it stopped.
 
 The arbiter treats the fast queue as a fourth output resource. A trimmed NACK
 at the head of the ACK FIFO reserves one fast entry and one report entry,
@@ -618,11 +698,25 @@ Path monitor changes
 The report intake treats kind 2 as a NACK for the bank queues and the notice
 rule, and each bank queue entry carries a suspect bit. The report update writes
 the suspect flag (record bit 9) as it was or set, where the first revision
-writes it as zero, and the aging step writes it as zero as it already does. The
-generator takes a value as clean only when both flags are clear, and an update
-that newly sets either flag raises the bank's drop output, which removes the
-value from the clean-value FIFO and the output register as a blacklisting does.
-``CLEAN_COUNT`` still follows the blacklist alone.
+writes it as zero, and the aging step writes it as zero as it already does.
+
+A value is clean when both flags are clear. The generator takes only clean
+values, from the word that M1 gave it, forwarded as in the first revision, so a
+generator read in the slot after an update's read sees the update's flags. An
+update that turns a clean value into one that is not raises the bank's drop
+output, which removes the value from the clean-value FIFO and the output
+register as a blacklisting does. The same output counts the value out of
+``CLEAN_COUNT``. An aging step reports how many fields of its word it turns
+clean (0 to 4), a released value or a suspect flag cleared on a value that is
+not blacklisted, where the first revision reports its releases, and these are
+counted back in. ``CLEAN_COUNT`` is thus the count that the ``MIN_CLEAN`` rule
+compares with, and suspect values never keep that rule satisfied (design review
+D2). A report that marks a value already blacklisted, or blacklists one already
+suspect, changes neither the count nor the drop output.
+
+An assertion in ``pds_pathmon`` checks every push into the FIFO: no value
+pushed has either flag set in its word as its bank last wrote it or is writing
+it back in that cycle. It runs in every testbench run of the final revision.
 
 Top changes
 ~~~~~~~~~~~
@@ -643,21 +737,54 @@ Size of the final revision
      - Final revision (estimate)
    * - ``pds_slice``
      - 21,302
-     - about 1,500
-     - about 22,800 (+7%)
+     - about 1,570
+     - about 22,900 (+7%)
    * - ``pds_pathmon``
      - 9,567
-     - about 100
-     - about 9,670 (+1%)
+     - about 150
+     - about 9,720 (+2%)
    * - ``pds_top``
      - 12,205
      - none
      - 12,205
 
-The slice's addition is mostly the fast queue: 640 flops, a 16-way read
-multiplexer of about 600 cells, and about 250 cells of pointers, output
-choice, count logic and registers. These figures are counted from the added
-flops and multiplexers and are not from synthesis. The floorplan takes the
-final revision as the routed first revision plus 8%, so the slice's estimate
-fits inside that allowance and the path monitor's with much room. The block as
-a whole grows by about 6,100 cells, or 6%.
+The slice's addition is mostly the fast queue. Counted part by part from the
+kit's Liberty areas, with every flop as its SDFHx1 scan flop, it comes to:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the slice's drop
+     - Cells
+     - Area (um2)
+   * - queue entries, 16 x 40 flops
+     - 640
+     - 233
+   * - entry clock gates (ICGx1)
+     - 16
+     - 4
+   * - one-hot pointers, fill count and run count
+     - 42
+     - 15
+   * - read multiplexer and pointer logic, 40 bits of 16 ways
+     - about 650
+     - 60 to 80
+   * - output choice, fast-queue room and run limit
+     - about 100
+     - about 10
+   * - NACK count, threshold compare and suspect decision
+     - about 60
+     - about 8
+   * - ``NACK_THRESHOLD`` and ``SUSPECT_COUNT`` with its incrementer
+     - about 60
+     - about 12
+   * - total
+     - about 1,570
+     - 343 to 363
+
+The multiplexer is taken as 1.5 to 2 um2 per bit for its 16 terms, their OR
+tree and the select buffers. These figures are not from synthesis. The path
+monitor's addition is a suspect bit in each bank queue entry, the second flag
+in the update, the generator and the aging step, and the clean count's inputs,
+about 17 um2. The block as a whole grows by about 6,400 cells, or 6%.
+Section Floorplan sets these areas against the frozen outlines.
