@@ -49,7 +49,7 @@ estimates, since those have only a typical view (10% derate). The run table is
 | DRC and LVS | clean | slice and path monitor clean; top not run at this revision (8 router markers after its third route) | same |
 | Slew | at most 0.32 ns | slice and path monitor met; top not measured at this revision | same |
 | Die area | slice 12,500 um2, path monitor 5,950 um2, top 125,000 um2 | 12,195, 5,919 and 122,067 um2 | same |
-| Partition utilization, plan's definition | slice 54%, path monitor 52% | first revision 48.7% and 46.4%; final revision estimated at 52.6% and 50.1% | `make layout-figures-LEVEL` |
+| Partition utilization, plan's definition | slice 54%, path monitor 52% | first revision 48.7% and 46.4%; final revision estimated at 54.1 to 54.6% (over the target, see `doc/plan.rst`, section Floorplan) and 47.1% | `make layout-figures-LEVEL` |
 | SLVT share of cells | at most 32% | slice 9.0%, path monitor 24.0%; top 12.7% (third route) | same |
 | Plain channels | at most 12 um | none over 12 um in either partition | same |
 | Scan shift through every chain | every chain shifts | 4 chains of 908 (slice), 4 of 316 and 317 (path monitor); the top's chains are stitched (3 of 1,227 and 1,228, 1 of 102) and not simulated at this revision | `make scan-shift-LEVEL` |
@@ -65,8 +65,8 @@ meant to hold both revisions:
 
 | Level | Core (um) | Die (um) | Utilization, first revision (routed) | Estimated final revision |
 |---|---|---|---|---|
-| `pds_slice` | 108.27 x 108.27 | 110.43 x 110.43 | 48.7% | 52.6% |
-| `pds_pathmon` | 105.30 x 52.92 | 107.46 x 55.08 | 46.4% | 50.1% |
+| `pds_slice` | 108.27 x 108.27 | 110.43 x 110.43 | 48.7% | 54.1 to 54.6%, over the 54% target |
+| `pds_pathmon` | 105.30 x 52.92 | 107.46 x 55.08 | 46.4% | 47.1% |
 | `pds_top` | 491.94 x 244.89 | 494.10 x 247.05 | 4.4%, routed before its ECO (no target) | |
 
 Closed at this commit:
