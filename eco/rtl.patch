@@ -1,5 +1,5 @@
 diff --git a/rtl/pds_pathmon.sv b/rtl/pds_pathmon.sv
-index 536d8c8..ce9673a 100644
+index 536d8c8..fc56bb5 100644
 --- a/rtl/pds_pathmon.sv
 +++ b/rtl/pds_pathmon.sv
 @@ -1,10 +1,10 @@
@@ -25,15 +25,29 @@ index 536d8c8..ce9673a 100644
    logic                head_timeout;
    logic                intake_pop;
    logic                notice;
-@@ -95,6 +96,7 @@ module pds_pathmon (
+@@ -94,16 +95,16 @@ module pds_pathmon (
+   logic [3:0]          gen_valid;
    logic [3:0][7:0]     gen_word_m2;
    logic [3:0][3:0]     gen_clean;
-   logic [3:0]          blacklist_valid;
+-  logic [3:0]          blacklist_valid;
+-  logic [3:0][9:0]     blacklist_key;
+-  logic [3:0][2:0]     release_count;
 +  logic [3:0]          drop_valid;
-   logic [3:0][9:0]     blacklist_key;
-   logic [3:0][2:0]     release_count;
++  logic [3:0][9:0]     drop_key;
++  logic [3:0][2:0]     cleaned_count;
    logic [3:0]          ram_ce;
-@@ -170,7 +172,9 @@ module pds_pathmon (
+   logic [3:0]          ram_we;
+   logic [3:0][7:0]     ram_addr;
+   logic [3:0][63:0]    ram_wdata;
+   logic [3:0][63:0]    ram_rdata;
+-  logic [2:0]          blacklisted_now;
+-  logic [4:0]          released_now;
++  logic [2:0]          dropped_now;
++  logic [4:0]          cleaned_now;
+ 
+   logic                unused_inputs;
+ 
+@@ -170,7 +171,9 @@ module pds_pathmon (
    assign head_entropy = intake_head[24:13];
    assign head_retry = intake_head[28:25];
    assign head_epoch = intake_head[30:29];
@@ -44,7 +58,7 @@ index 536d8c8..ce9673a 100644
    assign head_timeout = head_kind == RPT_KIND_TIMEOUT;
  
    // A NACK leaves the intake only when its bank queue has room, and its notice is decided then.
-@@ -253,6 +257,7 @@ module pds_pathmon (
+@@ -253,6 +256,7 @@ module pds_pathmon (
        .blacklist_age       (blacklist_age),
        .report_push         (report_push[b]),
        .report_key          (head_entropy[11:2]),
@@ -52,25 +66,95 @@ index 536d8c8..ce9673a 100644
        .report_room         (report_room[b]),
        .aging_req           (aging_req[b]),
        .aging_word          (aging_ptr[9:2]),
-@@ -262,6 +267,7 @@ module pds_pathmon (
+@@ -261,9 +265,9 @@ module pds_pathmon (
+       .gen_valid           (gen_valid[b]),
        .gen_word_m2         (gen_word_m2[b]),
        .gen_clean           (gen_clean[b]),
-       .blacklist_valid     (blacklist_valid[b]),
+-      .blacklist_valid     (blacklist_valid[b]),
+-      .blacklist_key       (blacklist_key[b]),
+-      .release_count       (release_count[b]),
 +      .drop_valid          (drop_valid[b]),
-       .blacklist_key       (blacklist_key[b]),
-       .release_count       (release_count[b]),
++      .drop_key            (drop_key[b]),
++      .cleaned_count       (cleaned_count[b]),
        .ram_ce              (ram_ce[b]),
-@@ -337,7 +343,7 @@ module pds_pathmon (
+       .ram_we              (ram_we[b]),
+       .ram_addr            (ram_addr[b]),
+@@ -337,20 +341,20 @@ module pds_pathmon (
      .push_count (push_count),
      .push_value (push_value),
      .room       (gen_room),
 -    .drop_valid (blacklist_valid),
+-    .drop_key   (blacklist_key),
 +    .drop_valid (drop_valid),
-     .drop_key   (blacklist_key),
++    .drop_key   (drop_key),
      .ent_valid  (ent_valid),
      .ent_ready  (ent_ready),
+     .ent_data   (ent_data)
+   );
+ 
+-  // clean count
++  // Clean count: values with both flags clear
+   always_comb begin
+-    blacklisted_now = 3'd0;
+-    released_now = 5'd0;
++    dropped_now = 3'd0;
++    cleaned_now = 5'd0;
+     for (int b = 0; b < 4; b++) begin
+-      blacklisted_now = blacklisted_now + {2'd0, blacklist_valid[b]};
+-      released_now = released_now + {2'd0, release_count[b]};
++      dropped_now = dropped_now + {2'd0, drop_valid[b]};
++      cleaned_now = cleaned_now + {2'd0, cleaned_count[b]};
+     end
+   end
+ 
+@@ -358,7 +362,7 @@ module pds_pathmon (
+     if (!rst_n) begin
+       clean_count <= 13'd4096;
+     end else begin
+-      clean_count <= clean_count + {8'd0, released_now} - {10'd0, blacklisted_now};
++      clean_count <= clean_count + {8'd0, cleaned_now} - {10'd0, dropped_now};
+     end
+   end
+ 
+@@ -392,4 +396,36 @@ module pds_pathmon (
+     .blacklist_age       (blacklist_age)
+   );
+ 
++  // Icarus does not read concurrent assertions, so its four-state run leaves them out.
++`ifndef __ICARUS__
++  // Flags of every word as its bank last wrote it, two a field, for the check below. The
++  // clear sweep writes every word before the first push.
++  logic [3:0][1:0] written_flags [4][256];
++  logic            push_flagged;
++
++  always_ff @(posedge core_clk) begin
++    for (int b = 0; b < 4; b++) begin
++      if (ram_we[b]) begin
++        for (int f = 0; f < 4; f++) begin
++          written_flags[b][ram_addr[b]][f] <= ram_wdata[b][16*f+8 +: 2];
++        end
++      end
++    end
++  end
++
++  // A pushed value whose word has a flag set, as last written or as written back this cycle
++  always_comb begin
++    push_flagged = 1'b0;
++    for (int k = 0; k < 4; k++) begin
++      push_flagged = push_flagged || (3'(k) < push_count
++                     && (written_flags[push_value[k][1:0]][push_value[k][9:2]][push_value[k][11:10]] != 2'd0
++                         || (ram_we[push_value[k][1:0]] && ram_addr[push_value[k][1:0]] == push_value[k][9:2]
++                             && ram_wdata[push_value[k][1:0]][16*push_value[k][11:10]+8 +: 2] != 2'd0)));
++    end
++  end
++
++  // No value enters the clean-value queue with either flag set.
++  a_clean_push: assert property (@(posedge core_clk) disable iff (!rst_n) !push_flagged);
++`endif
++
+ endmodule
 diff --git a/rtl/pds_pathmon_bank.sv b/rtl/pds_pathmon_bank.sv
-index 4eaa174..7bff5d4 100644
+index 4eaa174..2c4fe8f 100644
 --- a/rtl/pds_pathmon_bank.sv
 +++ b/rtl/pds_pathmon_bank.sv
 @@ -13,9 +13,10 @@ module pds_pathmon_bank (
@@ -85,17 +169,22 @@ index 4eaa174..7bff5d4 100644
    output logic         report_room,
  
    // aging and generator requests, valid in a slot
-@@ -29,8 +30,9 @@ module pds_pathmon_bank (
+@@ -29,10 +30,11 @@ module pds_pathmon_bank (
    output logic [7:0]   gen_word_m2,
    output logic [3:0]   gen_clean,
  
 -  // write-back results
-+  // write-back results, with a drop for a value newly blacklisted or marked suspect
-   output logic         blacklist_valid,
+-  output logic         blacklist_valid,
+-  output logic [9:0]   blacklist_key,
+-  output logic [2:0]   release_count,
++  // write-back results: a value that an update takes out of the clean ones, and
++  // how many values an aging step makes clean
 +  output logic         drop_valid,
-   output logic [9:0]   blacklist_key,
-   output logic [2:0]   release_count,
++  output logic [9:0]   drop_key,
++  output logic [2:0]   cleaned_count,
  
+   // macro port
+   output logic         ram_ce,
 @@ -44,8 +46,8 @@ module pds_pathmon_bank (
  
    // report queue
@@ -123,21 +212,25 @@ index 4eaa174..7bff5d4 100644
    logic [63:0] m2_data;
  
    // WB
-@@ -76,6 +80,7 @@ module pds_pathmon_bank (
+@@ -75,20 +79,22 @@ module pds_pathmon_bank (
+   logic [7:0]  wb_word;
    logic [1:0]  wb_field;
    logic [63:0] wb_data;
-   logic        wb_blacklist;
+-  logic        wb_blacklist;
+-  logic [2:0]  wb_release;
 +  logic        wb_drop;
-   logic [2:0]  wb_release;
++  logic [2:0]  wb_cleaned;
  
    // M2 results
-@@ -83,12 +88,14 @@ module pds_pathmon_bank (
-   logic [2:0]  aged_release;
+   logic [63:0] aged_data;
+-  logic [2:0]  aged_release;
++  logic [2:0]  aged_cleaned;
    logic [63:0] report_data;
-   logic        report_blacklist;
-+  logic        report_mark;
+-  logic        report_blacklist;
++  logic        report_drop;
    logic [6:0]  field_count;
    logic        field_blacklisted;
++  logic        field_suspect;
    logic [5:0]  field_age;
    logic [6:0]  age_step;
    logic [7:0]  selected_count;
@@ -146,7 +239,7 @@ index 4eaa174..7bff5d4 100644
    logic [5:0]  selected_age;
    logic [7:0]  count_step;
    logic        reached;
-@@ -106,12 +113,12 @@ module pds_pathmon_bank (
+@@ -106,12 +112,12 @@ module pds_pathmon_bank (
  
    always_ff @(posedge core_clk) begin
      if (issue_report) begin
@@ -162,7 +255,7 @@ index 4eaa174..7bff5d4 100644
      end
    end
  
-@@ -147,6 +154,7 @@ module pds_pathmon_bank (
+@@ -147,6 +153,7 @@ module pds_pathmon_bank (
    always_ff @(posedge core_clk) begin
      m1_word <= issue_word;
      m1_field <= queue_head[9:8];
@@ -170,7 +263,7 @@ index 4eaa174..7bff5d4 100644
      m1_forward <= m2_write && m2_word == issue_word;
    end
  
-@@ -166,6 +174,7 @@ module pds_pathmon_bank (
+@@ -166,52 +173,61 @@ module pds_pathmon_bank (
    always_ff @(posedge core_clk) begin
      m2_word <= m1_word;
      m2_field <= m1_field;
@@ -178,11 +271,38 @@ index 4eaa174..7bff5d4 100644
      m2_data <= m1_forward ? wb_data : ram_rdata;
    end
  
-@@ -191,27 +200,31 @@ module pds_pathmon_bank (
+   assign m2_write = m2_report || m2_aging;
+ 
+-  // aging step on all four fields
++  // Aging step on all four fields. It clears every suspect flag and counts the
++  // fields that it makes clean: releases, and suspect values not blacklisted.
+   always_comb begin
+     aged_data = '0;
+-    aged_release = 3'd0;
++    aged_cleaned = 3'd0;
+     for (int f = 0; f < 4; f++) begin
+       field_count = m2_data[16*f+1 +: 7];
+       field_blacklisted = m2_data[16*f+8];
++      field_suspect = m2_data[16*f+9];
+       field_age = m2_data[16*f+10 +: 6];
+       age_step = {1'b0, field_age} + 7'd1;
+       if (field_blacklisted && age_step >= {1'b0, blacklist_age}) begin
+-        aged_release = aged_release + 3'd1;
++        aged_cleaned = aged_cleaned + 3'd1;
+       end else if (field_blacklisted) begin
+         aged_data[16*f +: 16] = {age_step[5:0], 2'b01, 1'b0, field_count};
+       end else begin
+         aged_data[16*f +: 16] = {8'd0, 1'b0, field_count};
++        aged_cleaned = aged_cleaned + 3'(field_suspect);
+       end
+     end
    end
  
-   // Age stays 0 while a value is clean, so a newly blacklisted value keeps its age field as read.
-+  // A suspect report sets the suspect flag, and a NACK report keeps it.
+-  // Age stays 0 while a value is clean, so a newly blacklisted value keeps its age field as read.
++  // Age stays 0 while a value is not blacklisted, so a newly blacklisted value keeps its age field as
++  // read. A suspect report sets the suspect flag, and a NACK report keeps it. The drop goes out only
++  // when the value was clean, so marking a blacklisted value or blacklisting a suspect one changes
++  // neither the clean count nor the clean-value queue.
    // Each field position is compared as a constant. Yosys turns a part-select
    // written at a variable offset into a shift by a negative amount, and its
    // Verilog output of that shift reads as zero in Verilator.
@@ -201,8 +321,8 @@ index 4eaa174..7bff5d4 100644
      end
      count_step = (selected_count == 8'hFF) ? 8'hFF : selected_count + 8'd1;
      reached = count_step >= blacklist_threshold;
-     report_blacklist = reached && !selected_blacklisted;
-+    report_mark = m2_suspect && !selected_suspect;
+-    report_blacklist = reached && !selected_blacklisted;
++    report_drop = !selected_blacklisted && !selected_suspect && (reached || m2_suspect);
      report_data = m2_data;
      for (int f = 0; f < 4; f++) begin
        if (m2_field == 2'(f)) begin
@@ -211,20 +331,32 @@ index 4eaa174..7bff5d4 100644
        end
      end
    end
-@@ -221,10 +234,12 @@ module pds_pathmon_bank (
+@@ -220,12 +236,12 @@ module pds_pathmon_bank (
+   always_ff @(posedge core_clk) begin
      if (!rst_n) begin
        wb_write <= 1'b0;
-       wb_blacklist <= 1'b0;
+-      wb_blacklist <= 1'b0;
+-      wb_release <= 3'd0;
 +      wb_drop <= 1'b0;
-       wb_release <= 3'd0;
++      wb_cleaned <= 3'd0;
      end else begin
        wb_write <= m2_write;
-       wb_blacklist <= m2_report && report_blacklist;
-+      wb_drop <= m2_report && (report_blacklist || report_mark);
-       wb_release <= m2_aging ? aged_release : 3'd0;
+-      wb_blacklist <= m2_report && report_blacklist;
+-      wb_release <= m2_aging ? aged_release : 3'd0;
++      wb_drop <= m2_report && report_drop;
++      wb_cleaned <= m2_aging ? aged_cleaned : 3'd0;
      end
    end
-@@ -241,11 +256,12 @@ module pds_pathmon_bank (
+ 
+@@ -235,19 +251,20 @@ module pds_pathmon_bank (
+     wb_data <= m2_aging ? aged_data : report_data;
+   end
+ 
+-  // outputs
++  // Outputs. The generator judges its values on m2_data, the word as M1 forwarded it, so a read in
++  // the slot after an update's read sees that update's flags.
+   assign gen_valid = m2_gen;
+   assign gen_word_m2 = m2_word;
  
    always_comb begin
      for (int f = 0; f < 4; f++) begin
@@ -233,11 +365,15 @@ index 4eaa174..7bff5d4 100644
      end
    end
  
-   assign blacklist_valid = wb_blacklist;
+-  assign blacklist_valid = wb_blacklist;
+-  assign blacklist_key = {wb_field, wb_word};
+-  assign release_count = wb_release;
 +  assign drop_valid = wb_drop;
-   assign blacklist_key = {wb_field, wb_word};
-   assign release_count = wb_release;
++  assign drop_key = {wb_field, wb_word};
++  assign cleaned_count = wb_cleaned;
  
+   // macro port
+   assign ram_ce = clear || issue_any || wb_write;
 diff --git a/rtl/pds_pathmon_fifo.sv b/rtl/pds_pathmon_fifo.sv
 index 455f19a..ea8fe14 100644
 --- a/rtl/pds_pathmon_fifo.sv
@@ -831,23 +967,25 @@ index 5576686..7a1aa08 100644
      endcase
    end
 diff --git a/rtl/pds_slice_rtxq.sv b/rtl/pds_slice_rtxq.sv
-index f470ccc..a81e446 100644
+index f470ccc..9da6269 100644
 --- a/rtl/pds_slice_rtxq.sv
 +++ b/rtl/pds_slice_rtxq.sv
-@@ -1,7 +1,9 @@
+@@ -1,8 +1,10 @@
 -// Retransmit queue with the timer-run scanner. A timer expiry pushes one run entry and
 -// loads the scanner with the bitmap as its op saw it. At the head, the scanner sends the
 -// first 8 PSNs that are not received, oldest first, one a cycle, 32 bits at a time.
 -// Single requests go straight to the output when the queue is empty, which keeps the
+-// NACK-to-retransmit path short.
 +// Retransmit queue with the timer-run scanner, and the fast-retransmit queue of trimmed
 +// NACKs. A timer expiry pushes one run entry and loads the scanner with the bitmap as its
 +// op saw it, and at the head the scanner sends the first 8 PSNs that are not received,
 +// oldest first, one a cycle, 32 bits at a time. The fast queue's head takes the output
-+// first, unless 16 fast requests have left in a row while the retransmit queue waited.
-+// Single requests go straight to the output when both queues are empty, which keeps the
- // NACK-to-retransmit path short.
++// first, unless 16 fast requests have left in a row while the retransmit queue held an
++// entry. Single requests go straight to the output when both queues are empty, which
++// keeps the NACK-to-retransmit path short.
  module pds_slice_rtxq
    import pds_pkg::*;
+ #(
 @@ -17,6 +19,9 @@ module pds_slice_rtxq
    input  logic [8:0]             push_count,
    output logic [2:0]             used,
@@ -858,18 +996,21 @@ index f470ccc..a81e446 100644
    output logic                   rtx_valid,
    input  logic                   rtx_ready,
    output logic [SLICE_RTX_W-1:0] rtx_data
-@@ -29,11 +34,41 @@ module pds_slice_rtxq
+@@ -29,11 +34,72 @@ module pds_slice_rtxq
    logic              load_run;
    logic              bypass;
  
 +  // fast queue state
-+  logic [FASTE_W-1:0] fast_head;
-+  logic               fast_valid;
-+  logic [4:0]         fast_run;
-+  logic               fast_turn;
-+  logic               fast_load;
-+  logic               fast_bypass;
-+  logic               rtx_free;
++  logic [FAST_ENTRIES-1:0] fast_write_at;
++  logic [FAST_ENTRIES-1:0] fast_read_at;
++  logic [FASTE_W-1:0]      fast_entry [FAST_ENTRIES];
++  logic                    fast_store;
++  logic                    fast_valid;
++  logic [4:0]              fast_run;
++  logic                    fast_turn;
++  logic                    fast_load;
++  logic                    fast_bypass;
++  logic                    rtx_free;
 +
    assign head_valid = used != 3'd0;
    assign head_run = head[RTXE_RUN];
@@ -884,24 +1025,52 @@ index f470ccc..a81e446 100644
 +  assign fast_load = fast_turn && out_free;
 +  assign fast_bypass = fast_push && !fast_valid && !head_valid && out_free;
 +  assign rtx_free = out_free && !fast_turn;
++  assign fast_store = fast_push && !fast_bypass;
 +
-+  pds_slice_fifo #(
-+    .WIDTH (FASTE_W),
-+    .DEPTH (FAST_ENTRIES)
-+  ) u_fast_fifo (
-+    .clk       (clk),
-+    .rst_n     (rst_n),
-+    .scan_en   (scan_en),
-+    .push      (fast_push && !fast_bypass),
-+    .push_data (fast_push_data),
-+    .pop       (fast_load),
-+    .head      (fast_head),
-+    .used      (fast_used)
-+  );
++  // Fast entries are loaded from WB's request by their own gates, so they need no
++  // enable multiplexer. The pointers are one-hot and the read is part of the output
++  // register's source choice below.
++  for (genvar i = 0; i < FAST_ENTRIES; i++) begin : g_fast
++    logic               entry_clk;
++    logic [FASTE_W-1:0] data;
++
++    pds_clock_gate u_gate (
++      .clk         (clk),
++      .enable      (fast_store && fast_write_at[i]),
++      .test_enable (scan_en),
++      .gclk        (entry_clk)
++    );
++
++    always_ff @(posedge entry_clk) begin
++      data <= fast_push_data;
++    end
++
++    assign fast_entry[i] = data;
++  end
++
++  always_ff @(posedge clk) begin
++    if (!rst_n) begin
++      fast_write_at <= FAST_ENTRIES'(1);
++      fast_read_at <= FAST_ENTRIES'(1);
++      fast_used <= '0;
++    end else begin
++      if (fast_store) begin
++        fast_write_at <= {fast_write_at[FAST_ENTRIES-2:0], fast_write_at[FAST_ENTRIES-1]};
++      end
++      if (fast_load) begin
++        fast_read_at <= {fast_read_at[FAST_ENTRIES-2:0], fast_read_at[FAST_ENTRIES-1]};
++      end
++      if (fast_store && !fast_load) begin
++        fast_used <= fast_used + 5'd1;
++      end else if (fast_load && !fast_store) begin
++        fast_used <= fast_used - 5'd1;
++      end
++    end
++  end
  
    // scanner state
    logic [PSN_WINDOW-1:0] scan_bits;
-@@ -70,12 +105,12 @@ module pds_slice_rtxq
+@@ -70,12 +136,12 @@ module pds_slice_rtxq
    assign found = !zero_at[5];
    assign finished = scan_sent == 4'd8 || scan_left == 9'd0;
    assign serve_run = head_valid && head_run;
@@ -916,29 +1085,50 @@ index f470ccc..a81e446 100644
  
    pds_slice_fifo #(
      .WIDTH (RTXE_W),
-@@ -134,10 +169,14 @@ module pds_slice_rtxq
+@@ -133,17 +199,45 @@ module pds_slice_rtxq
+   // output register
    logic        load_out;
    logic [41:0] next_out;
++  logic [41:0] run_out;
++  logic        take_fast_push;
++  logic        take_push;
++  logic        take_run;
++  logic        take_head;
  
 -  assign load_out = bypass || emit || (head_valid && !head_run && out_free);
 +  assign load_out = bypass || fast_bypass || fast_load || emit || (head_valid && !head_run && rtx_free);
  
    always_comb begin
 -    if (!head_valid) begin
-+    if (fast_turn) begin
-+      next_out = {RTX_KIND_FAST, fast_head};
-+    end else if (!head_valid && fast_push) begin
-+      next_out = {RTX_KIND_FAST, fast_push_data};
-+    end else if (!head_valid) begin
-       next_out = push_data[41:0];
-     end else if (head_run) begin
-       next_out = head[41:0];
-@@ -147,6 +186,18 @@ module pds_slice_rtxq
-     end
-   end
- 
-+  // Fast requests in a row while the retransmit queue waits. The count starts
-+  // again whenever that queue sends or is empty.
+-      next_out = push_data[41:0];
+-    end else if (head_run) begin
+-      next_out = head[41:0];
+-      next_out[RTX_PSN_LO - 2 +: 32] = scan_psn + 32'(zero_at[4:0]);
+-    end else begin
+-      next_out = head[41:0];
++    run_out = head[41:0];
++    run_out[RTX_PSN_LO - 2 +: 32] = scan_psn + 32'(zero_at[4:0]);
++  end
++
++  // Source choice, one AND-OR level over the fast entries and the other sources
++  assign take_fast_push = !fast_valid && !head_valid && fast_push;
++  assign take_push = !fast_valid && !head_valid && !fast_push;
++  assign take_run = !fast_turn && head_valid && head_run;
++  assign take_head = !fast_turn && head_valid && !head_run;
++
++  always_comb begin
++    next_out = ({42{take_fast_push}} & {RTX_KIND_FAST, fast_push_data})
++             | ({42{take_push}} & push_data[41:0])
++             | ({42{take_run}} & run_out)
++             | ({42{take_head}} & head[41:0]);
++    for (int i = 0; i < FAST_ENTRIES; i++) begin
++      next_out = next_out | ({42{fast_turn && fast_read_at[i]}} & {RTX_KIND_FAST, fast_entry[i]});
++    end
++  end
++
++  // Fast requests in a row while the retransmit queue holds an entry. A timer run
++  // keeps its entry at the head until the scanner finishes, so a part-sent run
++  // counts. The count starts again whenever that queue sends or is empty.
 +  always_ff @(posedge clk) begin
 +    if (!rst_n) begin
 +      fast_run <= '0;
@@ -946,12 +1136,9 @@ index f470ccc..a81e446 100644
 +      fast_run <= head_valid ? fast_run + 5'd1 : 5'd0;
 +    end else if (!head_valid || load_out) begin
 +      fast_run <= '0;
-+    end
-+  end
-+
-   always_ff @(posedge clk) begin
-     if (!rst_n) begin
-       rtx_valid <= 1'b0;
+     end
+   end
+ 
 diff --git a/rtl/pds_top_cfg.sv b/rtl/pds_top_cfg.sv
 index 654b3da..76f3775 100644
 --- a/rtl/pds_top_cfg.sv
