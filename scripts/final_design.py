@@ -6,6 +6,14 @@ import json
 import pathlib
 import sys
 
+# The final bench plays the final revision's vector cases in a run of their own
+# (vec_final, after vec), and its edges run takes in the window checks, so that
+# the runs stay within the twelve that the sign-off bench allows.
+VECTOR_RUN = "+test=vec"
+FINAL_VECTOR_RUN = "+test=vec_final"
+WINDOW_RUN = "+test=window"
+EDGES_RUN = "+test=edges"
+
 
 def moved(path, copies):
     """A source path moved into its patched copy, or None if the patch deleted it."""
@@ -62,6 +70,14 @@ def main():
             if str(added) not in bench["files"]:
                 bench["files"].insert(position, str(added))
                 position += 1
+    # runs of the final bench
+    plusargs = bench["plusargs"]
+    missing = [run for run in (VECTOR_RUN, WINDOW_RUN, EDGES_RUN) if run not in plusargs]
+    if missing:
+        faults.append("the first revision's bench has no run " + ", ".join(missing))
+    else:
+        plusargs.remove(WINDOW_RUN)
+        plusargs.insert(plusargs.index(VECTOR_RUN) + 1, FINAL_VECTOR_RUN)
     if faults:
         sys.exit("final_design: " + "; ".join(faults))
 
