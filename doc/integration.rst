@@ -116,9 +116,12 @@ budget is half of the 2.5 ns ``hclk`` period. ``scan_en`` and ``test_mode`` are
 held at 0 in ``func`` and at 1 in ``shift``, and are not timed as data in
 either mode.
 
-Signal pins sit on M5 on the north and south edges and on M4 on the west and
-east edges. The spans below are measured along each edge from its west or
-south end and follow from the floorplan script. The LEF gives every pin's
+Signal pins sit on M3 and M5 on the north and south edges and on M4 on the west
+and east edges. The event and retransmit pins fill the mouths of the channel
+between the slice columns, because a pin above or below a slice can leave the
+edge only through the 1.1 um strip between the slice and the die edge. The
+spans below are measured along each edge from its west or south end and follow
+from the floorplan script. The LEF gives every pin's
 exact place.
 
 .. list-table::
@@ -136,15 +139,12 @@ exact place.
    * - ``ent_*``
      - north
      - 65.6 to 108.5, above the path monitor
-   * - ``tx_evt_*``
+   * - ``tx_evt_*`` and ``rtx_req_*``
      - north
-     - 232.5 to 254.5, above the channel between the slice columns
-   * - ``rtx_req_*``
-     - north
-     - 255.5 to 272.5
+     - 247.0 to 258.1, above the channel between the slice columns
    * - ``ack_evt_*``
      - south
-     - 237.5 to 267.5
+     - 247.0 to 258.1, below the same channel
    * - ``cpl_*``
      - west
      - 24.7 to 86.5

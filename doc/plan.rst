@@ -624,6 +624,73 @@ one register would take a report from the merge in the cycle after the intake
 filled and have nowhere to keep it. The second entry holds that report, and the
 stage still passes one report a cycle.
 
+The top's routed wires then give each partition port its measured budget.
+``scripts/port_budgets.py`` times the routed top with the partitions' views
+and takes, for each port group, the worst delay from the top's register to the
+partition pin (an input) or from the pin to the top's register (an output),
+counted from the partition's mean register arrival, plus 15 ps, rounded up to
+10 ps. The maximum comes from SS and the minimum from FF. On the top's seventh
+route these were, where they are tighter than the even split (the rest stay at
+588 ps and 0):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition
+     - Ports
+     - Budget (ps)
+     - In sign-off
+   * - slice
+     - ``tx_evt_valid``, ``tx_evt_data``
+     - input 670, minimum -20
+     - 670 (the minimum not yet, 3 ps short of hold)
+   * - slice
+     - ``ack_evt_valid``, ``ack_evt_data``
+     - input 730, minimum -20
+     - not yet (21 ps short of setup, 4.5 ps of hold)
+   * - slice
+     - ``rtx_req_valid``, ``rtx_req_data``
+     - output 890, minimum -10
+     - yes
+   * - slice
+     - ``cpl_valid``, ``cpl_data``
+     - output 810
+     - yes
+   * - slice
+     - ``rpt_valid``, ``rpt_data``
+     - output 680
+     - yes
+   * - path monitor
+     - ``ent_ready``
+     - input 680
+     - yes
+   * - path monitor
+     - ``ent_valid``, ``ent_data``
+     - minimum -10
+     - yes
+   * - path monitor
+     - ``cfg_rvalid``, ``cfg_rdata``
+     - output 600
+     - yes
+   * - path monitor
+     - ``cfg_valid``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
+     - minimum -10
+     - yes
+   * - path monitor
+     - ``scan_in``, ``scan_out``
+     - input 810, output 690
+     - yes
+
+Sign-off reads them from ``constraints/LEVEL/budgets.sdc`` after the
+functional constraints, and the partition configurations hold the same
+figures. The partitions were placed and routed against the even split, so two
+of the slice's budgets wait for its next run, and until then flat timing
+judges those paths whole. The ready inputs of the three merged outputs
+(``rtx_req_ready``, ``cpl_ready``, ``rpt_ready``) keep the even split: their
+worst paths begin at another slice's valid output and cross the merge's
+arbitration, so the measured 620 to 730 ps counts that slice's own output time
+a second time.
+
 Scan
 ----
 

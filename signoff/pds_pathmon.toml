@@ -14,7 +14,7 @@ gds = "build/pds_pathmon/final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/pds_pathmon/func.sdc"]
+sdc = ["constraints/pds_pathmon/func.sdc", "constraints/pds_pathmon/budgets.sdc"]
 
 [[mode]]
 name = "shift"
@@ -35,6 +35,49 @@ name = ["*"]
 modes = ["func"]
 input_ns = [0.0, 0.588]
 output_ns = [0.0, 0.588]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# budgets above the even split, from the top's routed wires (constraints/pds_pathmon/budgets.sdc)
+[[timing.port]]
+name = ["ent_ready"]
+modes = ["func"]
+input_ns = [0.0, 0.68]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["ent_valid", "ent_data*"]
+modes = ["func"]
+output_ns = [-0.01, 0.588]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["cfg_rvalid", "cfg_rdata*"]
+modes = ["func"]
+output_ns = [0.0, 0.60]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["cfg_valid", "cfg_write", "cfg_addr*", "cfg_wdata*"]
+modes = ["func"]
+input_ns = [-0.01, 0.588]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.81]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.69]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 

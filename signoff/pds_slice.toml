@@ -15,7 +15,7 @@ gds = "build/pds_slice/final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/pds_slice/func.sdc"]
+sdc = ["constraints/pds_slice/func.sdc", "constraints/pds_slice/budgets.sdc"]
 
 [[mode]]
 name = "shift"
@@ -35,6 +35,35 @@ name = ["*"]
 modes = ["func"]
 input_ns = [0.0, 0.588]
 output_ns = [0.0, 0.588]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# budgets above the even split, from the top's routed wires (constraints/pds_slice/budgets.sdc)
+[[timing.port]]
+name = ["tx_evt_valid", "tx_evt_data*"]
+modes = ["func"]
+input_ns = [0.0, 0.67]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["rtx_req_valid", "rtx_req_data*"]
+modes = ["func"]
+output_ns = [-0.01, 0.89]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["cpl_valid", "cpl_data*"]
+modes = ["func"]
+output_ns = [0.0, 0.81]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["rpt_valid", "rpt_data*"]
+modes = ["func"]
+output_ns = [0.0, 0.68]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
