@@ -98,6 +98,21 @@ dict for {name net} $touched {
 }
 puts "eco: [dict size $touched] nets to route again"
 
+# A level whose incremental route leaves markers that the router can't clear routes
+# every signal net again on its kept guides in the last pass. The top's first pass at
+# the seventh route left 656 markers around the hub's gated clock branches and the
+# port stages, where its pin-access retries had rerouted whole cells.
+if {[info exists eco_route_all] && $eco_route_all && $result eq "final"} {
+    set count 0
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr count
+        }
+    }
+    puts "eco: every signal net routed again ($count)"
+}
+
 # The slice's first ECO at window 160 stopped here with GRT-0116 after its repair moved
 # a few cells up to 19 um. The detailed router clears a little overflow, so the global
 # route goes on, and its congested cells are counted from its report.

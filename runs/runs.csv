@@ -104,3 +104,7 @@ place,pds_top,top-seventh-route,438205e,0.002,0.000,0.010,0,,2301.1,13295,3.8
 cts,pds_top,top-seventh-route,438205e,-0.004,-0.004,0.009,,,2758.8,17905,4.5
 grt,pds_top,top-seventh-route,438205e,-0.076,-38.910,-0.012,0,,2758.8,17905,4.5
 grt_repair,pds_top,top-seventh-route,438205e,-0.042,-24.908,0.005,0,,2794.0,18294,4.6
+floorplan,pds_slice,final-slice-trial,3379a9f,0.186,0.000,-0.015,,,3370.7,23566,50.2
+place,pds_slice,final-slice-trial,3379a9f,0.086,0.000,0.009,0,,3373.4,23352,50.3
+cts,pds_slice,final-slice-trial,3379a9f,0.008,0.000,0.008,,,3593.7,25076,53.5
+route,pds_slice,final-slice-trial,3379a9f,-0.007,-0.009,0.005,0,0,3593.7,25076,53.5

@@ -35,3 +35,6 @@ set square_pins {core_rst_n}
 # monitor missed hold by 2.5 ps there and passed at FF, since the path monitor's
 # clock-to-output and the top's tree scale differently between the corners.
 set eco_corners {ss SS tt TT ff FF}
+
+# The last ECO pass routes every signal net again on its guides (see flow/eco.tcl).
+set eco_route_all 1
