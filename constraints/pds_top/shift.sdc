@@ -79,8 +79,11 @@ set_output_delay {*}$fabric_outside -max 5000 [get_ports {ahb_hrdata[*] ahb_hrea
 set_output_delay {*}$fabric_outside -min 0 [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp}]
 
 # Core reset. In shift the reset synchronizer is bypassed and the pin drives the reset
-# logic directly. It is held inactive while the chains shift, so it gets no budget.
-set_input_delay {*}$core_outside -max 0 [get_ports core_rst_n]
+# logic directly. It is held inactive while the chains shift, so it gets no budget. Its
+# delay counts from the clock's edge at the pin, not from the registers' mean arrival:
+# with the mean as reference the bounds below lost the 500 ps of the tree's latency, and
+# the pin reached the entropy port's register 43 ps late on the seventh route.
+set_input_delay -clock core_clk -max 0 [get_ports core_rst_n]
 # An asynchronous input keeps only a bound on its paths. Through the bypass the pin
 # also reaches the ready and valid outputs without a register, and there the bound
 # adds the outputs' 5 ns shift budget, which the tool subtracts again, so that those
