@@ -212,9 +212,9 @@ count's saturation and threshold rules and the new register addresses
 recompute as stated. The review found three serious faults and three minor
 ones. Cell areas are those of the kit's Liberty files (RVT, SS). The fixes are
 now in the final revision's specification and reference model. The model's
-tests, the bank bench and the pipeline model have run. The final revision's
-RTL, its testbench and its synthesis, which the other covering runs need, are
-not built yet, and D1 is not closed.
+tests, the bank bench and the pipeline model have run, and the final
+revision's bench passes on its RTL (sign-off run ``final-bench``: 16 of 16
+bench items). D1 is not closed.
 
 .. list-table::
    :header-rows: 1
@@ -228,28 +228,28 @@ not built yet, and D1 is not closed.
    * - D1
      - The final slice was sized as the routed first revision plus 8% (3,583 um2, 52.6% in the 108.27 um core), because the drop's 1,500 cells are 7% of the cells. Most of them are flops, which are much larger than the slice's average cell. The 640 queue flops (SDFHx1, 0.3645 um2) take 233 um2, which is already 7.0% of the 3,318 um2. With 16 ICGx1, the 600-cell read multiplexer (NAND2 to AO222 cells) and the 250 cells of control with their 40 or so flops, the drop adds 287 to 375 um2 (8.7 to 11.3%). The final slice then sits at 53.0 to 54.3% before its share of hold and tree cells, and at 53.5 to 55.0% if that share is the 13% that routing added to the first revision. The 1.4 points of room in section Floorplan are not there, and the estimate of 22,800 cells is also above the 22,000 of the Levels table.
      - serious
-     - The plan counts the drop in cell area with every flop as its scan flop (section Floorplan): 343 to 363 um2 at synthesis and 367 to 398 um2 with its tree, hold and repair cells, against 357 um2 of room at 54%, so the final slice is estimated at 54.1 to 54.6%. The queue's entries hold only ``conn[7:0]`` and the PSN (40 bits, since the PSN can't be rebuilt at the output), written by their clock gates and read through one-hot pointers. The drop's synthesis must stay within 333 um2, and the rest must come out of the first revision's 2,542 hold cells. Not closed: the estimate is over the target, and the Levels table now gives about 22,900 cells.
-     - The drop's synthesis (area with scan flops against 333 um2) and the floorplan check (``scripts/check_floorplan.py``) on the final slice's placement in the frozen core, at most 54%. Neither has run, since the final RTL is not built yet.
+     - The plan counts the drop in cell area with every flop as its scan flop (section Floorplan): 343 to 363 um2 at synthesis and 367 to 398 um2 with its tree, hold and repair cells, against 357 um2 of room at 54%, so the final slice is estimated at 54.1 to 54.6%. The queue's entries hold only ``conn[7:0]`` and the PSN (40 bits, since the PSN can't be rebuilt at the output), written by their clock gates and read through one-hot pointers. The drop's synthesis must stay within 333 um2, and the rest must come out of the first revision's 2,542 hold cells. Not closed: the drop synthesized at 349.8 um2 with scan flops counted, 17 um2 over, and the Levels table now gives about 22,900 cells.
+     - The drop's synthesis: 22,849 cells, 349.8 um2 with scan flops counted. The final slice in the frozen core (run ``final-slice``): 49.7% placed and 53.0% after the tree, against 54%. An earlier trial of the drop before the D1 fix routed at 53.5% with no router marker (run ``final-slice-trial``).
    * - D2
      - Suspect values are never handed out but still count as clean for ``MIN_CLEAN``. With the reset values (``MIN_CLEAN`` 64, ``AGING_INTERVAL`` 64) and ``NACK_THRESHOLD`` at 1, let 4,032 values be blacklisted and a counted NACK arrive for each of the other 64. All 64 turn suspect and no value is handed out until aging reaches their words (up to 65,536 cycles, and for good with aging stopped). ``CLEAN_COUNT`` stays at 64, so no NACK report makes a notice. The paths have run out, but no peer is declared unreachable as the specification requires.
      - serious
      - A value is clean only with both flags clear. ``CLEAN_COUNT`` counts those values and the ``MIN_CLEAN`` rule compares with it. The bank's drop output counts a value out when an update makes it not clean, and an aging step counts back those it makes clean.
-     - ``tests/test_ref.py``: the case above on the model (the second of the 64 suspect reports makes a notice, and so does every NACK report after them), and random reports, aging steps and hand-outs with the count equal to a recount. ``final_clean_count.vec`` shows it at the ports with ``MIN_CLEAN`` at 4,096. The vector has not run on the final RTL and bench, which are not built yet.
+     - ``tests/test_ref.py``: the case above on the model (the second of the 64 suspect reports makes a notice, and so does every NACK report after them), and random reports, aging steps and hand-outs with the count equal to a recount. ``final_clean_count.vec`` shows it at the ports with ``MIN_CLEAN`` at 4,096. The vector, and the bench's ``blacklist`` and ``entropy`` runs with the clean count recounted, pass on the final RTL (``final-bench``).
    * - D3
      - A bank update reads its word and writes it at least two cycles later, since forwarding between back-to-back updates needs that gap. The clean-value generator can read the same word in the free cycle between. It gets the flags from before the update, the update's drop output compares only the values already queued, and the value is pushed after the drop. A value marked suspect by a NACK at cycle t can then wait in the FIFO with ``ent_ready`` low and be presented long after t + 40, although the interface says a suspect value is not handed out. The plan gives the generator's read no forwarding. The first revision's blacklisting has the same gap.
      - serious
      - The plan states that every read of a bank, the generator's included, takes the word from the op in M2 when both name the same word, and that the generator's values of a word are in the FIFO before an update that reads the word after them writes back. The first revision's bank already forwards to every read, so the first revision does not have the gap and its RTL needs no change. The final revision adds an assertion that no value enters the FIFO with either flag set.
-     - ``tests/test_pathmon_forwarding.py`` on the first revision's ``pds_pathmon_bank``: generator reads one slot before and one and two slots after a report to the same word, and the bank without forwarding is caught. The final revision's assertion and its bench run are not written yet.
+     - ``tests/test_pathmon_forwarding.py`` on the first revision's ``pds_pathmon_bank``: generator reads one slot before and one and two slots after a report to the same word, and the bank without forwarding is caught. The final revision's assertion (``a_clean_push`` in ``pds_pathmon``) held in every final bench run (``final-bench``).
    * - D4
      - Rule 3 of the fast queue bounds the wait "while the retransmit queue holds a request", and the plan's 5-bit count runs "while the retransmit queue waits". A timer run that has sent its first request is held by the scanner. Let a run of eight start while trimmed NACKs waiting in the ACK ingress queue keep the fast queue full, with ``rtx_req_ready`` high one cycle in ten. Read as written, the count never starts, the other seven requests never leave, and the slice's timer checks, which wait for the scanner, stop for as long as the storm lasts. The pipeline model leaves out that wait, so the bound of 8 slots in R8 does not cover this case.
      - minor
      - Rule 3 counts every request of the retransmit queue until it leaves, a part-sent timer run included, so each request of a run leaves within 16 fast ones of the one before it. The plan's count runs while the retransmit queue holds an entry, and a run's entry stays at its head until the scanner has sent its last request.
-     - The pipeline model's final variant, now with the timer check's wait for the scanner: a timer check is granted within 13 slots under the storm (``make model``, 10,589,736 states in 229 s), and a planted fault that stops the count while the scanner holds a run is caught as a starved timer check. ``tests/test_ref.py`` (a run whose first request has left, ahead of 200 fast requests) and ``final_fast_run.vec`` (a run with three requests sent before the storm). The vector has not run on the final RTL and bench.
+     - The pipeline model's final variant, now with the timer check's wait for the scanner: a timer check is granted within 13 slots under the storm (``make model``, 10,589,736 states in 229 s), and a planted fault that stops the count while the scanner holds a run is caught as a starved timer check. ``tests/test_ref.py`` (a run whose first request has left, ahead of 200 fast requests) and ``final_fast_run.vec`` (a run with three requests sent before the storm), and the bench's ``retransmit`` run with a part-sent timer run under a trimmed-NACK storm; both pass on the final RTL (``final-bench``).
    * - D5
      - The interface allows an event to be served 64 cycles after its transfer while its slice keeps up, but says that a value marked suspect (or blacklisted) by a NACK accepted at cycle t is not presented after t + 40. A NACK served at t + 50, which that rule allows, sends its report to the path monitor about four cycles later, and until the update the value can still be loaded into ``ent_data`` (at t + 45, for example). The bound can't be met under load.
      - minor
      - The interface counts the bound from the cycle the slice serves the NACK: 16 cycles with no other reports on their way to the path monitor, 64 in any case, and 20 from the transfer with the slice and the path monitor idle. It holds for blacklistings in both revisions and for suspect marks. The plan derives 14 and 55 cycles from the report path and its queue depths.
-     - bench:entropy with the checker's bounds taken from the final bench's size package (``MARK_CYCLES_IDLE``, ``MARK_CYCLES``), not written yet. The figures are derived and not measured. The first revision's bench still checks 40 cycles from the transfer in its light-load entropy run.
+     - bench:entropy and bench:blacklist with the bounds of the final bench's size package (``MARK_CYCLES_IDLE``, ``MARK_CYCLES``), counted from the NACK's retransmit request at the port; they pass on the final RTL (``final-bench``). The 14 and 55 cycles are derived, not measured. The first revision's bench still checks 40 cycles from the transfer in its light-load entropy run.
    * - D6
      - The next aging step at a value's word clears its suspect flag, whenever the flag was set. A value marked just before the sweep reaches its word is clean again at that step, so with ``AGING_INTERVAL`` at 64 it can be handed out about 64 cycles after the NACK that marked it, while one marked just after the step stays out for 65,536 cycles. How long a value is withheld depends on where the sweep happens to be, not on the NACKs.
      - minor

@@ -531,9 +531,12 @@ the core can't grow. The rule for the slice is therefore:
 * The outline is taken as holding the final slice only when the floorplan check
   on its placement in the frozen core reads at most 54%.
 
-None of this is measured yet. The drop's RTL and its synthesis are being built,
-and the figure above is confirmed or corrected only by that synthesis and the
-placement that follows it.
+The drop as built synthesizes at 349.8 um2 with its flops counted as scan
+flops, 17 um2 over the allowance, and the queue takes nearly all of it. In the
+frozen core the final slice measured 49.7% placed and 53.0% after its tree
+(run ``final-slice``), against 53.5% for an earlier form of the queue, which
+routed with no router marker. Whether the routed ECO stays within 54% is
+decided by that run's route and ECO.
 
 In its own frame the slice has every signal pin on the south edge and its macros in a row against
 the north edge: ``u_bitmap_lo_ram`` (MY) and ``u_bitmap_hi_ram`` (R0) face each

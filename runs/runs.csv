@@ -108,3 +108,6 @@ floorplan,pds_slice,final-slice-trial,3379a9f,0.186,0.000,-0.015,,,3370.7,23566,
 place,pds_slice,final-slice-trial,3379a9f,0.086,0.000,0.009,0,,3373.4,23352,50.3
 cts,pds_slice,final-slice-trial,3379a9f,0.008,0.000,0.008,,,3593.7,25076,53.5
 route,pds_slice,final-slice-trial,3379a9f,-0.007,-0.009,0.005,0,0,3593.7,25076,53.5
+floorplan,pds_slice,final-slice,f597671,0.160,0.000,-0.015,,,3330.1,22845,49.6
+place,pds_slice,final-slice,f597671,0.073,0.000,0.009,0,,3332.1,22660,49.7
+cts,pds_slice,final-slice,f597671,0.005,0.000,0.009,,,3557.5,24437,53.0

@@ -12,141 +12,123 @@ slices (`pds_slice`, four SRAM macros each), a hardened path monitor
 the output merges and the AHB-Lite registers.
 
 
-![Top level on its third route: path monitor in the west column, the four slices around the central channel](runs/pds_top_route.png)
+![Top level on its seventh route: path monitor in the west column, the four slices around the central channel, the event pins in the mouths of the column channel](runs/pds_top_route.png)
 
-The top level after its third route (run `top-third-route`), with the
-partitions drawn as their abstracts. The top's own cells sit in the west
-column and the central channel, and the scan and test pins on the east edge.
-Each partition's own picture is in `runs/`.
+The top level after its seventh route and ECO (run `top-seventh-route`),
+with the partitions drawn as their abstracts. The top's own cells sit in the
+west column and the central channel, and the event pins and their port stages
+in the mouths of the channel between the slice columns. Each partition's own
+picture is in `runs/`.
 
 ## Targets and measured results
 
-This revision sets `PSN_WINDOW` to 160 and grows the slice to a 108.27 um
-core. Both partitions were rebuilt with `make` on 4 threads (route and ECO of
-the slice on 8): the slice from synthesis, the path monitor from its unchanged
-placement, with the flow of 59c3b11, and each was signed off at f4cce32. The
-top was rebuilt from synthesis on the new partitions with the flow of 888e0c2
-(route and ECO on 12 threads). Figures that rest on the fakeram macros are
-estimates, since those have only a typical view (10% derate). The run table is
-`runs/runs.csv` and sign-off's recorded figures are in `runs/signoff.csv`.
+Both partitions were built with `make` on 4 threads (route and ECO of the slice
+on 8), the slice from synthesis with the flow of 59c3b11 and the path monitor
+from its placement, and their whole sign-off runs at this commit use the
+port budgets that the top's routed wires leave. The top was built from its
+floorplan with the flow of 438205e to 9857f43 (route and ECO on 12 threads)
+and its whole sign-off ran on that database (`runs/top_port_stages.rst`).
+Figures that rest on the fakeram macros are estimates, since those have only a
+typical view (10% derate). The run table is `runs/runs.csv` and sign-off's
+recorded figures are in `runs/signoff.csv`.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured, first revision | Run |
 |---|---|---|---|
 | Events accepted, both ports | at least 1,600 per kcycle | 1,692 (1,691 to 1,693 over seeds 1 to 20) | bench `+test=workload`, seed 1, in every whole run; `make throughput-seeds` |
 | Events of the lowest slice | at least 400 per kcycle | 423 (422 to 423 over seeds 1 to 20) | same |
 | NACK to retransmit request | at most 9 cycles | 8 | bench `+test=retransmit` |
-| RTL coverage, all runs | at least 90% of lines and branches | slice 100% and 99.2%, path monitor 100% and 98.5% (whole runs at f4cce32); top 99.6% and 98.7% (CI run at 4f51e81) | signoff coverage |
-| Mutants caught, own draw (all, control) | 26 of 30, 14 of 20 | slice 26 of 30, 20 of 20; path monitor 29 of 30, 19 of 20; top 29 of 30, 19 of 20 (CI run at 4f51e81) | signoff mutants |
+| RTL coverage, all runs | at least 90% of lines and branches | slice 100% and 99.2%, path monitor 100% and 98.5%, top 99.6% and 98.7% | signoff coverage |
+| Mutants caught, own draw (all, control) | 26 of 30, 14 of 20 | slice 26 of 30, 20 of 20; path monitor 29 of 30, 19 of 20; top 29 of 30, 19 of 20 | signoff mutants |
 | Control outputs after reset, four-state | none unknown | none unknown (Icarus, from all-X registers) | `scripts/xprop.py` in pytest |
-| Setup at SS, signed off | at least 0 | slice +0.009 ns, path monitor +0.106 ns; top not signed off at this revision: its third route read -0.395 ns at SS on the ACK event inputs (`runs/top_third_route.rst`) | whole sign-off runs |
-| Hold at FF, SS and TT, signed off | at least 0 | slice +0.011 ns, path monitor +0.011 ns; top not measured at this revision | same |
-| Flat setup and hold through the hierarchy | at least 0 | not run at this revision, since it needs the top's sign-off; the second route missed `func` setup by 193 ps at SS and hold by 3 ps at FF | `make flat-timing` |
-| `core_clk` insertion delay, flat, SS | at most 590 ps | not run at this revision; 544 ps on the second route | `make flat-clock` |
-| Clock skew, flat, every corner | at most 100 ps | not run at this revision; the second route missed, 143 ps at SS | `make flat-clock` |
+| Setup at SS, signed off | at least 0 | slice +0.009 ns, path monitor +0.084 ns; top -0.009 ns on the ACK event inputs (20 endpoints) | whole sign-off runs |
+| Hold at FF, SS and TT, signed off | at least 0 | slice +0.011 ns, path monitor +0.003 ns, top met | same |
+| Flat setup and hold through the hierarchy | at least 0 | hold met in both modes at SS, TT and FF; setup met in `shift` and missed in `func` at SS by 27.7 ps (a slice's retransmit valid through the merge's ready into another slice) | `make flat-timing` |
+| `core_clk` insertion delay, flat, SS | at most 590 ps | 568 ps | `make flat-clock` |
+| Clock skew, flat, every corner | at most 100 ps | 110 ps at SS (missed), 98.9 ps at TT, 92.9 ps at FF | `make flat-clock` |
+| Port register skew at the top | at most 5% of the period (58.8 ps) | 63 ps at the ACK port stage (missed) | whole sign-off run |
 | Clock arrival inside a partition, SS | 240 ps (plan's share of 590 ps) | slice 274 ps (missed), path monitor 145 ps | whole sign-off runs |
 | Clock skew inside a partition | 100 ps | slice 42 ps, path monitor 46 ps | same |
-| Static IR drop | 3% in all, shared as 1% at the top and 2% inside a partition | slice 1.38% (mirrored 1.38%) and path monitor 0.73%, each fed where the top's M7 straps cross its pins; top not measured at this revision (0.64% VDD and 0.61% VSS with the new grid rebuilt on the second route's database, `runs/top_power_grid_centre.rst`) | same; `make ir-mirrored-slice`, `make ir-sum` |
-| DRC and LVS | clean | slice and path monitor clean; top not run at this revision (8 router markers after its third route) | same |
-| Slew | at most 0.32 ns | slice and path monitor met; top not measured at this revision | same |
+| Static IR drop | 3% in all, shared as 1% at the top and 2% inside a partition | worst sum 1.85% (top 0.47% at `u_slice0`'s feed points, slice 1.38%); path monitor 1.34% in all | `make ir-sum` |
+| DRC and LVS | clean | slice and path monitor clean; top DRC and LVS met, 5 M3 spacing markers from the router (missed) | same |
+| Slew | at most 0.32 ns | slice and path monitor met; top 0.475 ns at a repeater that drives across `u_slice0` (missed) | same |
 | Die area | slice 12,500 um2, path monitor 5,950 um2, top 125,000 um2 | 12,195, 5,919 and 122,067 um2 | same |
-| Partition utilization, plan's definition | slice 54%, path monitor 52% | first revision 48.7% and 46.4%; final revision estimated at 54.1 to 54.6% (over the target, see `doc/plan.rst`, section Floorplan) and 47.1% | `make layout-figures-LEVEL` |
-| SLVT share of cells | at most 32% | slice 9.0%, path monitor 24.0%; top 12.7% (third route) | same |
-| Plain channels | at most 12 um | none over 12 um in either partition | same |
-| Scan shift through every chain | every chain shifts | 4 chains of 908 (slice), 4 of 316 and 317 (path monitor); the top's chains are stitched (3 of 1,227 and 1,228, 1 of 102) and not simulated at this revision | `make scan-shift-LEVEL` |
-| Power, top's workload | none set | slice 47.2 mW, path monitor 32.5 mW; top not measured at this revision | whole sign-off runs |
-| Slice cells | planned 21,800 at window 160 | 21,302 at synthesis, 24,074 routed, 2,542 of them hold cells (3,761 at window 128) | same; `runs/slice_window160.rst` |
+| Partition utilization, plan's definition | slice 54%, path monitor 52% | first revision 48.7% and 46.4%; final revision: slice 53.0% after its tree (see below) | `make layout-figures-LEVEL` |
+| SLVT share of cells | at most 32% | slice 9.0%, path monitor 24.0%, top 11.1% | same |
+| Plain channels | at most 12 um | none over 12 um | same |
+| Scan shift through every chain | every chain shifts | slice 4 chains of 908, path monitor 4 of 316 and 317, top 24 chains through the partitions | `make scan-shift-LEVEL` |
+| Slice cells | planned 21,800 at window 160 | 21,302 at synthesis, 24,074 routed, 2,542 of them hold cells | same; `runs/slice_window160.rst` |
 | Path monitor cells | planned 9,600 | 9,505 at synthesis, 9,834 routed | same |
-| Top cells of its own | planned 12,200 | 12,609 at synthesis (the report stage adds 246); 16,727 routed | same |
+| Top cells of its own | planned 12,200 | 12,609 at synthesis, 18,500 routed | same |
 
 ## Status
 
-Each level's outline is that of `doc/plan.rst`, section Floorplan, and is
-meant to hold both revisions:
+Each level's outline is that of `doc/plan.rst`, section Floorplan, and holds
+both revisions:
 
-| Level | Core (um) | Die (um) | Utilization, first revision (routed) | Estimated final revision |
+| Level | Core (um) | Die (um) | Utilization, first revision (routed) | Final revision |
 |---|---|---|---|---|
-| `pds_slice` | 108.27 x 108.27 | 110.43 x 110.43 | 48.7% | 54.1 to 54.6%, over the 54% target |
-| `pds_pathmon` | 105.30 x 52.92 | 107.46 x 55.08 | 46.4% | 47.1% |
-| `pds_top` | 491.94 x 244.89 | 494.10 x 247.05 | 4.4%, routed before its ECO (no target) | |
+| `pds_slice` | 108.27 x 108.27 | 110.43 x 110.43 | 48.7% | 53.0% after its tree (run `final-slice`) |
+| `pds_pathmon` | 105.30 x 52.92 | 107.46 x 55.08 | 46.4% | see below |
+| `pds_top` | 491.94 x 244.89 | 494.10 x 247.05 | 4.6% (no target) | not built |
 
 Closed at this commit:
 
-- `PSN_WINDOW` 160: the upper bitmap macro is written and read for offsets
-  128 to 159, and the keep attributes are gone. The specification, plan,
-  reference model, vectors and testbench are at 160, with the new bench run
-  `window` (SACK bits across offset 128, a full window and the 161st PSN
-  refused, base advances that shift bits from the upper macro into the lower,
-  window updates across the boundary).
-- Slice and path monitor: SIGNOFF PASS in their final outlines
-  (`runs/slice_window160.rst`). The slice's hold cells fell from 3,761 to
-  2,542, by stitching the chains after the tree grouped by clock leaf and by
-  moving late gated branches and macros up the tree. Both are fed at the
-  points where the top's straps join them (`signoff/feeds`, review finding
-  R11 for the partitions).
-- The views carry their extracted wires, so the slice's latency reads 242 ps
-  at SS where the old views read 205 (`runs/views_against_flat.rst`).
-- A two-entry skid stage on the report path in the top
-  (`rtl/pds_top_skid.sv`), and a bench case that stalls the path monitor's
-  intake with reports in flight from all four slices.
-- The top's grid has strap pairs over each partition column and its channel
-  rows keep their via stacks (`runs/top_power_grid_centre.rst`).
-- Throughput: the workload keeps every slice supplied, and all 20 seeds meet
-  1,600 in all and 400 per slice (`runs/throughput_seeds.rst`). The interface
-  states what the block sustains under bursts to one slice.
-- Own checks: scan shift simulation through every chain
-  (`scripts/scan_shift.py`), flat timing and flat clock insertion and skew
-  through the hierarchy (`scripts/flat_timing.py`, `scripts/flat_clock.py`),
-  utilization, SLVT share and plain channels (`scripts/layout_figures.py`),
-  the workload's throughput at 20 seeds (`scripts/throughput_seeds.py`), and
-  the sum of the levels' static drop (`scripts/ir_sum.py`), each seen to fail
-  on bad inputs in `tests/`. The partitions' feed points are written from the
-  top's layout by `scripts/feed_points.py` (`make feed-points`).
-- `make signoff` and `make handoff`, CI with coverage and mutants at the top.
+- Slice and path monitor: SIGNOFF PASS in their final outlines, now with the
+  port budgets measured on the top's route (`constraints/LEVEL/budgets.sdc`,
+  plan section Port budgets).
+- Top, seventh route: the port stages' flops are held at their pins, and the
+  event pins fill the mouths of the column channel on M3 and M5, where a third
+  of them had stood under a slice (`runs/top_port_stages.rst`). Setup went from
+  -0.465 ns to -0.076 ns at global route. On the whole sign-off run, hold, DRC,
+  LVS, IR drop and every check but those under Open pass.
+- IR sum: every partition's drop at its feed points plus the top's is at most
+  1.85% per rail, and the top's own share is met.
+- Flat insertion delay (568 ps at SS) and flat hold at every corner; skew met
+  at TT and FF.
+- Scan shift through all 24 chains of the top with the partitions' netlists.
+- The final RTL drop: specification (sections "Final revision" of the
+  interface and the plan), reference model, the pipeline model's final variant,
+  a design review of the drop (D1 to D6) with its fixes, the RTL as
+  `eco/rtl.patch` and the bench as `eco/bench.patch`, written apart from each
+  other. The final revision's bench passes on its RTL: 16 of 16 items, 1,691
+  events per kcycle, 422 for the lowest slice, NACK and trimmed-NACK decision
+  latency 9 cycles (`signoff run signoff/pds_top_final.toml --only
+  lock,design,bench`).
+- The final revision's flow: `make final-STAGE-LEVEL` builds each level in
+  `build/final/work` with the first revision's scripts and a floorplan copied
+  from the first revision's routed database, with sign-off configurations
+  `signoff/LEVEL_final.toml` ([frozen] outline, pins and pin order) and
+  `scripts/compare_macros.py` for the macro placements.
 
 Open:
 
-- The top is not signed off at this revision. Its third route, on the new
-  slices, missed setup by 395 ps at SS on the ACK event inputs: the input
-  buffers were placed at their loads, 77 um from the pins, so the port's own
-  driver took the whole wire (`runs/top_third_route.rst`). The placement now
-  holds every port buffer at its pin, and the fourth run still read -0.315 ns
-  after its global-route repair, because the port's 253 flops spread along the
-  whole 111 um column channel. The port stages have to be held at their pins;
-  a first trial with fences stopped in legalization on 12 of the ports' mux
-  cells, which had joined no fence. The ECO, GDS, whole sign-off,
-  flat timing, flat clock, IR sum and scan shift of the top are still to run on
-  the new partitions.
+- The top is not signed off (signoff/pending). Setup misses by 9 ps at SS on
+  the ACK event inputs, where the flow's extraction read +16 ps. A repeater
+  that drives 115 um across `u_slice0` reaches 0.475 ns of slew. The port
+  stages hang on the register tree that is padded to the partitions' latency,
+  so the ACK port's registers clock 63 ps after the mean arrival (limit
+  58.8 ps). The ECO's first pass left 656 router markers, and its last pass
+  now routes every net again, which left 5 M3 markers in the ACK mouth.
+- Flat timing misses `func` setup at SS by 27.7 ps: a slice's retransmit valid
+  reaches the other slices' ready through the merge's round-robin arbitration
+  within one cycle. Flat clock skew is 110 ps at SS. Both need the top's tree
+  and the merge's ready, which take a new top run from the tree (the merge's
+  ready from a register takes an RTL change of the top).
+- The slice's measured ACK event budget (730 ps, -20 ps at FF) and its
+  transmit events' hold figure are not in its sign-off yet, because the slice
+  as routed misses them by 21 ps of setup and 3 to 4.5 ps of hold.
 - The slice's clock arrival (274 ps at SS) is over the plan's 240 ps share.
-- The partitions' port budgets are still half the period. `scripts/port_budgets.py`
-  derives them from the top's measured wires, and its figures are not yet in the
-  partitions' constraints.
 - The upper bitmap macro holds only zeros (design review F6). With the ACK
   format of the interface, the base always reaches the cumulative ACK and the
   SACK field names only the 64 PSNs after it, so no stored bit past offset 64
   is ever set, at any window. A SACK base offset in the ACK event would make
   the whole window live; it changes the interface and needs the customer's
   decision.
-- The final RTL drop is not built. Its specification (sections "Final revision"
-  of the interface and the plan), reference model (`Block(final=True)` in
-  `model/pds_ref.py`), directed cases (`tests/cases/final_*.vec`, and in
-  `tests/cases/final/` the first revision's cases with the final revision's
-  outputs) and the final variant of the pipeline model are written.
-- The final revision's bench is `eco/bench.patch`, applied to a copy of `tb/`.
-  It has run only on the first revision's RTL, where `unreachable`, `stall` and
-  `window` pass and the other nine runs stop at their first final-only
-  difference: a trimmed NACK's request of kind 1 instead of 3, the first
-  revision's `ID`, or no `NACK_THRESHOLD`. Its fast-queue, NACK count and
-  suspect checks have therefore never seen a design that passes them.
-- The final revision's RTL patch (`eco/rtl.patch`) is not there yet. Its flow
-  is in place: `make final-STAGE-LEVEL` builds a level of the final
-  revision in `build/final/work` with the first revision's scripts and a
-  floorplan copied from the first revision's routed database
-  (`flow/final/floorplan.tcl`). It has been run through placement of the slice
-  only, on a stand-in patch that adds one register, where sign-off's `frozen`
-  check found no change of outline, pins or pin order and
-  `scripts/compare_macros.py` found every macro in place. Of the final
-  configurations (`signoff/*_final.toml`) only the lock and design checks have
-  run, on the stand-in patch.
+- The final revision is built through its tree for the slice and is being
+  routed; the path monitor and the top of the final revision, its sign-off, the
+  hand-off views and the revisions' comparison are still to run. D1 of the
+  drop's review stays open: the drop synthesized at 349.8 um2 against its
+  333 um2 allowance, and the slice measured 53.0% after its tree.
 
 Known weaknesses:
 
@@ -222,7 +204,7 @@ twice the specification's estimates, and no check fails under them.
 | `rtl/` | SystemVerilog of every level, one module per file |
 | `sim/models/` | simulation models of the SRAM macros and the clock-gate cells |
 | `tb/` | self-checking top-level testbench (twelve runs) and the scan shift bench (`tb/scan/`) |
-| `eco/` | the final revision's bench as a patch to `tb/` |
+| `eco/` | the final revision's RTL and bench as patches to `rtl/` and `tb/` (`rtl.patch`, `bench.patch`) |
 | `model/` | Python reference model, vector generator and the two Murphi models |
 | `tests/` | pytest of the reference model and of every own check, each with a bad input; `tests/cases/` holds the generated vectors and the checks' own cases |
 | `constraints/` | SDC of each level by mode (`func`, `shift`) |
