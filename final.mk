@@ -58,11 +58,20 @@ throughput-seeds-final: $(FINAL)/designs/pds_top.json
 		--min-total $(EVENTS_MIN_PER_KCYCLE) --min-slice $(SLICE_EVENTS_MIN_PER_KCYCLE) $(if $(PROBE),--probe) \
 		--out $(OWN_CHECKS_DIR)/throughput-final
 
+# The final revision's partitions are placed and routed against the port budgets that
+# sign-off checks, which the top's routed wires gave after the first revision was built:
+# each partition's functional constraints with its budgets appended.
+FINAL_SDC := $(FINAL)/sdc
+$(FINAL_SDC)/%_func.sdc: constraints/%/func.sdc constraints/%/budgets.sdc
+	mkdir -p $(@D)
+	cat $^ > $@
+
 # Make in the working folder, with the floorplan read from the first revision
 FINAL_MAKE = $(MAKE) -C $(FINAL_WORK) -f $(CURDIR)/Makefile -I $(CURDIR) FINAL_REVISION=1 \
-	$(foreach level,$(LEVELS),FLOORPLAN_$(level)=flow/final/floorplan.tcl FLOORPLAN_FROM_$(level)=first/$(level)/final.odb)
+	$(foreach level,$(LEVELS),FLOORPLAN_$(level)=flow/final/floorplan.tcl FLOORPLAN_FROM_$(level)=first/$(level)/final.odb) \
+	$(foreach part,$(PARTITIONS),SDC_$(part)=$(CURDIR)/$(FINAL_SDC)/$(part)_func.sdc)
 
-final-%: $(FINAL)/rtl/.patched $(FINAL_WORK)/.linked
+final-%: $(FINAL)/rtl/.patched $(FINAL_WORK)/.linked $(foreach part,$(PARTITIONS),$(FINAL_SDC)/$(part)_func.sdc)
 	$(FINAL_MAKE) $*
 
 # Sign-off of a level's final revision. The own checks of flat timing and the IR sum
