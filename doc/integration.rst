@@ -357,8 +357,7 @@ supply straps on them, so one floorplan of the chip serves either. Sign-off's
 configurations compare outline, pins and pin order with the first revision, and ``scripts/compare_macros.py`` (``make own-checks-final``)
 compares every macro's origin and orientation, the partitions' included. Each
 partition's final revision has its own utilization target (54% for a slice,
-52% for the path monitor), for which the plan estimates 54.1 to 54.6%, over
-the target, and 47.1%.
-
-The final drop has not been built yet. Its latency, drop, power and scan
-figures are to be measured, and the tables above describe the first revision.
+52% for the path monitor). The path monitor's final revision is signed off at
+45.8%, and the slice's measured 53.0% after its tree. The final top is not
+built yet, so the latency, drop, power and scan figures above describe the
+first revision. :doc:`revisions` compares the two.

@@ -111,3 +111,7 @@ route,pds_slice,final-slice-trial,3379a9f,-0.007,-0.009,0.005,0,0,3593.7,25076,5
 floorplan,pds_slice,final-slice,f597671,0.160,0.000,-0.015,,,3330.1,22845,49.6
 place,pds_slice,final-slice,f597671,0.073,0.000,0.009,0,,3332.1,22660,49.7
 cts,pds_slice,final-slice,f597671,0.005,0.000,0.009,,,3557.5,24437,53.0
+place,pds_pathmon,final-pathmon,2860aff,0.089,0.000,0.009,0,,1203.8,9421,44.4
+cts,pds_pathmon,final-pathmon,2860aff,0.044,0.000,0.009,,,1239.9,9664,45.7
+route,pds_pathmon,final-pathmon,2860aff,0.028,0.000,0.007,0,0,1239.9,9664,45.7
+final,pds_pathmon,final-pathmon,2860aff,0.039,0.000,0.012,,0,1243.6,9715,45.8

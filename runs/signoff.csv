@@ -16,6 +16,25 @@ pds_pathmon,setup_slack_ns,0.106324
 pds_pathmon,synth_cells,9505
 pds_pathmon,timed_endpoints,5764
 pds_pathmon,wire_length_um,56834
+pds_pathmon_final,bench_cycles,13265
+pds_pathmon_final,bench_events_per_kcycle,1691
+pds_pathmon_final,bench_nack_latency_cycles,9
+pds_pathmon_final,bench_slice_min_events_per_kcycle,422
+pds_pathmon_final,bench_trimmed_nack_latency_cycles,9
+pds_pathmon_final,bench_walk_under_load_cycles,75
+pds_pathmon_final,cell_area_um2,1243.57
+pds_pathmon_final,core_area_um2,5572.48
+pds_pathmon_final,die_area_um2,5918.9
+pds_pathmon_final,excepted_endpoints,0
+pds_pathmon_final,exceptions,4
+pds_pathmon_final,hold_slack_ns,0.012974
+pds_pathmon_final,period_ns,1.176
+pds_pathmon_final,power_mw,32.5159
+pds_pathmon_final,setup_slack_ns,0.036971
+pds_pathmon_final,synth_cells,9548
+pds_pathmon_final,timed_endpoints,5828
+pds_pathmon_final,utilisation_of_free_core_pct,45.8311
+pds_pathmon_final,wire_length_um,57245.8
 pds_slice,bench_cycles,13226
 pds_slice,bench_events_per_kcycle,1692
 pds_slice,bench_nack_latency_cycles,8

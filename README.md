@@ -68,7 +68,7 @@ both revisions:
 | Level | Core (um) | Die (um) | Utilization, first revision (routed) | Final revision |
 |---|---|---|---|---|
 | `pds_slice` | 108.27 x 108.27 | 110.43 x 110.43 | 48.7% | 53.0% after its tree (run `final-slice`) |
-| `pds_pathmon` | 105.30 x 52.92 | 107.46 x 55.08 | 46.4% | see below |
+| `pds_pathmon` | 105.30 x 52.92 | 107.46 x 55.08 | 46.4% | 45.8%, SIGNOFF PASS (run `final-pathmon`) |
 | `pds_top` | 491.94 x 244.89 | 494.10 x 247.05 | 4.6% (no target) | not built |
 
 Closed at this commit:
@@ -94,6 +94,10 @@ Closed at this commit:
   events per kcycle, 422 for the lowest slice, NACK and trimmed-NACK decision
   latency 9 cycles (`signoff run signoff/pds_top_final.toml --only
   lock,design,bench`).
+- The path monitor's final revision: SIGNOFF PASS in the first revision's
+  outline, pins and macros (`frozen` and `scripts/compare_macros.py` find no
+  change), 45.8% utilized, setup +0.037 ns and hold +0.013 ns, placed and
+  routed against the measured port budgets (`doc/revisions.rst`).
 - The final revision's flow: `make final-STAGE-LEVEL` builds each level in
   `build/final/work` with the first revision's scripts and a floorplan copied
   from the first revision's routed database, with sign-off configurations
@@ -124,11 +128,12 @@ Open:
   is ever set, at any window. A SACK base offset in the ACK event would make
   the whole window live; it changes the interface and needs the customer's
   decision.
-- The final revision is built through its tree for the slice and is being
-  routed; the path monitor and the top of the final revision, its sign-off, the
-  hand-off views and the revisions' comparison are still to run. D1 of the
-  drop's review stays open: the drop synthesized at 349.8 um2 against its
-  333 um2 allowance, and the slice measured 53.0% after its tree.
+- The final revision's slice is routed (53.0%, no router marker) and in its
+  ECO; its sign-off, the final top, the hand-off views of both revisions and
+  release 1.0 are still to run. D1 of the drop's review stays open: the drop
+  synthesized at 349.8 um2 against its 333 um2 allowance, and the slice
+  measured 53.0% after its tree. The comparison of the revisions so far is
+  `doc/revisions.rst`.
 
 Known weaknesses:
 
@@ -211,7 +216,7 @@ twice the specification's estimates, and no check fails under them.
 | `flow/`, `flow.mk`, `final.mk` | Yosys and OpenROAD flow: shared procedures in `flow/lib/`, stage scripts, per level its setup, floorplan, placement, clock and routing settings, and the final revision's floorplan in `flow/final/` |
 | `scripts/` | own checks: floorplan and scan targets, four-state reset, scan shift, flat timing and clocks, layout figures, macro placements against the first revision; the hand-off and the final revision's design descriptions |
 | `signoff/` | sign-off configuration of each level; `*.limits.toml` are the specification's limits, `pending` the open items |
-| `doc/` | plan, interface, design review, models, integration notes |
+| `doc/` | plan, interface, design review, models, integration notes, the revisions compared |
 | `runs/` | run table, sign-off figures, run records and layout pictures |
 
 ## Tools
