@@ -265,6 +265,21 @@ at the hub, where a port waits at its head on one full queue. Output room held
 back 5 slots over the 160 slice runs with runs of up to 4, and none with runs
 of up to 2.
 
+Final revision
+--------------
+
+The final revision's bench makes one ACK-port event in ten a trimmed NACK for
+an outstanding PSN. On the final RTL (``eco/rtl.patch`` and
+``eco/bench.patch`` of a649ddf), ``make throughput-seeds-final`` gave every seed
+from 1 to 20 between 1,690 and 1,693 events per kcycle in all and 422 or 423
+for the lowest slice, the same as the first revision::
+
+   seed  total  slice0  slice1  slice2  slice3  lowest  bench
+      1   1691     422     422     422     422     422   PASS
+   ...
+      min    1690     422     422     422     422     422
+   THROUGHPUT PASS 20 seeds, at least 1600 in all and 400 per slice
+
 Not run
 -------
 

@@ -93,7 +93,13 @@ Closed at this commit:
   other. The final revision's bench passes on its RTL: 16 of 16 items, 1,691
   events per kcycle, 422 for the lowest slice, NACK and trimmed-NACK decision
   latency 9 cycles (`signoff run signoff/pds_top_final.toml --only
-  lock,design,bench`).
+  lock,design,bench`), and every seed from 1 to 20 gives at least 1,690 in all
+  and 422 per slice with trimmed NACKs mixed in (`make throughput-seeds-final`,
+  `runs/throughput_seeds.rst`).
+- Hand-off views of the first revision (`make handoff-first`): GDS, LEF,
+  Liberty at SS, TT and FF, netlist, sign-off's SPEF and SDC by mode of every
+  level, each file's source in `SOURCES`. The top's views are of its seventh
+  route, which is not signed off.
 - The path monitor's final revision: SIGNOFF PASS in the first revision's
   outline, pins and macros (`frozen` and `scripts/compare_macros.py` find no
   change), 45.8% utilized, setup +0.037 ns and hold +0.013 ns, placed and
