@@ -59,7 +59,7 @@ covering run has not been made yet say so.
      - Fast retransmits in the maintenance slot starved the timer sweep and reached their decision at cycle 9 to 18.
      - serious
      - A trimmed NACK's own op makes the decision, and the final drop's queue only orders requests at the output.
-     - bench:retransmit (NACK latency 8 cycles, timers under a NACK storm). For the final revision, the pipeline model's final variant grants a timer check within 8 slots under a trimmed-NACK storm (:doc:`models`), and the directed case ``final_fast_run`` checks the output rule that this needs. The final revision's bench keeps the storm in bench:retransmit, with the trimmed NACKs' requests of kind 3, and its hclk_reset run holds a timer run behind a full fast queue. The final drop's RTL is not built yet, so neither has run on it.
+     - bench:retransmit (NACK latency 8 cycles, timers under a NACK storm). For the final revision, the pipeline model's final variant grants a timer check within 8 slots under a trimmed-NACK storm (:doc:`models`), and the directed case ``final_fast_run`` checks the output rule that this needs. The final revision's bench keeps the storm in bench:retransmit, with the trimmed NACKs' requests of kind 3, and its hclk_reset run holds a timer run behind a full fast queue. Both pass on the final drop's RTL (sign-off run ``final-bench`` of the final configuration: NACK and trimmed-NACK latency 9 cycles).
    * - R9
      - The clock trunk with the platform's defaults took 614 to 736 ps of insertion, over the 590 ps limit.
      - serious
@@ -74,7 +74,7 @@ covering run has not been made yet say so.
      - With every top strap taken as a feed, neither level measured the lateral drop along M6 and M7.
      - minor
      - Each level is fed where the level above joins it.
-     - IR runs of each level: fed where the top's M7 straps cross their M6 pins (``signoff/feeds``), the slice measured 0.63% and the path monitor 0.73%. The top measured 2.35% (VDD, at the path monitor) against its 1.0% share, still fed over all of its M7 straps, and ``make ir-sum`` adds the levels to 2.99% (``runs/partition_feed_points.rst``). The top's own feed is not built yet (F4).
+     - IR runs of each level: fed where the top's M7 straps cross their M6 pins (``signoff/feeds``), the slice measured 0.63% and the path monitor 0.73%. The top measured 2.35% (VDD, at the path monitor) against its 1.0% share, still fed over all of its M7 straps, and ``make ir-sum`` adds the levels to 2.99% (``runs/partition_feed_points.rst``). The top is now fed at assumed M8 strap points (F4), and on its seventh route the sum is at most 1.85% per rail (``make ir-sum``, ``runs/top_port_stages.rst``).
    * - R12
      - Partition status could not be read back over the configuration bus.
      - minor
