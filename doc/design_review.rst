@@ -74,7 +74,7 @@ covering run has not been made yet say so.
      - With every top strap taken as a feed, neither level measured the lateral drop along M6 and M7.
      - minor
      - Each level is fed where the level above joins it.
-     - IR runs of each level: fed where the top's M7 straps cross their M6 pins (``signoff/feeds``), the slice measured 0.63% and the path monitor 0.73%. The top measured 2.35% (VDD, at the path monitor) against its 1.0% share, still fed over all of its M7 straps, and ``make ir-sum`` adds the levels to 2.99% (``runs/partition_feed_points.rst``). The top is now fed at assumed M8 strap points (F4), and on its seventh route the sum is at most 1.85% per rail (``make ir-sum``, ``runs/top_port_stages.rst``).
+     - IR runs of each level: fed where the top's M7 straps cross their M6 pins (``signoff/feeds``), the slice measured 0.63% and the path monitor 0.73%. The top measured 2.35% (VDD, at the path monitor) against its 1.0% share, still fed over all of its M7 straps, and ``make ir-sum`` adds the levels to 2.99% (``runs/partition_feed_points.rst``). On the top's seventh route, with the partitions fed at their points and the top still fed over all of its M7 straps, not yet at assumed M8 strap points, the sum is at most 1.85% per rail (``make ir-sum``, ``runs/top_port_stages.rst``).
    * - R12
      - Partition status could not be read back over the configuration bus.
      - minor
@@ -144,8 +144,8 @@ six faults that the plan had not foreseen. They are kept in the same form.
    * - F4
      - The top's static drop was 2.35% on VDD at the path monitor against its 1.0% share. The solver brings a partition's current in at the centre of each M6 pin, so most of the drop lies along the path monitor's own M6 pins, and the top was fed over all of its M7 straps. R11 had not been built.
      - serious
-     - Each partition is fed where the top's M7 straps cross its M6 pins, written from the top's layout by ``scripts/feed_points.py``, and ``scripts/ir_sum.py`` adds the levels at each instance against 3%. Straps over each partition's centre line in the top's grid are in progress.
-     - ``make ir-sum`` and the top's whole sign-off, not yet run at the new outline. On the first pass's layouts the slice read 0.63% and the path monitor 0.73% at their feed points, and the sum reached 2.99% (``runs/partition_feed_points.rst``).
+     - Each partition is fed where the top's M7 straps cross its M6 pins, written from the top's layout by ``scripts/feed_points.py``, and ``scripts/ir_sum.py`` adds the levels at each instance against 3%. The top's grid has strap pairs over each partition column (``runs/top_power_grid_centre.rst``).
+     - ``make ir-sum`` and the top's whole sign-off on the seventh route: at most 1.85% per rail, the top's own share met (``runs/top_port_stages.rst``). The top itself is still fed over all of its M7 straps. On the first pass's layouts the sum had reached 2.99% (``runs/partition_feed_points.rst``).
    * - F5
      - The workload's throughput depended on the seed. Seeds 16 and 17 gave 398 and 395 events per kcycle for the lowest slice, because the source took the slices in turn and their shares of a port drifted, so the figure measured the workload's shares and not the block's capacity.
      - minor
