@@ -128,6 +128,9 @@ Open:
   transmit events' hold figure are not in its sign-off yet, because the slice
   as routed misses them by 21 ps of setup and 3 to 4.5 ps of hold.
 - The slice's clock arrival (274 ps at SS) is over the plan's 240 ps share.
+- The top's own drop is measured with it fed over all of its M7 straps, not at
+  the chip's assumed M8 straps that the plan names, so its 0.47% share at the
+  partitions' feed points leaves out the lateral drop along M7.
 - The upper bitmap macro holds only zeros (design review F6). With the ACK
   format of the interface, the base always reaches the cumulative ACK and the
   SACK field names only the 64 PSNs after it, so no stored bit past offset 64
