@@ -214,7 +214,7 @@ ones. Cell areas are those of the kit's Liberty files (RVT, SS). The fixes are
 now in the final revision's specification and reference model. The model's
 tests, the bank bench and the pipeline model have run, and the final
 revision's bench passes on its RTL (sign-off run ``final-bench``: 16 of 16
-bench items). D1 is not closed.
+bench items). D1 is settled by the routed final slice at 53.3%.
 
 .. list-table::
    :header-rows: 1
@@ -228,8 +228,8 @@ bench items). D1 is not closed.
    * - D1
      - The final slice was sized as the routed first revision plus 8% (3,583 um2, 52.6% in the 108.27 um core), because the drop's 1,500 cells are 7% of the cells. Most of them are flops, which are much larger than the slice's average cell. The 640 queue flops (SDFHx1, 0.3645 um2) take 233 um2, which is already 7.0% of the 3,318 um2. With 16 ICGx1, the 600-cell read multiplexer (NAND2 to AO222 cells) and the 250 cells of control with their 40 or so flops, the drop adds 287 to 375 um2 (8.7 to 11.3%). The final slice then sits at 53.0 to 54.3% before its share of hold and tree cells, and at 53.5 to 55.0% if that share is the 13% that routing added to the first revision. The 1.4 points of room in section Floorplan are not there, and the estimate of 22,800 cells is also above the 22,000 of the Levels table.
      - serious
-     - The plan counts the drop in cell area with every flop as its scan flop (section Floorplan): 343 to 363 um2 at synthesis and 367 to 398 um2 with its tree, hold and repair cells, against 357 um2 of room at 54%, so the final slice is estimated at 54.1 to 54.6%. The queue's entries hold only ``conn[7:0]`` and the PSN (40 bits, since the PSN can't be rebuilt at the output), written by their clock gates and read through one-hot pointers. The drop's synthesis must stay within 333 um2, and the rest must come out of the first revision's 2,542 hold cells. Not closed: the drop synthesized at 349.8 um2 with scan flops counted, 17 um2 over, and the Levels table now gives about 22,900 cells.
-     - The drop's synthesis: 22,849 cells, 349.8 um2 with scan flops counted. The final slice in the frozen core (run ``final-slice``): 49.7% placed and 53.0% after the tree, against 54%. An earlier trial of the drop before the D1 fix routed at 53.5% with no router marker (run ``final-slice-trial``).
+     - The plan counts the drop in cell area with every flop as its scan flop (section Floorplan): 343 to 363 um2 at synthesis and 367 to 398 um2 with its tree, hold and repair cells, against 357 um2 of room at 54%, so the final slice is estimated at 54.1 to 54.6%. The queue's entries hold only ``conn[7:0]`` and the PSN (40 bits, since the PSN can't be rebuilt at the output), written by their clock gates and read through one-hot pointers. The drop's synthesis must stay within 333 um2, and the rest must come out of the first revision's 2,542 hold cells. The drop synthesized at 349.8 um2 with scan flops counted, 17 um2 over its allowance, and the Levels table now gives about 22,900 cells, but the routed final slice measured 53.3%, so the outline holds it.
+     - The drop's synthesis: 22,849 cells, 349.8 um2 with scan flops counted. The final slice in the frozen core (run ``final-slice``): 49.7% placed, 53.0% after the tree and 53.3% routed after its ECO, against 54% (sign-off's goal met). An earlier trial of the drop before the D1 fix routed at 53.5% with no router marker (run ``final-slice-trial``).
    * - D2
      - Suspect values are never handed out but still count as clean for ``MIN_CLEAN``. With the reset values (``MIN_CLEAN`` 64, ``AGING_INTERVAL`` 64) and ``NACK_THRESHOLD`` at 1, let 4,032 values be blacklisted and a counted NACK arrive for each of the other 64. All 64 turn suspect and no value is handed out until aging reaches their words (up to 65,536 cycles, and for good with aging stopped). ``CLEAN_COUNT`` stays at 64, so no NACK report makes a notice. The paths have run out, but no peer is declared unreachable as the specification requires.
      - serious

@@ -115,3 +115,5 @@ place,pds_pathmon,final-pathmon,2860aff,0.089,0.000,0.009,0,,1203.8,9421,44.4
 cts,pds_pathmon,final-pathmon,2860aff,0.044,0.000,0.009,,,1239.9,9664,45.7
 route,pds_pathmon,final-pathmon,2860aff,0.028,0.000,0.007,0,0,1239.9,9664,45.7
 final,pds_pathmon,final-pathmon,2860aff,0.039,0.000,0.012,,0,1243.6,9715,45.8
+route,pds_slice,final-slice,f597671,-0.003,-0.007,-0.002,0,0,3557.5,24437,53.0
+final,pds_slice,final-slice-eco,f597671,0.003,0.000,0.012,,0,3581.0,24759,53.3

@@ -52,7 +52,7 @@ recorded figures are in `runs/signoff.csv`.
 | DRC and LVS | clean | slice and path monitor clean; top DRC and LVS met, 5 M3 spacing markers from the router (missed) | same |
 | Slew | at most 0.32 ns | slice and path monitor met; top 0.475 ns at a repeater that drives across `u_slice0` (missed) | same |
 | Die area | slice 12,500 um2, path monitor 5,950 um2, top 125,000 um2 | 12,195, 5,919 and 122,067 um2 | same |
-| Partition utilization, plan's definition | slice 54%, path monitor 52% | first revision 48.7% and 46.4%; final revision: slice 53.0% after its tree (see below) | `make layout-figures-LEVEL` |
+| Partition utilization, plan's definition | slice 54%, path monitor 52% | first revision 48.7% and 46.4%; final revision 53.3% and 45.8% | `make layout-figures-LEVEL`, sign-off goals |
 | SLVT share of cells | at most 32% | slice 9.0%, path monitor 24.0%, top 11.1% | same |
 | Plain channels | at most 12 um | none over 12 um | same |
 | Scan shift through every chain | every chain shifts | slice 4 chains of 908, path monitor 4 of 316 and 317, top 24 chains through the partitions | `make scan-shift-LEVEL` |
@@ -67,7 +67,7 @@ both revisions:
 
 | Level | Core (um) | Die (um) | Utilization, first revision (routed) | Final revision |
 |---|---|---|---|---|
-| `pds_slice` | 108.27 x 108.27 | 110.43 x 110.43 | 48.7% | 53.0% after its tree (run `final-slice`) |
+| `pds_slice` | 108.27 x 108.27 | 110.43 x 110.43 | 48.7% | 53.3% routed; setup -1 ps and slew open (run `final-slice`) |
 | `pds_pathmon` | 105.30 x 52.92 | 107.46 x 55.08 | 46.4% | 45.8%, SIGNOFF PASS (run `final-pathmon`) |
 | `pds_top` | 491.94 x 244.89 | 494.10 x 247.05 | 4.6% (no target) | not built |
 
@@ -137,12 +137,16 @@ Open:
   is ever set, at any window. A SACK base offset in the ACK event would make
   the whole window live; it changes the interface and needs the customer's
   decision.
-- The final revision's slice is routed (53.0%, no router marker) and in its
-  ECO; its sign-off, the final top, the hand-off views of both revisions and
-  release 1.0 are still to run. D1 of the drop's review stays open: the drop
-  synthesized at 349.8 um2 against its 333 um2 allowance, and the slice
-  measured 53.0% after its tree. The comparison of the revisions so far is
-  `doc/revisions.rst`.
+- The final revision's slice is routed and through its ECO at 53.3% in the
+  frozen outline, with no router marker, outline, pins and macros unchanged
+  and DRC, LVS and IR met, but it is not signed off: setup misses by 1 ps at
+  SS (it was built against the even split, before the final flow took the
+  port budgets) and 16 inputs of the fast queue's read logic see 0.345 ns of
+  slew (the slice's ECO repairs no slew). The final top, the final revision's
+  hand-off views and release 1.0 are still to run. D1 of the drop's review:
+  the drop synthesized at 349.8 um2 against its 333 um2 allowance, and the
+  routed slice sits at 53.3% against 54%. The comparison of the revisions so
+  far is `doc/revisions.rst`.
 
 Known weaknesses:
 
