@@ -344,11 +344,24 @@ four LVT BUFx12f buffers, placed by script about 120 um apart, runs up the west
 edge to the foot of the central channel and along it to the hub between the
 four slice clock pins, routed on M5 to M7 with a rule of double width and
 spacing. At the hub one buffer feeds two branch buffers, each placed between a
-pair of slice clock pins, and another feeds the tree of the top's own registers
-and the path monitor, which the tree builder makes below it. Each slice branch
-and each branch of that tree is then delayed by BUFx2 steps of about 15 ps
-until the mean arrival of its registers, a partition's counted with the mean
-internal latency of its views, meets that of the latest branch.
+pair of slice clock pins. Two more buffers at the hub feed the port stages, one
+for each mouth of the column channel (the ACK port's stage in the south mouth,
+the transmit and retransmit stages in the north), each with a tree of its own
+along the channel. The tree of the top's other registers and the path monitor
+leaves the trunk at its third buffer, since built from the hub its gated
+registers came 60 ps after the slices' registers. Each slice branch, each port
+branch and each branch of that tree is then delayed by BUFx2 steps of about
+15 ps until the mean arrival of its registers, a partition's counted with the
+middle of its least and greatest internal latency, meets that of the latest
+branch.
+
+The port stages have their own branches because their registers must clock
+within 5% of the period (58.8 ps) of the top's mean register arrival, against
+which the port budgets count. On the register tree they stood over 100 um
+from its other sinks, and on the top's seventh route the ACK port's registers
+clocked 63 ps after the mean at SS. The same lateness had made the flow add up
+to 350 ps of hold buffers on each ACK input, whose minimum delay of 0 counts
+from the mean, and that cost the setup that sign-off missed by 9 ps there.
 
 The budget at SS was 200 ps for the trunk, 60 ps from the hub to a partition
 clock pin and 240 ps inside a partition, 500 ps in all against the limit of
@@ -693,6 +706,15 @@ judges those paths whole. The ready inputs of the three merged outputs
 worst paths begin at another slice's valid output and cross the merge's
 arbitration, so the measured 620 to 730 ps counts that slice's own output time
 a second time.
+
+The partitions' views carry neither the derates of the partitions' own clock
+trees nor the slew that the top delivers at their inputs, so timing on the
+views reads the paths between partitions too well. On the seventh route, flat
+timing read a slice's retransmit valid through the merge's arbitration into
+another slice's ready at -27.7 ps at SS where the views read +26 ps, and
+sign-off read the ACK inputs 25 ps worse than the flow's own extraction. Every
+timing repair of the top therefore keeps 60 ps of setup margin
+(``flow/pds_top/routing.tcl``).
 
 Scan
 ----

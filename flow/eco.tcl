@@ -60,7 +60,7 @@ if {[info exists max_wire_length_um]} {
 } elseif {[info exists eco_repair_design] && $eco_repair_design} {
     repair_design -slew_margin 10 -cap_margin 10
 }
-repair_timing -setup -skip_last_gasp -verbose
+repair_timing -setup -skip_last_gasp -setup_margin [expr {[info exists setup_margin_ps] ? $setup_margin_ps : 0}] -verbose
 repair_timing -hold -hold_margin $eco_hold_margin_ps -verbose
 
 # new and resized cells legalized around the fixed rest

@@ -58,7 +58,7 @@ write_db build/$design/grt.odb
 # the global route, before the detailed router fixes the wires.
 if {[info exists repair_global_route] && $repair_global_route} {
     global_route -start_incremental
-    repair_timing -setup -skip_last_gasp -verbose
+    repair_timing -setup -skip_last_gasp -setup_margin [expr {[info exists setup_margin_ps] ? $setup_margin_ps : 0}] -verbose
     repair_timing -hold -hold_margin $hold_margin_ps -verbose
     detailed_placement
     global_route -end_incremental -congestion_report_file $report

@@ -19,3 +19,9 @@ set pad_step_ps 15
 # trunk buffer: built from the hub, its gated registers came 60 ps after the slices'
 # registers, over the limit of 590 ps.
 set tree_tap 2
+
+# Port stages with a branch of their own from the hub, by the mouth of the column
+# channel that their flops stand in (place.tcl), and the branch buffer's distance from
+# the central channel's middle toward that mouth
+set port_groups {ack {u_ack_port} tx {u_tx_port u_rtx_port}}
+set port_branch_offset_um 8.0

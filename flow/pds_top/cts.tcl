@@ -115,13 +115,54 @@ foreach {side point} $branch_points {
     dict set branches $side [place_clock_buffer clock_branch_$side $hub {*}$point]
 }
 
-# Each slice clock pin joins the branch on its side, and every other load the tree root.
+# Port stages. Their flops stand in the mouths of the column channel, over 100 um from
+# the rest of the top's registers. On the register tree of the seventh route the ACK
+# port's came 63 ps after the mean arrival at SS (limit 58.8 ps), and its inputs
+# carried up to 350 ps of hold buffers against the input's minimum of 0 at the mean,
+# which cost the setup that sign-off missed by 9 ps. Each mouth's stages get a branch
+# of their own from the hub, which stands where the column channel meets the central
+# channel, with its own tree up or down the column channel, balanced below like every
+# other branch.
+set port_branches {}
+dict for {group prefixes} $port_groups {
+    set sum 0.0
+    set count 0
+    foreach iterm $loads {
+        set name [[$iterm getInst] getName]
+        foreach prefix $prefixes {
+            if {[string match "${prefix}.*" $name]} {
+                set sum [expr {$sum + [lindex [[$iterm getInst] getLocation] 1]}]
+                incr count
+            }
+        }
+    }
+    if {!$count} {
+        error "port branch $group: no clock pin of $prefixes"
+    }
+    set side [expr {$sum / $count / $units > $channel_y ? 1 : -1}]
+    set point [list $hub_x [expr {$channel_y + $side * $port_branch_offset_um}]]
+    dict set port_branches $group [place_clock_buffer clock_port_$group $hub {*}$point]
+    puts "port branch $group: $count clock pins, buffer at $point"
+}
+
+# Each slice clock pin joins the branch on its side, each port stage's flop its mouth's
+# branch, and every other load the tree root.
 foreach iterm $loads {
     set inst [$iterm getInst]
     set name [$inst getName]
     $iterm disconnect
+    set port_net ""
+    dict for {group prefixes} $port_groups {
+        foreach prefix $prefixes {
+            if {[string match "${prefix}.*" $name]} {
+                set port_net [dict get $port_branches $group]
+            }
+        }
+    }
     if {[dict exists $slice_sides $name]} {
         $iterm connect [dict get $branches [dict get $slice_sides $name]]
+    } elseif {$port_net ne ""} {
+        $iterm connect $port_net
     } else {
         $iterm connect $tree_root
     }
@@ -130,9 +171,9 @@ detailed_placement
 set trunk_nets {}
 foreach inst [$block getInsts] {
     if {![string match clock_trunk_* [$inst getName]] && ![string match clock_branch_* [$inst getName]]
-        && [$inst getName] ne "clock_tree_root"} continue
+        && ![string match clock_port_* [$inst getName]] && [$inst getName] ne "clock_tree_root"} continue
     $inst setPlacementStatus FIRM
-    if {[$inst getName] ne "clock_tree_root"} {
+    if {[$inst getName] ne "clock_tree_root" && ![string match clock_port_* [$inst getName]]} {
         lappend trunk_nets [[$inst findITerm Y] getNet]
     }
     puts "trunk: [$inst getName] at [lmap value [$inst getLocation] {expr {$value / double($units)}}]"
@@ -148,7 +189,7 @@ foreach net $trunk_nets {
 
 # The tree below the hub and the hclk tree. A net behind a clock gate gets a tree
 # only when it is listed, so every gated clock net is named.
-set tree_nets [list $tree_root [[$block findBTerm hclk] getNet]]
+set tree_nets [list $tree_root [[$block findBTerm hclk] getNet] {*}[dict values $port_branches]]
 foreach inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} {
         lappend tree_nets [[$inst findITerm GCLK] getNet]
@@ -264,6 +305,9 @@ foreach part $partitions {
     dict set internal $part [view_latency_ps $part SS]
 }
 set branches [list [$block findInst clock_branch_west] [$block findInst clock_branch_east]]
+foreach group [dict keys $port_groups] {
+    lappend branches [$block findInst clock_port_$group]
+}
 foreach iterm [$tree_root getITerms] {
     if {[$iterm isInputSignal]} {
         lappend branches [$iterm getInst]
@@ -315,7 +359,7 @@ if {$stop eq "tree"} {
     exit
 }
 
-repair_timing -setup -verbose
+repair_timing -setup -setup_margin $setup_margin_ps -verbose
 repair_timing -hold -hold_margin $hold_margin_ps -verbose
 
 detailed_placement

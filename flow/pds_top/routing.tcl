@@ -17,10 +17,13 @@ set route_iterations 6
 
 # Repair limits for the top's long nets: the kit's slew limit on every pin, the
 # partitions' included, and a repeater at least every 150 um. Below 151 um, the
-# resizer warns that repeaters add delay on this kit's wires (RSZ-0065).
+# resizer warns that repeaters add delay on this kit's wires (RSZ-0065). A net that
+# crosses a slice on M7 runs 112 um or more where no repeater can stand: at BUFx6f,
+# sign-off read 0.475 ns of slew at the end of one on the seventh route, so the
+# repeaters are BUFx12f.
 set max_transition_ps 320
 set max_wire_length_um 150
-set wire_repeater_strength x6f
+set wire_repeater_strength x12f
 
 # Hold margin of the timing ECO. It covers the difference between the flow's
 # extraction and sign-off's: at 4 ps, sign-off read one event input 1.5 ps short at SS
@@ -38,3 +41,11 @@ set eco_corners {ss SS tt TT ff FF}
 
 # The last ECO pass routes every signal net again on its guides (see flow/eco.tcl).
 set eco_route_all 1
+
+# Setup margin of every timing repair of the top. The partitions' views carry neither
+# the derates of their own clock trees nor the slew that the top delivers at their
+# inputs: on the seventh route, flat timing read a path from one slice through the
+# retransmit merge's arbitration into another slice 54 ps worse than the top's timing
+# on the views (-27.7 against +26 ps at SS), and sign-off read the ACK inputs 25 ps
+# worse than the flow's extraction. The margin covers the larger of the two.
+set setup_margin_ps 60

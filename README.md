@@ -148,67 +148,8 @@ Open:
   routed slice sits at 53.3% against 54%. The comparison of the revisions so
   far is `doc/revisions.rst`.
 
-Known weaknesses:
-
-- The workload gives every slice the same share of events at both ports. With
-  the slices taken in turn instead, a slice's share drifts, and a port that
-  waits at its head on one slice's full hub queue starves the others. The
-  lowest slice then takes 395 to 408 per kcycle over 20 seeds, and with runs
-  of up to 4 events to one connection 363 to 381 (1,507 to 1,544 in all, 1,532
-  at seed 1). With even shares, runs of up to 4 still give 1,688 to 1,692 in
-  all (`runs/throughput_seeds.rst`).
-- Mutants that survive: at the top, two in the configuration bus
-  (`pds_top_cfg`) that change nothing seen at a port; in the slice's draw at
-  window 160, mutants 4, 13, 21 and 22, none proved equivalent. Mutant 4 holds
-  the ACK ingress ready low for one more cycle, which the interface does not
-  time. The others need states that no input reaches. The base always reaches
-  the cumulative ACK and SACK bits name at most 64 PSNs past it, so the stored
-  bitmap never holds a mark beyond offset 64 (`tests/test_ref.py` checks this
-  on the model), and the upper bitmap macro (offsets 128 to 159) and offsets
-  65 to 127 of the lower one are only ever written with zeros. A timer run's
-  eight PSNs then all lie below offset 73, and the scanner never reads the
-  bit that mutant 13 inverts (99). Mutant 21 swaps the op kind in the
-  rewritten-entry term of the fourth tracker entry. On an ACK that matters
-  only if the newest closed request's last PSN is not next - 1, and on a
-  refused transmit only if older entries are already done, which the ACK
-  that made them done would have completed. Mutant 22 changes which entries
-  a transmit op may move past, and a transmit op never advances the base.
-  The proof cannot rule these out because it takes the macros' read data as
-  free inputs.
-- The bench cannot prove from the ports that a late unreachable notice really
-  arrived after the reopening of its connection (case P2), and it does not
-  check that pending walks are served lowest connection first. The window,
-  sequence-wrap and long-request cases run on slices 1 to 3, which the slice's
-  draw does not see, and every run stops at its first error.
-- The interface gives no bound on how long an unreachable walk may take. The
-  bench's walk-under-load case uses its own bound of 2,000 cycles (worst seen
-  77).
-- The bench turns the RTL's assertions on only after eight cycles of core
-  reset, since gate-level runs start with every register at one. Before that
-  they would judge meaningless state.
-- `test_mode` reaches no logic inside a partition (its clock gates open on
-  `scan_en`, and every reset there is synchronous), so the scan shift
-  simulation holding it at 1 tests nothing there. The comment at the slice's
-  port says otherwise.
-- The scan shift simulation is zero-delay and shift-only: no capture cycle, no
-  timing.
-- A partition's views carry its clock latency from an ideal edge at its clock
-  pin, so the top's balancing leaves out the slew of the branch that drives it.
-  Only the flat scripts see the difference.
-- The rebuild gave the path monitor 9,505 cells at synthesis, where the
-  figure recorded before it was 9,356 with the same synthesis scripts. The
-  cause was not traced, so a rebuild elsewhere may not repeat every figure
-  exactly.
-- The fakeram macros have only a typical view, so every timing and power
-  figure that involves them is an estimate.
-- The route and ECO stages record their figures in the session that extracted
-  the wires, and the timer there may not see that extraction. The top's third
-  route recorded exactly its global route's -0.262 ns, while the same
-  extraction read back as SPEF gave -0.395 ns. The run table's `route` and
-  `final` rows may therefore be on estimated wires; the top's third-route row
-  was read back.
-- The upper bitmap macro holds only zeros under the present ACK format (Open,
-  above), so the bench's window cases at offsets past 64 check zeros there.
+Known weaknesses of the design, bench and flow are listed in
+`doc/weaknesses.rst`.
 
 The locked limits agree with the requirements at this revision. The die-area
 ceilings (slice 12,500 um2, path monitor 5,950 um2, top 125,000 um2) are met
