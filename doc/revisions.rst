@@ -29,8 +29,8 @@ cells that are placed again.
      - unchanged (run ``final-pathmon``)
      - 4 of 4 unchanged
    * - ``pds_slice``
-     - unchanged (run ``final-slice``)
-     - 4 of 4 unchanged
+     - unchanged (run ``final-slice-budgets``)
+     - 4 of 4 unchanged (run ``final-slice-budgets``)
    * - ``pds_top``
      - not built
      - not built
@@ -55,22 +55,22 @@ What differs
      - 9,834
      - 9,715
      - 24,074
-     - 24,759
+     - 25,037
    * - utilization, plan's definition
      - 46.4%
      - 45.8%
      - 48.7%
-     - 53.3%
+     - 53.6%
    * - setup at SS, flow's extraction after the ECO
      - +0.107 ns
      - +0.039 ns
      - +0.009 ns
-     - +0.003 ns
+     - +0.004 ns
    * - setup and hold, signed off (at this commit's budgets)
      - +0.084 ns, +0.003 ns
      - +0.037 ns, +0.013 ns
      - +0.009 ns, +0.011 ns
-     - -0.001 ns, +0.006 ns (not signed off)
+     - +0.004 ns, +0.006 ns
    * - power, top's workload at TT
      - 32.5 mW
      - 32.5 mW
@@ -84,15 +84,17 @@ budgets, and its ECO added fewer hold cells. The path monitor's final revision i
 power equals the first revision's within 0.02 mW, because the workload's
 trimmed NACKs reach it only as reports.
 
-The slice's final revision fits its outline at 53.3% against 54% and passes
-every check but two. Setup misses by 1 ps at SS from ``rtx_req_ready`` to a
-fast-queue clock gate's enable: that build was placed and routed against the
-even split of the period, before the final revision's flow took the port
-budgets. Sixteen inputs of the queue's read logic see 0.345 ns of slew from one
-NAND2x1, because the slice's ECO repairs timing and not slew. Both are listed
-in ``signoff/pending``. Routed, the drop added 312 um2 of cell area to the
-slice (3,269 to 3,581 um2, 9.6%), within the 357 um2 of room that the core
-leaves at 54%.
+The slice's final revision is signed off (SIGNOFF PASS,
+``signoff/pds_slice_final.toml``) at 53.6% against 54%, with setup +0.004 ns
+and hold +0.006 ns at SS, placed and routed against the port budgets
+(``final.mk`` appends ``constraints/pds_slice/budgets.sdc`` to its
+constraints) and with its ECO repairing slew as well as timing (run
+``final-slice-budgets``). Its first build, against the even split and with no
+slew repair in the ECO, had missed setup by 1 ps at ``rtx_req_ready`` and had
+left 0.345 ns of slew at sixteen inputs of the fast queue's read logic (run
+``final-slice``). Routed, the drop added 332 um2 of cell area to the slice
+(3,269 to 3,601 um2, 10.2%), within the 357 um2 of room that the core leaves
+at 54%.
 
 The run table is ``runs/runs.csv`` (runs ``final-pathmon``,
-``final-slice``, ``final-slice-trial``).
+``final-slice``, ``final-slice-trial``, ``final-slice-budgets``).

@@ -117,3 +117,14 @@ route,pds_pathmon,final-pathmon,2860aff,0.028,0.000,0.007,0,0,1239.9,9664,45.7
 final,pds_pathmon,final-pathmon,2860aff,0.039,0.000,0.012,,0,1243.6,9715,45.8
 route,pds_slice,final-slice,f597671,-0.003,-0.007,-0.002,0,0,3557.5,24437,53.0
 final,pds_slice,final-slice-eco,f597671,0.003,0.000,0.012,,0,3581.0,24759,53.3
+cts,pds_top,top-eighth-route,9e6ad59,0.041,0.000,0.009,,,2783.0,17703,4.6
+grt,pds_top,top-eighth-route,9e6ad59,-0.058,-33.954,0.002,0,,2783.0,17703,4.6
+grt_repair,pds_top,top-eighth-route,9e6ad59,-0.042,-29.384,0.006,0,,2798.4,17841,4.6
+route,pds_top,top-eighth-route,9e6ad59,-0.042,-29.384,0.006,0,0,2798.4,17841,4.6
+eco1,pds_top,top-eighth-route,9e6ad59,0.041,0.000,0.006,,0,2806.6,17911,4.6
+final,pds_top,top-eighth-route,9e6ad59,0.064,0.000,0.006,,0,2809.8,17947,4.6
+place,pds_slice,final-slice-budgets,9e6ad59,0.071,0.000,0.009,0,,3332.4,22660,49.7
+cts,pds_slice,final-slice-budgets,9e6ad59,0.002,0.000,0.009,,,3568.5,24603,53.1
+route,pds_slice,final-slice-budgets,9e6ad59,-0.023,-0.091,0.005,0,0,3568.5,24603,53.1
+eco1,pds_slice,final-slice-budgets,9e6ad59,0.017,0.000,0.012,,0,3595.0,24953,53.5
+final,pds_slice,final-slice-budgets,9e6ad59,0.004,0.000,0.012,,0,3601.1,25037,53.6

@@ -49,3 +49,15 @@ set eco_route_all 1
 # on the views (-27.7 against +26 ps at SS), and sign-off read the ACK inputs 25 ps
 # worse than the flow's extraction. The margin covers the larger of the two.
 set setup_margin_ps 60
+
+# The ECO's last pass gives each two-pin net that a partition blocks a repeater at each
+# end of its run along the channel (flow/eco.tcl): on the eighth route six nets between
+# the west column and the column channel reached 0.54 ns of slew round u_slice0.
+set detour_repeaters 1
+
+# The ECO's last pass routes the hub's trunk net, which feeds the slice branches and
+# the port branches, at the plain width, and lets the detailed router run up to ten
+# iterations (flow/eco.tcl). The net is named by flow/pds_top/cts.tcl after the fourth
+# trunk buffer.
+set eco_plain_clock_nets {clock_trunk_3_net}
+set eco_final_route_iterations 10
