@@ -128,3 +128,4 @@ cts,pds_slice,final-slice-budgets,9e6ad59,0.002,0.000,0.009,,,3568.5,24603,53.1
 route,pds_slice,final-slice-budgets,9e6ad59,-0.023,-0.091,0.005,0,0,3568.5,24603,53.1
 eco1,pds_slice,final-slice-budgets,9e6ad59,0.017,0.000,0.012,,0,3595.0,24953,53.5
 final,pds_slice,final-slice-budgets,9e6ad59,0.004,0.000,0.012,,0,3601.1,25037,53.6
+final,pds_top,top-eighth-route-detour,fe5bc89,0.064,0.000,0.006,,0,2825.0,18005,4.6

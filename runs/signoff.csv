@@ -71,21 +71,21 @@ pds_slice_final,synth_cells,22845
 pds_slice_final,timed_endpoints,18522
 pds_slice_final,utilisation_of_free_core_pct,53.6278
 pds_slice_final,wire_length_um,169721
-pds_top,bench_cycles,13116
-pds_top,bench_events_per_kcycle,1641
+pds_top,bench_cycles,13226
+pds_top,bench_events_per_kcycle,1692
 pds_top,bench_nack_latency_cycles,8
-pds_top,bench_slice_min_events_per_kcycle,408
-pds_top,bench_walk_under_load_cycles,77
-pds_top,cell_area_um2,2668.11
-pds_top,core_area_um2,114194
-pds_top,die_area_um2,115748
+pds_top,bench_slice_min_events_per_kcycle,423
+pds_top,bench_walk_under_load_cycles,75
+pds_top,cell_area_um2,2825.01
+pds_top,core_area_um2,120471
+pds_top,die_area_um2,122067
 pds_top,excepted_endpoints,400
 pds_top,exceptions,17
-pds_top,hold_slack_ns,-0.001515
+pds_top,hold_slack_ns,0.005794
 pds_top,max_delays_ns,7.352
 pds_top,period_ns,1.176
-pds_top,power_mw,224.186
-pds_top,setup_slack_ns,-0.071598
-pds_top,synth_cells,12363
-pds_top,timed_endpoints,17173
-pds_top,wire_length_um,232035
+pds_top,power_mw,225.206
+pds_top,setup_slack_ns,0.058938
+pds_top,synth_cells,12609
+pds_top,timed_endpoints,17465
+pds_top,wire_length_um,266483

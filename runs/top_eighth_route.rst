@@ -77,8 +77,8 @@ Setup, port skew and routing now pass:
    * - Port register skew
      - 63 ps (limit 58.8)
      - 36.7 ps
-   * - Clock skew at the top
-     - 
+   * - Clock skew at the top (sign-off's figure)
+     - not recorded
      - 93.5 ps
    * - Router markers
      - 5
@@ -108,3 +108,89 @@ Two new misses:
   clock rule of double width on M6, and its new loads, the port branch
   buffers 8 um south and north of it, are reached by short vertical M6 jogs
   at that width.
+
+The ECO's last pass, again
+--------------------------
+
+Both fixes went into the ECO's last pass only (``flow/eco.tcl``), so that its
+first pass, and with it ``eco1.odb``, stays as built, and the last pass was run
+again on that first pass (flow of fe5bc89):
+
+- Each two-pin net whose pins lie on either side of a partition that spans both
+  their rows gets a repeater at each end of its run along the channel, at its
+  pins' x and the channel's middle (``insert_detour_repeaters``). It found 30
+  such nets, between the west column and the column channel round ``u_slice0``
+  and between the two mouths round ``u_slice1``, and one with more than one load,
+  which it leaves alone::
+
+     detour: net5400 from wire5400 to wire5399/A round a partition, repeaters at x 248.28 and 133.59, y 123.52
+     detour: 30 nets given repeaters, 1 blocked nets with more than one load left alone
+
+  Setup repair in that pass keeps every buffer, since it times the new nets on a
+  straight line across the partition and would take the repeaters out; holding
+  them by ``dont_touch`` instead stopped the slew repair with RSZ-3006 on the
+  first try.
+- The hub's trunk net is routed without its rule of double width, so the port
+  branch buffers are reached at the plain width.
+- The full route of that pass may run 10 iterations instead of 6: it had
+  stopped at the sixth with 2 markers (an M3 spacing to VDD in the north mouth
+  and an M2 short in the central channel), and now reached 0 at the seventh.
+
+The pass ends at +0.064 ns and +0.006 ns on the flow's extraction, with 18,005
+cells and no router marker.
+
+Whole sign-off of the last pass's result
+----------------------------------------
+
+``signoff run signoff/pds_top.toml --record`` on that database (recorded in
+``runs/signoff.csv``): 28 of 29 checks pass, among them setup (+0.059 ns at
+SS), hold (+0.006 ns at FF), clocks (port register skew 41.8 ps), DRC (the
+M6.W.3 markers are gone), LVS, routing (no marker), IR and the bench. It fails
+``electrical`` alone: 22 pins over the 0.32 ns slew limit, the worst 0.342 ns
+at SS (0.365 ns at FF) at scan-enable pins of ``u_ack_hub``'s slice 1 queue,
+on a net that one BUFx12f drives to 50 registers over 44 um, and 0.330 ns at
+a placement buffer that a port-stage register drives 97 um up the column
+channel. The flow's own extraction read both under the 0.288 ns that its
+repair aims at (10% below the limit), so no pass repaired them.
+
+The own checks on the same database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Flat timing, ``func`` and ``shift`` at SS, TT and FF
+     - PASS, all six (the -27.7 ps path of the seventh route passes)
+   * - Flat clock, SS
+     - FAIL: skew 106.3 ps (insertion 575.1 ps), from ``u_cfg`` registers at
+       468.9 ps to ``u_ack_hub`` slice 1 queue pointers at 575.1 ps, both on
+       the top's own tree; the latter hang on a clock repeater that drives
+       46 fF toward their leaf
+   * - Flat clock, TT and FF
+     - PASS
+   * - IR sum
+     - PASS, worst 1.85% on VSS at ``u_slice0``
+   * - Layout figures, scan shift of every level
+     - PASS
+
+A third ECO pass
+----------------
+
+Two attempts at a third pass, each from the last pass's database, with the
+route limited to the nets it touched:
+
+- Pads ahead of the leaves of the top's own tree whose registers clock more
+  than 85 ps before its latest (12 leaves), with hold and setup repair after
+  them. The incremental route of the 170 nets it touched stopped on a pin
+  without an access point (DRT-1231), and the second try ended its six
+  iterations with 205 markers in the hub. Dropped.
+- Slew repair alone at a 25% margin (45 nets, 62 buffers, 107 nets to route
+  again): its incremental route began with 1,099 markers, was down to
+  210 after two iterations, then stopped on a pin without an access point
+  (DRT-1231) and started again; it was stopped there. Dropped.
+
+Neither third pass is in the flow: ``make`` builds the two-pass database that
+was signed off above. The slew at the hub's scan-enable net wants a repair
+that sees sign-off's wire figures, before the last pass's full route rather
+than after it.

@@ -12,149 +12,105 @@ slices (`pds_slice`, four SRAM macros each), a hardened path monitor
 the output merges and the AHB-Lite registers.
 
 
-![Top level on its seventh route: path monitor in the west column, the four slices around the central channel, the event pins in the mouths of the column channel](runs/pds_top_route.png)
+![Top level on its eighth route: path monitor in the west column, the four slices around the central channel, the event pins in the mouths of the column channel](runs/pds_top_route.png)
 
-The top level after its seventh route and ECO (run `top-seventh-route`),
+The top level after its eighth route and ECO (run `top-eighth-route`),
 with the partitions drawn as their abstracts. The top's own cells sit in the
 west column and the central channel, and the event pins and their port stages
 in the mouths of the channel between the slice columns. Each partition's own
 picture is in `runs/`.
 
-## Targets and measured results
-
-Both partitions were built with `make` on 4 threads (route and ECO of the slice
-on 8), the slice from synthesis with the flow of 59c3b11 and the path monitor
-from its placement, and their whole sign-off runs at this commit use the
-port budgets that the top's routed wires leave. The top was built from its
-floorplan with the flow of 438205e to 9857f43 (route and ECO on 12 threads)
-and its whole sign-off ran on that database (`runs/top_port_stages.rst`).
-Figures that rest on the fakeram macros are estimates, since those have only a
-typical view (10% derate). The run table is `runs/runs.csv` and sign-off's
-recorded figures are in `runs/signoff.csv`.
-
-| Target | Limit | Measured, first revision | Run |
-|---|---|---|---|
-| Events accepted, both ports | at least 1,600 per kcycle | 1,692 (1,691 to 1,693 over seeds 1 to 20) | bench `+test=workload`, seed 1, in every whole run; `make throughput-seeds` |
-| Events of the lowest slice | at least 400 per kcycle | 423 (422 to 423 over seeds 1 to 20) | same |
-| NACK to retransmit request | at most 9 cycles | 8 | bench `+test=retransmit` |
-| RTL coverage, all runs | at least 90% of lines and branches | slice 100% and 99.2%, path monitor 100% and 98.5%, top 99.6% and 98.7% | signoff coverage |
-| Mutants caught, own draw (all, control) | 26 of 30, 14 of 20 | slice 26 of 30, 20 of 20; path monitor 29 of 30, 19 of 20; top 29 of 30, 19 of 20 | signoff mutants |
-| Control outputs after reset, four-state | none unknown | none unknown (Icarus, from all-X registers) | `scripts/xprop.py` in pytest |
-| Setup at SS, signed off | at least 0 | slice +0.009 ns, path monitor +0.084 ns; top -0.009 ns on the ACK event inputs (20 endpoints) | whole sign-off runs |
-| Hold at FF, SS and TT, signed off | at least 0 | slice +0.011 ns, path monitor +0.003 ns, top met | same |
-| Flat setup and hold through the hierarchy | at least 0 | hold met in both modes at SS, TT and FF; setup met in `shift` and missed in `func` at SS by 27.7 ps (a slice's retransmit valid through the merge's ready into another slice) | `make flat-timing` |
-| `core_clk` insertion delay, flat, SS | at most 590 ps | 568 ps | `make flat-clock` |
-| Clock skew, flat, every corner | at most 100 ps | 110 ps at SS (missed), 98.9 ps at TT, 92.9 ps at FF | `make flat-clock` |
-| Port register skew at the top | at most 5% of the period (58.8 ps) | 63 ps at the ACK port stage (missed) | whole sign-off run |
-| Clock arrival inside a partition, SS | 240 ps (plan's share of 590 ps) | slice 274 ps (missed), path monitor 145 ps | whole sign-off runs |
-| Clock skew inside a partition | 100 ps | slice 42 ps, path monitor 46 ps | same |
-| Static IR drop | 3% in all, shared as 1% at the top and 2% inside a partition | worst sum 1.85% (top 0.47% at `u_slice0`'s feed points, slice 1.38%); path monitor 1.34% in all | `make ir-sum` |
-| DRC and LVS | clean | slice and path monitor clean; top DRC and LVS met, 5 M3 spacing markers from the router (missed) | same |
-| Slew | at most 0.32 ns | slice and path monitor met; top 0.475 ns at a repeater that drives across `u_slice0` (missed) | same |
-| Die area | slice 12,500 um2, path monitor 5,950 um2, top 125,000 um2 | 12,195, 5,919 and 122,067 um2 | same |
-| Partition utilization, plan's definition | slice 54%, path monitor 52% | first revision 48.7% and 46.4%; final revision 53.3% and 45.8% | `make layout-figures-LEVEL`, sign-off goals |
-| SLVT share of cells | at most 32% | slice 9.0%, path monitor 24.0%, top 11.1% | same |
-| Plain channels | at most 12 um | none over 12 um | same |
-| Scan shift through every chain | every chain shifts | slice 4 chains of 908, path monitor 4 of 316 and 317, top 24 chains through the partitions | `make scan-shift-LEVEL` |
-| Slice cells | planned 21,800 at window 160 | 21,302 at synthesis, 24,074 routed, 2,542 of them hold cells | same; `runs/slice_window160.rst` |
-| Path monitor cells | planned 9,600 | 9,505 at synthesis, 9,834 routed | same |
-| Top cells of its own | planned 12,200 | 12,609 at synthesis, 18,500 routed | same |
-
 ## Status
 
-Each level's outline is that of `doc/plan.rst`, section Floorplan, and holds
-both revisions:
+Figures below come from the runs named, built with the flow of the commits in
+`runs/runs.csv` (placement and tree on 4 threads, the slice's route and ECO on
+8, the top's on 12), and from whole sign-off runs of those databases: the
+first revision's slice and path monitor at 65aaa34, whose databases and
+constraints this commit leaves unchanged, and the top and the final revision's slice at fe5bc89 with
+this commit's constraints, budgets and limits. They are not from one `make
+signoff` of a clean checkout, which has not been run at this commit. Figures that rest on the fakeram macros are estimates, since those have
+only a typical view (10% derate). Sign-off's recorded figures are in
+`runs/signoff.csv`.
 
-| Level | Core (um) | Die (um) | Utilization, first revision (routed) | Final revision |
-|---|---|---|---|---|
-| `pds_slice` | 108.27 x 108.27 | 110.43 x 110.43 | 48.7% | 53.3% routed; setup -1 ps and slew open (run `final-slice`) |
-| `pds_pathmon` | 105.30 x 52.92 | 107.46 x 55.08 | 46.4% | 45.8%, SIGNOFF PASS (run `final-pathmon`) |
-| `pds_top` | 491.94 x 244.89 | 494.10 x 247.05 | 4.6% (no target) | not built |
+| Level | First revision | Final revision (trimmed-NACK drop) |
+|---|---|---|
+| `pds_slice` | SIGNOFF PASS, 48.7% | SIGNOFF PASS, 53.6% (run `final-slice-budgets`) |
+| `pds_pathmon` | SIGNOFF PASS, 46.4% | SIGNOFF PASS, 45.8% (run `final-pathmon`) |
+| `pds_top` | not signed off: 28 of 29 checks pass, `electrical` fails on slew (0.342 ns at 22 pins) (run `top-eighth-route-detour`) | not built |
 
-Closed at this commit:
+## Targets and measured results
 
-- Slice and path monitor: SIGNOFF PASS in their final outlines, now with the
-  port budgets measured on the top's route (`constraints/LEVEL/budgets.sdc`,
-  plan section Port budgets).
-- Top, seventh route: the port stages' flops are held at their pins, and the
-  event pins fill the mouths of the column channel on M3 and M5, where a third
-  of them had stood under a slice (`runs/top_port_stages.rst`). Setup went from
-  -0.465 ns to -0.076 ns at global route. On the whole sign-off run, hold, DRC,
-  LVS, IR drop and every check but those under Open pass.
-- IR sum: every partition's drop at its feed points plus the top's is at most
-  1.85% per rail, and the top's own share is met.
-- Flat insertion delay (568 ps at SS) and flat hold at every corner; skew met
-  at TT and FF.
-- Scan shift through all 24 chains of the top with the partitions' netlists.
-- The final RTL drop: specification (sections "Final revision" of the
-  interface and the plan), reference model, the pipeline model's final variant,
-  a design review of the drop (D1 to D6) with its fixes, the RTL as
-  `eco/rtl.patch` and the bench as `eco/bench.patch`, written apart from each
-  other. The final revision's bench passes on its RTL: 16 of 16 items, 1,691
-  events per kcycle, 422 for the lowest slice, NACK and trimmed-NACK decision
-  latency 9 cycles (`signoff run signoff/pds_top_final.toml --only
-  lock,design,bench`), and every seed from 1 to 20 gives at least 1,690 in all
-  and 422 per slice with trimmed NACKs mixed in (`make throughput-seeds-final`,
-  `runs/throughput_seeds.rst`).
-- Hand-off views of the first revision (`make handoff-first`): GDS, LEF,
-  Liberty at SS, TT and FF, netlist, sign-off's SPEF and SDC by mode of every
-  level, each file's source in `SOURCES`. The top's views are of its seventh
-  route, which is not signed off.
-- The path monitor's final revision: SIGNOFF PASS in the first revision's
-  outline, pins and macros (`frozen` and `scripts/compare_macros.py` find no
-  change), 45.8% utilized, setup +0.037 ns and hold +0.013 ns, placed and
-  routed against the measured port budgets (`doc/revisions.rst`).
-- The final revision's flow: `make final-STAGE-LEVEL` builds each level in
-  `build/final/work` with the first revision's scripts and a floorplan copied
-  from the first revision's routed database, with sign-off configurations
-  `signoff/LEVEL_final.toml` ([frozen] outline, pins and pin order) and
-  `scripts/compare_macros.py` for the macro placements.
+| Target | Limit | First revision | Final revision |
+|---|---|---|---|
+| Events accepted, both ports | at least 1,600 per kcycle | 1,692 (1,691 to 1,693 over seeds 1 to 20) | 1,691 (1,690 to 1,693 over seeds 1 to 20) |
+| Events of the lowest slice | at least 400 per kcycle | 423 (422 to 423) | 422 (422 or more) |
+| NACK to retransmit request | at most 9 cycles | 8 | 9 (NACK and trimmed NACK) |
+| RTL coverage | at least 90% of lines and branches | slice 100% and 99.2%, path monitor 100% and 98.5%, top 99.6% and 98.7% | met at the slice and path monitor (their sign-off runs) |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | slice 26 and 20, path monitor 29 and 19, top 29 and 19 | met at the slice and path monitor |
+| Setup at SS, signed off | at least 0 | slice +0.009 ns, path monitor +0.084 ns, top +0.059 ns | slice +0.004 ns, path monitor +0.037 ns |
+| Hold, every corner, signed off | at least 0 | slice +0.011 ns, path monitor +0.003 ns, top +0.006 ns | slice +0.006 ns, path monitor +0.013 ns |
+| Port register skew at the top | at most 58.8 ps (5% of the period) | 41.8 ps | not built |
+| Flat setup and hold through the hierarchy | at least 0 | met in `func` and `shift` at SS, TT and FF | not built |
+| Flat `core_clk` insertion, SS | at most 590 ps | 575.1 ps | not built |
+| Flat clock skew, every corner | at most 100 ps | 106.3 ps at SS (missed), 94.5 ps at TT, 87.1 ps at FF | not built |
+| Slew | at most 0.32 ns | slice and path monitor met; top 0.342 ns at 22 pins (missed) | met |
+| DRC, LVS, router markers | clean | clean at every level | clean at the slice and path monitor |
+| Static IR drop | 3% per rail in all (1% top, 2% partition) | worst sum 1.85% (`make ir-sum`) | slice 0.67% of its own; the sum needs the final top |
+| Die area | slice 12,500, path monitor 5,950, top 125,000 um2 | 12,195, 5,919 and 122,067 um2 | same outlines (`frozen`) |
+| Partition utilization, plan's definition | slice 54%, path monitor 52% | 48.7% and 46.4% | 53.6% and 45.8% |
+| SLVT share of cells | at most 32% | slice 9.0%, path monitor 24.0%, top 11.7% | slice 10.7% |
+| Scan shift through every chain | every chain shifts | slice 4 of 908, path monitor 4 of 316 and 317, top 24 chains | not run |
+| Four-state reset | no control output unknown | none unknown | not run |
 
-Open:
+## Closed and open
 
-- The top is not signed off (signoff/pending). Setup misses by 9 ps at SS on
-  the ACK event inputs, where the flow's extraction read +16 ps. A repeater
-  that drives 115 um across `u_slice0` reaches 0.475 ns of slew. The port
-  stages hang on the register tree that is padded to the partitions' latency,
-  so the ACK port's registers clock 63 ps after the mean arrival (limit
-  58.8 ps). The ECO's first pass left 656 router markers, and its last pass
-  now routes every net again, which left 5 M3 markers in the ACK mouth.
-- Flat timing misses `func` setup at SS by 27.7 ps: a slice's retransmit valid
-  reaches the other slices' ready through the merge's round-robin arbitration
-  within one cycle. Flat clock skew is 110 ps at SS. Both need the top's tree
-  and the merge's ready, which take a new top run from the tree (the merge's
-  ready from a register takes an RTL change of the top).
-- The slice's measured ACK event budget (730 ps, -20 ps at FF) and its
-  transmit events' hold figure are not in its sign-off yet, because the slice
-  as routed misses them by 21 ps of setup and 3 to 4.5 ps of hold.
-- The slice's clock arrival (274 ps at SS) is over the plan's 240 ps share.
-- The top's own drop is measured with it fed over all of its M7 straps, not at
-  the chip's assumed M8 straps that the plan names, so its 0.47% share at the
-  partitions' feed points leaves out the lateral drop along M7.
-- The upper bitmap macro holds only zeros (design review F6). With the ACK
-  format of the interface, the base always reaches the cumulative ACK and the
-  SACK field names only the 64 PSNs after it, so no stored bit past offset 64
-  is ever set, at any window. A SACK base offset in the ACK event would make
-  the whole window live; it changes the interface and needs the customer's
-  decision.
-- The final revision's slice is routed and through its ECO at 53.3% in the
-  frozen outline, with no router marker, outline, pins and macros unchanged
-  and DRC, LVS and IR met, but it is not signed off: setup misses by 1 ps at
-  SS (it was built against the even split, before the final flow took the
-  port budgets) and 16 inputs of the fast queue's read logic see 0.345 ns of
-  slew (the slice's ECO repairs no slew). The final top, the final revision's
-  hand-off views and release 1.0 are still to run. D1 of the drop's review:
-  the drop synthesized at 349.8 um2 against its 333 um2 allowance, and the
-  routed slice sits at 53.3% against 54%. The comparison of the revisions so
-  far is `doc/revisions.rst`.
+Closed at this commit (details in `runs/top_eighth_route.rst`,
+`doc/revisions.rst`):
+
+- The top's misses of the seventh route, on its eighth route and ECO: setup
+  (-9 ps to +59 ps at SS), port register skew (63 ps to 41.8 ps), router
+  markers (5 to 0) and the slew at repeaters round the slices (0.475 ns to
+  met), by port stages on clock branches of their own, 60 ps of setup margin
+  in every repair of the top, and repeaters at both ends of every detour that
+  a slice forces (`runs/top_eighth_route.rst`). 28 of its 29 sign-off checks
+  pass.
+- Flat timing of the whole hierarchy meets setup and hold in both modes at SS,
+  TT and FF: the slice-to-slice path through the retransmit merge that missed
+  by 27.7 ps now passes, since the top's repair keeps 60 ps of setup margin
+  for what its views of the partitions leave out.
+- The port stages' clock branches: port register skew 36.7 ps and 41.8 ps on
+  the two sign-off runs of the eighth route, against 58.8 ps.
+- The final revision's slice and path monitor: SIGNOFF PASS in the first
+  revision's outlines, pins and macro placements.
+- IR sum 1.85% worst per rail; scan shift of every chain at every level of the
+  first revision.
+
+Open (each in `signoff/pending` where sign-off or an own check fails):
+
+- The top is not signed off: 22 pins are over the slew limit, worst 0.342 ns
+  at SS, on the hub's scan-enable net (one BUFx12f to 50 registers) and on a
+  port-stage register's 97 um wire. The flow's extraction read both under its
+  repair target. A third ECO pass that repairs slew alone did not converge in
+  the router (1,099 markers at its first iteration, then a pin without access
+  point); the next step is that repair on the route before the full ECO pass.
+- Flat clock skew at SS: 106.3 ps against 100 ps (met at TT and FF). The top's own tree spreads from the
+  configuration registers to the hub's queue pointers, which hang on a long
+  clock wire.
+- The final revision's top, its hand-off views, `make signoff` of a clean
+  checkout for both revisions and release 1.0 are not run.
+- The slice's clock arrival (274 ps at SS) is over the plan's 240 ps share;
+  the slice's measured ACK budget (730 ps) and its transmit inputs' hold
+  figure are not applied, since the slice as routed misses them by 21 ps and
+  3 to 4.5 ps.
+- The top is fed over all of its M7 straps in the IR analysis, not at the
+  chip's assumed M8 strap points that the plan names.
+- The upper bitmap macro holds only zeros under the interface's ACK format
+  (design review F6); a SACK base offset would make the whole window live,
+  which needs the customer's decision.
 
 Known weaknesses of the design, bench and flow are listed in
-`doc/weaknesses.rst`.
-
-The locked limits agree with the requirements at this revision. The die-area
-ceilings (slice 12,500 um2, path monitor 5,950 um2, top 125,000 um2) are met
-by the outlines above. The locked `cells` figures are ceilings on synthesis,
-twice the specification's estimates, and no check fails under them.
+`doc/weaknesses.rst`. The locked limits agree with the requirements at this
+revision.
 
 ## Layout of the repository
 
