@@ -32,8 +32,8 @@ cells that are placed again.
      - unchanged (run ``final-slice-budgets``)
      - 4 of 4 unchanged (run ``final-slice-budgets``)
    * - ``pds_top``
-     - not built
-     - not built
+     - not routed yet (run ``final-top`` reached global route)
+     - not routed yet
 
 What differs
 ------------
@@ -96,5 +96,13 @@ left 0.345 ns of slew at sixteen inputs of the fast queue's read logic (run
 (3,269 to 3,601 um2, 10.2%), within the 357 um2 of room that the core leaves
 at 54%.
 
+The final revision's top was placed in the first revision's floorplan, its
+tree built with the port branches of the first revision's eighth route
+(ACK branch 489.9 ps, transmit branch 487.5 ps against a target of 487.9 ps
+at SS) and globally routed with no overflow (run ``final-top``). Its global
+route's figures (-0.115 ns, -0.072 ns after repair) count the scan enable,
+which the flow leaves free and sign-off holds by case analysis, as the first
+revision's do; its detailed route, ECO and sign-off have not run.
+
 The run table is ``runs/runs.csv`` (runs ``final-pathmon``,
-``final-slice``, ``final-slice-trial``, ``final-slice-budgets``).
+``final-slice``, ``final-slice-trial``, ``final-slice-budgets``, ``final-top``).

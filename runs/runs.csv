@@ -129,3 +129,7 @@ route,pds_slice,final-slice-budgets,9e6ad59,-0.023,-0.091,0.005,0,0,3568.5,24603
 eco1,pds_slice,final-slice-budgets,9e6ad59,0.017,0.000,0.012,,0,3595.0,24953,53.5
 final,pds_slice,final-slice-budgets,9e6ad59,0.004,0.000,0.012,,0,3601.1,25037,53.6
 final,pds_top,top-eighth-route-detour,fe5bc89,0.064,0.000,0.006,,0,2825.0,18005,4.6
+place,pds_top,final-top,a1b7b3a,0.034,0.000,0.013,0,,2295.0,13274,3.8
+cts,pds_top,final-top,a1b7b3a,0.031,0.000,0.009,,,2763.5,17481,4.5
+grt,pds_top,final-top,a1b7b3a,-0.115,-103.472,-0.001,0,,2763.5,17481,4.5
+grt_repair,pds_top,final-top,a1b7b3a,-0.072,-87.176,0.007,0,,2776.3,17592,4.6

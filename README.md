@@ -36,7 +36,7 @@ only a typical view (10% derate). Sign-off's recorded figures are in
 |---|---|---|
 | `pds_slice` | SIGNOFF PASS, 48.7% | SIGNOFF PASS, 53.6% (run `final-slice-budgets`) |
 | `pds_pathmon` | SIGNOFF PASS, 46.4% | SIGNOFF PASS, 45.8% (run `final-pathmon`) |
-| `pds_top` | not signed off: 28 of 29 checks pass, `electrical` fails on slew (0.342 ns at 22 pins) (run `top-eighth-route-detour`) | not built |
+| `pds_top` | not signed off: 28 of 29 checks pass, `electrical` fails on slew (0.342 ns at 22 pins) (run `top-eighth-route-detour`) | placed and globally routed, no overflow (run `final-top`); not routed |
 
 ## Targets and measured results
 
@@ -96,8 +96,10 @@ Open (each in `signoff/pending` where sign-off or an own check fails):
 - Flat clock skew at SS: 106.3 ps against 100 ps (met at TT and FF). The top's own tree spreads from the
   configuration registers to the hub's queue pointers, which hang on a long
   clock wire.
-- The final revision's top, its hand-off views, `make signoff` of a clean
-  checkout for both revisions and release 1.0 are not run.
+- The final revision's top is placed, its tree built and globally routed;
+  its detailed route, ECO and sign-off, the final revision's hand-off views,
+  `make signoff` of a clean checkout for both revisions and release 1.0 are
+  not run.
 - The slice's clock arrival (274 ps at SS) is over the plan's 240 ps share;
   the slice's measured ACK budget (730 ps) and its transmit inputs' hold
   figure are not applied, since the slice as routed misses them by 21 ps and
