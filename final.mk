@@ -5,8 +5,10 @@
 # build/final/work, whose flow/, constraints/ and scripts/ are links to the checkout and
 # whose rtl/ and tb/ are the patched copies. Only the floorplan is the final revision's
 # own (flow/final/floorplan.tcl): it copies the outline, rows, pins and macro placements
-# from the first revision's routed database, which must exist. The top's final revision
-# reads the final partitions' views.
+# from the first revision's floorplan database, which must exist. No later stage moves
+# them, and sign-off's [frozen] table holds the final revision to the first revision's
+# routed database, so the final revision can start as soon as the first is floorplanned.
+# The top's final revision reads the final partitions' views.
 
 ifneq ($(FINAL_REVISION),1)
 
@@ -68,7 +70,7 @@ $(FINAL_SDC)/%_func.sdc: constraints/%/func.sdc constraints/%/budgets.sdc
 
 # Make in the working folder, with the floorplan read from the first revision
 FINAL_MAKE = $(MAKE) -C $(FINAL_WORK) -f $(CURDIR)/Makefile -I $(CURDIR) FINAL_REVISION=1 \
-	$(foreach level,$(LEVELS),FLOORPLAN_$(level)=flow/final/floorplan.tcl FLOORPLAN_FROM_$(level)=first/$(level)/final.odb) \
+	$(foreach level,$(LEVELS),FLOORPLAN_$(level)=flow/final/floorplan.tcl FLOORPLAN_FROM_$(level)=first/$(level)/floorplan.odb) \
 	$(foreach part,$(PARTITIONS),SDC_$(part)=$(CURDIR)/$(FINAL_SDC)/$(part)_func.sdc)
 
 final-%: $(FINAL)/rtl/.patched $(FINAL_WORK)/.linked $(foreach part,$(PARTITIONS),$(FINAL_SDC)/$(part)_func.sdc)
@@ -87,7 +89,8 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call final_signoff_rule,$(level))))
 
 # Every level of the final revision to GDS and through sign-off, partitions first, then
-# the own checks. The first revision must be routed, since the floorplans read it.
+# the own checks. The first revision must be floorplanned, since the floorplans read it,
+# and routed for sign-off's [frozen] tables and the macro comparison.
 signoff-final:
 	$(MAKE) full-final-pds_slice full-final-pds_pathmon
 	$(MAKE) full-final-pds_top

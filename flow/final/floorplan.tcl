@@ -1,4 +1,5 @@
-# Final revision floorplan: outline, rows, pins and macros read from the first revision's routed database
+# Final revision floorplan: outline, rows, pins and macros read from the first revision's
+# floorplan database, which no later stage of the first revision moves
 source flow/lib/open.tcl
 source flow/lib/floorplan.tcl
 source flow/lib/scan.tcl
@@ -16,7 +17,7 @@ read_constraints $::env(SDC)
 
 # first revision, in a database of its own
 if {$::env(FLOORPLAN_FROM) eq ""} {
-    error "no routed first revision given (FLOORPLAN_FROM)"
+    error "no first revision floorplan given (FLOORPLAN_FROM)"
 }
 set first_db [odb::dbDatabase_create]
 odb::read_db $first_db $::env(FLOORPLAN_FROM)
