@@ -169,7 +169,13 @@ if {[info exists max_wire_length_um]} {
     set_max_transition $max_transition_ps [current_design]
     unset_case_analysis [get_ports test_mode]
     set_false_path -from [get_ports test_mode]
-    repair_design -max_wire_length $max_wire_length_um -slew_margin 10 -cap_margin 10
+    # A level may ask for a wider slew margin in the last pass, whose full route
+    # follows the repair (eco_final_slew_margin, in percent).
+    set slew_margin 10
+    if {$result eq "final" && [info exists eco_final_slew_margin]} {
+        set slew_margin $eco_final_slew_margin
+    }
+    repair_design -max_wire_length $max_wire_length_um -slew_margin $slew_margin -cap_margin 10
     size_wire_repeaters $wire_repeater_strength
     set_case_analysis 0 [get_ports test_mode]
 } elseif {[info exists eco_repair_design] && $eco_repair_design} {

@@ -61,3 +61,13 @@ set detour_repeaters 1
 # trunk buffer.
 set eco_plain_clock_nets {clock_trunk_3_net}
 set eco_final_route_iterations 10
+
+# Slew margin of the last ECO pass's design repair, before its full route. On the
+# eighth route, sign-off read 0.342 ns at SS (0.365 ns at FF) at the scan-enable pins
+# of the hub's slice 1 queue, one BUFx12f to 50 registers over 44 um, and 0.330 ns at
+# a buffer that a port-stage register drives 97 um up the column channel, where the
+# flow's extraction read both under the 0.288 ns that a 10% margin aims at. Sign-off
+# reads such nets at least 19% slower than the flow, so the last pass aims at 25%
+# below the limit (0.240 ns). A slew repair after the full route, at the same margin,
+# left 1,099 markers to its incremental route (runs/top_eighth_route.rst).
+set eco_final_slew_margin 25
