@@ -38,6 +38,16 @@ only a typical view (10% derate). Sign-off's recorded figures are in
 | `pds_pathmon` | SIGNOFF PASS, 46.4% | SIGNOFF PASS, 45.8% (run `final-pathmon`) |
 | `pds_top` | not signed off: 28 of 29 checks pass, `electrical` fails on slew (0.342 ns at 22 pins) (run `top-eighth-route-detour`) | placed and globally routed, no overflow (run `final-top`); not routed |
 
+Since those runs, two flow changes have landed and a clean rebuild from an empty
+`build/` was started on them (the flow of commit 0909634): the top's last ECO pass repairs
+slew 25% below the limit before its full route (`flow/pds_top/routing.tcl`), and
+the final revision's floorplans read the first revision's floorplan database
+instead of its routed one (`final.mk`). On that rebuild, the first revision's slice
+ended its ECO at (setup +0.009 ns, hold +0.012 ns, 48.7%) and
+a whole sign-off run gave SIGNOFF PASS again. The path monitors of both revisions and the final slice were routed to GDS, but their sign-off runs stopped at the start (`--release` and `--record` can not be given together), and the top
+of both revisions were still running when this commit landed, so the top's row
+above still comes from the eighth route, which `make` no longer rebuilds exactly.
+
 ## Targets and measured results
 
 | Target | Limit | First revision | Final revision |
