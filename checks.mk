@@ -128,11 +128,15 @@ $(foreach level,pds_slice pds_pathmon pds_top,$(eval $(call compare_macros_rule,
 # folder on its routed levels and sign-off runs. Only the mirrored slices' drop is run
 # from here, since sign-off runs from the checkout.
 IR_MIRRORED_SLICE_FINAL := build/signoff/ir-final-pds_slice-u_slice1
-.PHONY: own-checks-final ir-mirrored-slice-final
+.PHONY: own-checks-final ir-mirrored-slice-final xprop-final
+# four-state reset on the final revision's patched RTL
+xprop-final: build/final/designs/pds_top.json
+	$(OWN_PYTHON) scripts/xprop.py --design $<
+
 ir-mirrored-slice-final:
 	signoff run signoff/pds_slice_final.toml -j $(SIGNOFF_JOBS) --only ir -D feed=u_slice1 --out $(IR_MIRRORED_SLICE_FINAL)
 
-own-checks-final: compare-macros-pds_slice compare-macros-pds_pathmon compare-macros-pds_top ir-mirrored-slice-final \
+own-checks-final: compare-macros-pds_slice compare-macros-pds_pathmon compare-macros-pds_top ir-mirrored-slice-final xprop-final \
 	build/final/rtl/.patched build/final/work/.linked
 	$(FINAL_MAKE) flat-timing flat-clock layout-figures-pds_slice layout-figures-pds_pathmon layout-figures-pds_top \
 		ir-sum scan-shift IR_MIRRORED_SLICE=$(CURDIR)/$(IR_MIRRORED_SLICE_FINAL)

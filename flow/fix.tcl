@@ -10,6 +10,8 @@
 # - upsizes the driver of every clock net whose register clock pins see more than
 #   fix_clock_slew_ps of slew at the worst corner, to fix_clock_driver (the
 #   partitions' clock pins, whose limit lies inside them, are left out);
+# - pads the early leaves of the top's own tree to a window below its latest register;
+# - buffers each signal net whose loads see more than fix_slew_target_ps of slew;
 # - repairs hold with the ECO's margin;
 # - destroys the wires of every net that it touched and that a router marker names,
 #   and routes them again with the rest of the routing kept. A marker between a net and
@@ -32,7 +34,7 @@ source flow/$design/fix.tcl
 if {[info exists eco_corners]} {
     set ::flow_corners $eco_corners
 }
-foreach name {fix_clock_slew_ps fix_clock_driver fix_marker_keepout_um fix_marker_rounds eco_hold_margin_ps} {
+foreach name {fix_clock_slew_ps fix_clock_driver fix_leaf_window_ps fix_pad_buffer fix_pad_step_ps fix_slew_target_ps fix_slew_buffer fix_marker_keepout_um fix_marker_rounds eco_hold_margin_ps} {
     if {![info exists $name]} {
         error "fix: $name is not set in flow/$design/fix.tcl or routing.tcl"
     }
@@ -121,6 +123,111 @@ dict for {name slew} $slow {
     incr resized
 }
 puts "fix: $resized clock drivers resized"
+
+# Routed leaf trim. The tree's own leaf trim (cts.tcl) judges the top's registers on the
+# placement's estimate, which on the clean rebuild read their spread as 60.6 ps where the
+# routed tree gave 105.2 ps at SS (the configuration registers at 467.4 ps, the hub's
+# queue pointers at 572.6 ps): the late leaf's long wire shows only after routing. Here
+# the same rule runs on the ECO's extraction: a leaf of the top's own tree whose earliest
+# register clocks more than fix_leaf_window_ps before the latest of the top's own
+# registers at SS gets pad buffers ahead of its driver, as many as bring its earliest
+# register into the window and keep its latest below the top's latest. The trunk's,
+# branches' and port buffers, clock gates and the partitions' clock pins are left as
+# they are; registers only move later, so the insertion, set by the latest, stays.
+proc own_arrivals_ps {} {
+    set arrivals [dict create]
+    dict for {pin corners} [dict get [::clock_arrival::latencies] core_clk] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] getType] eq "BLOCK"} continue
+        dict set arrivals $iterm [expr {[dict get $corners ss] * 1e12}]
+    }
+    if {![dict size $arrivals]} {
+        error "fix: no arrival of core_clk at the top's own registers"
+    }
+    return $arrivals
+}
+set arrivals [own_arrivals_ps]
+set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+set floor [expr {$latest - $fix_leaf_window_ps}]
+puts [format "fix: the top's own registers from %.1f to %.1f ps at SS" \
+    [tcl::mathfunc::min {*}[dict values $arrivals]] $latest]
+set leaves [dict create]
+dict for {iterm arrival} $arrivals {
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL" || $driver eq ""} continue
+    set inst [$driver getInst]
+    if {[regexp {^clock_(trunk|branch|port|tree_root)} [$inst getName]]
+        || ![string match BUF* [[$inst getMaster] getName]]} continue
+    dict lappend leaves [$inst getName] $arrival
+}
+set padded 0
+dict for {name times} $leaves {
+    set earliest [tcl::mathfunc::min {*}$times]
+    set last [tcl::mathfunc::max {*}$times]
+    if {$earliest >= $floor} continue
+    set count [expr {min(int(ceil(($floor - $earliest) / $fix_pad_step_ps)),
+                         int(floor(($latest - $last) / $fix_pad_step_ps)), 6)}]
+    puts [format "fix: leaf %s, %d registers from %.1f to %.1f ps, %d pad buffers" $name [llength $times] \
+        $earliest $last [expr {max($count, 0)}]]
+    set leaf [$block findInst $name]
+    set input [$leaf findITerm A]
+    for {set index 0} {$index < $count} {incr index} {
+        insert_buffer -buffer_cell $fix_pad_buffer -net [get_nets -of_objects [get_pins $name/A]] \
+            -load_pins [get_pins $name/A] -location [lmap value [$leaf getLocation] \
+            {expr {$value / double([$block getDbUnitsPerMicron])}}] -buffer_name ${name}_pad -net_name ${name}_pad_net
+        [$input getNet] setSigType CLOCK
+        incr padded
+    }
+}
+puts "fix: $padded pad buffers ahead of early leaves"
+if {$padded} {
+    set arrivals [own_arrivals_ps]
+    puts [format "fix: the top's own registers now from %.1f to %.1f ps at SS, on the ECO's wires" \
+        [tcl::mathfunc::min {*}[dict values $arrivals]] [tcl::mathfunc::max {*}[dict values $arrivals]]]
+}
+
+# Signal slew on the ECO's extraction, which is sign-off's: a net whose loads see more
+# than fix_slew_target_ps at the worst corner gets a buffer for those loads, halfway
+# between its driver and their centre, so that each half drives half the wire. On the
+# final revision's clean rebuild one scan link ran 106 um from an SDFHx1 and read
+# 322.8 ps at SS, against the limit of 320.
+set slow_loads [dict create]
+foreach pin [get_pins -of_objects [get_cells *] -filter "direction == input"] {
+    if {[get_property $pin is_clock]} continue
+    set slew [get_property $pin slew_max]
+    if {$slew > $fix_slew_target_ps} {
+        dict lappend slow_loads [get_full_name [get_nets -of_objects $pin]] $pin
+        puts [format "fix: %s at %.1f ps of slew" [get_full_name $pin] $slew]
+    }
+}
+set buffer_master [get_lib_cells */$fix_slew_buffer]
+if {![llength $buffer_master]} {
+    error "fix: no library cell $fix_slew_buffer"
+}
+set buffered 0
+dict for {name pins} $slow_loads {
+    set net [get_nets $name]
+    set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $drivers] != 1} {
+        error "fix: net $name, with loads over $fix_slew_target_ps ps of slew, has no single cell driver"
+    }
+    lassign [[sta::sta_to_db_pin [lindex $drivers 0]] getAvgXY] found x y
+    set xs {}
+    set ys {}
+    foreach pin $pins {
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found load_x load_y
+        lappend xs $load_x
+        lappend ys $load_y
+    }
+    set units [$block getDbUnitsPerMicron]
+    set location [list [expr {($x + [tcl::mathop::+ {*}$xs] / [llength $xs]) / 2.0 / $units}] \
+        [expr {($y + [tcl::mathop::+ {*}$ys] / [llength $ys]) / 2.0 / $units}]]
+    insert_buffer -buffer_cell $fix_slew_buffer -net $net -load_pins $pins \
+        -location $location -buffer_name fix_slew -net_name fix_slew_net
+    puts "fix: $name buffered for [llength $pins] loads at $location um"
+    incr buffered
+}
+puts "fix: $buffered nets buffered for slew"
 
 repair_timing -hold -hold_margin $eco_hold_margin_ps -verbose
 
@@ -222,6 +329,24 @@ write_def build/$design/final.def
 write_verilog build/$design/final.v
 extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
 write_spef build/$design/final.spef
+# The timer reads the new route only from a SPEF read back; the slews are then sign-off's.
+read_spef build/$design/final.spef
+set channel [open build/$design/fix.slew.rpt w]
+set worst 0.0
+foreach pin [get_pins -of_objects [get_cells *] -filter "direction == input"] {
+    if {[get_property $pin is_clock]} continue
+    set slew [get_property $pin slew_max]
+    set worst [expr {max($worst, $slew)}]
+    if {$slew > $fix_slew_target_ps} {
+        puts $channel [format "%s %.1f" [get_full_name $pin] $slew]
+    }
+}
+puts $channel [format "worst %.1f ps" $worst]
+close $channel
+puts [format "fix: worst signal slew after the route %.1f ps (fix.slew.rpt)" $worst]
+set arrivals [own_arrivals_ps]
+puts [format "fix: the top's own registers from %.1f to %.1f ps at SS after the route" \
+    [tcl::mathfunc::min {*}[dict values $arrivals]] [tcl::mathfunc::max {*}[dict values $arrivals]]]
 report_checks -path_delay max -corner ss -group_path_count 20 -format full_clock_expanded \
     -fields {slew cap fanout} > build/$design/fix.setup.rpt
 report_checks -path_delay min -corner ff -group_path_count 20 -format full_clock_expanded > build/$design/fix.hold.rpt

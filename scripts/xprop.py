@@ -2,7 +2,8 @@
 """Four-state reset check: runs tests/xprop/pds_xprop_tb.sv on the RTL in Icarus.
 
 Exits 0 only when the bench prints XPROP PASS and nothing else of its own fails.
---replace FILE=COPY runs the check with COPY in place of one RTL file.
+--replace FILE=COPY runs the check with COPY in place of one RTL file; --design names
+another design description (the final revision's, on its patched RTL).
 """
 import argparse
 import json
@@ -18,9 +19,10 @@ BENCH = "tests/xprop/pds_xprop_tb.sv"
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--replace", action="append", default=[], metavar="FILE=COPY")
+    parser.add_argument("--design", default="design.json", help="design description, from the checkout's root")
     args = parser.parse_args()
 
-    design = json.loads((ROOT / "design.json").read_text())
+    design = json.loads((ROOT / args.design).read_text())
     files = list(design["files"])
     for item in args.replace:
         original, copy = item.split("=", 1)
