@@ -11,10 +11,9 @@ registers. What the block does at its ports and registers is specified in
 
 Both revisions ship, and they have the same outline, pins and macro
 placements. Where a figure below has not been measured on this revision, it
-says so. The first revision is signed off at every level (SIGNOFF PASS) and
-misses one target that sign-off does not judge, flat clock skew at SS (105.2 ps
-against 100 ps); the final revision's partitions are signed off and its top is
-not yet, so the notes on the final revision may change with it.
+says so. Both revisions are signed off at every level (SIGNOFF PASS), and the
+project's own checks (flat timing and clock, IR sum, scan shift, four-state
+reset, layout figures) pass on both.
 
 Views
 -----
@@ -183,10 +182,12 @@ pin's ``min_clock_tree_path`` and ``max_clock_tree_path``.
      - Value
      - Where it comes from
    * - Insertion delay and skew at SS, TT and FF, flat, first revision
-     - 572.6, 441.6 and 366.3 ps; skew 105.2 ps at SS (over the limit), 93.6
-       and 86.2 ps at TT and FF
-     - ``make flat-clock`` on the top's sign-off parasitics, clean rebuild
-       (``runs/clean_rebuild.rst``); not measured on the final revision
+     - 572.6, 441.6 and 366.4 ps; skew 92.7, 81.3 and 77.1 ps
+     - ``make flat-clock`` on the top's sign-off parasitics, run
+       ``routed-trim`` (``runs/routed_trim.rst``)
+   * - Insertion delay and skew at SS, TT and FF, flat, final revision
+     - 563.0, 434.4 and 361.6 ps; skew 99.0, 81.6 and 71.3 ps
+     - ``make own-checks-final``, run ``final-routed-trim``
    * - The top's balance at SS, third route
      - target 480 ps; mean at the top's clock sinks 482 ps, latest 508 ps
      - the tree stage on placement parasitics, counting each partition by its
@@ -317,10 +318,13 @@ must count the inversions along a chain.
      - ``hclk``
      - 102
 
-The partitions' chains come from their routed databases, and the scan shift
-simulation passes through every one of them. The top's come from the tree
-stage of its latest run and are not simulated at this revision. The final revision's chains are longer by the flops the drop adds and are
-to be measured.
+The chains come from the routed databases, and the scan shift simulation
+(``make scan-shift``, and ``make own-checks-final`` for the final revision)
+passes a pattern through every chain of every level, the top's 24 included,
+on both revisions. The final revision's chains are longer by the flops that the
+drop adds: 1,089 or 1,090 flops a slice chain (chains 0 to 15), 320 or 321 a
+path monitor chain (16 to 19); the top's own chains are as in the first
+revision (22,504 scan flops in all, against 19,580).
 
 SRAM views
 ----------
@@ -329,7 +333,7 @@ The block holds 20 macros: in each slice three ``fakeram_256x128``
 (``u_ctx_ram``, ``u_bitmap_lo_ram``, ``u_bitmap_hi_ram``) and one
 ``fakeram_256x64`` (``u_tracker_ram``), and in the path monitor four
 ``fakeram_256x64`` (``u_fail_ram0`` to ``u_fail_ram3``). The fakeram has only a
-typical timing view. We load it at every corner with a cell-delay derate of
+typical timing view. It is loaded at every corner with a cell-delay derate of
 10% each way, so every timing figure that passes through a macro is an
 estimate, and so is every power figure that includes the assumed macro power.
 
@@ -362,6 +366,5 @@ configurations compare outline, pins and pin order with the first revision, and 
 compares every macro's origin and orientation, the partitions' included. Each
 partition's final revision has its own utilization target (54% for a slice,
 52% for the path monitor). The path monitor's final revision is signed off at
-45.8%, and the slice's measured 53.0% after its tree. The final top is not
-built yet, so the latency, drop, power and scan figures above describe the
-first revision. :doc:`revisions` compares the two.
+45.8% and the slice's at 53.6%. Figures above that name no revision describe
+the first; :doc:`revisions` compares the two, the tops included.

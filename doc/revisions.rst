@@ -32,9 +32,8 @@ cells that are placed again.
      - unchanged (run ``final-slice-budgets``)
      - 4 of 4 unchanged (run ``final-slice-budgets``)
    * - ``pds_top``
-     - unchanged (run ``final-clean-rebuild``; its sign-off run failed
-       ``electrical`` only)
-     - not yet compared
+     - unchanged (run ``final-routed-trim``, SIGNOFF PASS)
+     - 5 of 5 unchanged (run ``final-routed-trim``)
 
 What differs
 ------------
@@ -103,10 +102,52 @@ tree built with the port branches of the first revision (ACK branch 489.9 ps,
 transmit branch 487.7 ps against a target of 487.7 ps at SS), routed with no
 overflow, and its ECO ended at setup +0.063 ns and hold +0.007 ns in the flow's
 view with no router marker, 17,930 cells against the first revision's 18,063
-(run ``final-clean-rebuild``). After its fix stage on the routed database (``flow/fix.tcl``) its whole
-sign-off run failed ``electrical`` at one pin (slew 0.3228 ns against 0.32 ns)
-and passed the other 29 checks, ``slack``, ``clocks`` and DRC among them
-(``runs/clean_rebuild.rst``).
+(run ``final-clean-rebuild``). Its fix stage on the routed database
+(``flow/fix.tcl`` at 6055577, run ``final-routed-trim``) buffered the one scan
+link over 300 ps of slew, padded no leaf (the top's own registers lay 66.4 ps
+apart) and inserted 8 hold buffers. Its whole sign-off run and its
+``--release`` run give SIGNOFF PASS (``runs/routed_trim.rst``).
+
+.. list-table:: The tops compared
+   :header-rows: 1
+
+   * - Figure
+     - Top, first
+     - Top, final
+   * - cells at synthesis (sign-off)
+     - 12,609
+     - 12,642
+   * - cells placed, after the fix stage
+     - 18,162
+     - 17,939
+   * - cell area
+     - 2,847.3 um2
+     - 2,847.8 um2
+   * - setup and hold, signed off
+     - +0.026 ns, +0.006 ns
+     - +0.062 ns, +0.006 ns
+   * - port register skew at SS
+     - 30.6 ps
+     - 28.6 ps
+   * - flat insertion and skew at SS
+     - 572.6 ps, 92.7 ps
+     - 563.0 ps, 99.0 ps
+   * - flat worst setup and hold
+     - +12.2 ps, +5.9 ps
+     - +4.9 ps, +5.5 ps
+   * - power, top's workload at TT (macros and partitions included)
+     - 225.2 mW
+     - 226.4 mW
+   * - IR, the top's own drop of its 1% share
+     - 0.68%
+     - 0.64%
+
+The final revision's flat skew at SS, 99.0 ps, is 1 ps under the limit. The
+top's own registers lie within 66.4 ps; the spread runs from the transmit
+hub's queue entries (464.0 ps) to registers of the final slices' new
+fast-retransmit queue (``u_rtxq``, 563.0 ps), which the fix stage's leaf trim
+does not see, since it reads only the top's own registers
+(``doc/weaknesses.rst``).
 
 The figures above are those of the clean rebuild (runs ``clean-rebuild`` and
 ``final-clean-rebuild``), in which the final slice's ECO ended at +0.002 ns
@@ -115,4 +156,4 @@ repeated its earlier build.
 
 The run table is ``runs/runs.csv`` (runs ``final-pathmon``,
 ``final-slice``, ``final-slice-trial``, ``final-slice-budgets``, ``final-top``,
-``final-clean-rebuild``).
+``final-clean-rebuild``, ``final-routed-trim``).

@@ -71,8 +71,22 @@ what is closed and open; this page keeps the longer notes.
   sign-off constraints after the ECO, so it catches what the ECO leaves, but the
   ECO's own hold repair does not see those paths.
 - On the final revision's top the fix stage's router found no access point at
-  one hub queue register's scan input in each of its three fix runs
-  (``runs/clean_rebuild.rst``); the ECO's route before it had routed that pin.
-  Why the pin lost its access points (a new hold buffer beside it is the likely
-  cause) was not traced. The stage then routes that cell's nets again; it does
-  not move cells.
+  one hub queue register's scan input in each of its four fix runs
+  (``runs/clean_rebuild.rst``, ``runs/routed_trim.rst``); the ECO's route
+  before it had routed that pin. Why the pin lost its access points (a new hold
+  buffer beside it is the likely cause) was not traced. The stage then routes
+  that cell's nets again; it does not move cells. In run
+  ``final-routed-trim`` the router's own count was already 178 markers at the
+  end of the first iteration of the fix stage's route, before the pin was met, and ended at 164 or 165 (metal spacing, mostly
+  M2, between the hub's gated clock nets and the rails), where the ECO's route
+  ended at none; sign-off's routing check and DRC find none of them. The cause
+  of the disagreement was not traced.
+- The fix stage's leaf trim reads the top's own registers without the derates
+  that the flat clock check applies, so its spread reads about 6% under the flat
+  figure, and it sees only the top's own registers, not the partitions'. Its
+  90 ps window left the first revision's top at 92.7 ps of flat skew at SS
+  (run ``routed-trim``). On the final revision the latest registers are the
+  final slices' (their new fast-retransmit queue, 563.0 ps at SS) and the
+  earliest the top's own, 99.0 ps apart, 1 ps under the limit (run
+  ``final-routed-trim``); the rule would need the partitions' arrivals to pad
+  against them.

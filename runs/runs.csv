@@ -171,3 +171,5 @@ route,pds_top,final-clean-rebuild,30eddbe,-0.062,-67.923,0.008,0,0,2804.0,17751,
 eco1,pds_top,final-clean-rebuild,30eddbe,0.061,0.000,0.006,,,2811.0,17791,4.6
 final,pds_top,final-clean-rebuild,30eddbe,0.063,0.000,0.007,,,2847.1,17930,4.7
 fix,pds_top,final-clean-rebuild,4192b83,0.050,0.000,0.006,,164,2847.7,17938,4.7
+fix,pds_top,routed-trim,6055577,0.050,0.000,0.005,,0,2847.3,18162,4.7
+fix,pds_top,final-routed-trim,6055577,0.050,0.000,0.006,,165,2847.8,17939,4.7
