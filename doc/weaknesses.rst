@@ -79,8 +79,12 @@ what is closed and open; this page keeps the longer notes.
   ``final-routed-trim`` the router's own count was already 178 markers at the
   end of the first iteration of the fix stage's route, before the pin was met, and ended at 164 or 165 (metal spacing, mostly
   M2, between the hub's gated clock nets and the rails), where the ECO's route
-  ended at none; sign-off's routing check and DRC find none of them. The cause
-  of the disagreement was not traced.
+  ended at none; sign-off's routing check and DRC find none of them. 98 of the
+  165 name a gated clock's root net (``clknet_0_...gclk``), and those nets carry
+  the tree's non-default rule (``CTS_NDR_*``, double spacing), so the likely
+  cause is that rule's spacing, which the kit's rules don't ask for; this was
+  read from the marker report and the database, not confirmed marker by
+  marker.
 - The fix stage's leaf trim reads the top's own registers without the derates
   that the flat clock check applies, so its spread reads about 6% under the flat
   figure, and it sees only the top's own registers, not the partitions'. Its

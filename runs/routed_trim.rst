@@ -171,5 +171,11 @@ database and sign-off's extraction:
        of every level
      - PASS
 
+A ``--release`` run of its own on the same database (``signoff run
+signoff/pds_top_final.toml --release``): **SIGNOFF PASS**, 31 checks
+(``record`` among them, against the figures just recorded). With it every
+configuration of both revisions has passed a ``--release`` run on the
+databases that the README's figures come from.
+
 The final revision's hand-off views were built from this database
 (``make handoff-final``).

@@ -46,7 +46,7 @@ view (10% derate). Sign-off's recorded figures are in `runs/signoff.csv`.
 |---|---|---|
 | `pds_slice` | SIGNOFF PASS, 48.7%; `--release` PASS | SIGNOFF PASS, 53.6%; `--release` PASS |
 | `pds_pathmon` | SIGNOFF PASS, 46.4%; `--release` PASS | SIGNOFF PASS, 45.8%; `--release` PASS |
-| `pds_top` | SIGNOFF PASS (29 checks); `--release` PASS (30 checks) | SIGNOFF PASS (30 checks, `frozen` among them); `--release` run not finished at this commit |
+| `pds_top` | SIGNOFF PASS (29 checks); `--release` PASS (30 checks) | SIGNOFF PASS (30 checks, `frozen` among them); `--release` PASS (31 checks) |
 
 ## Targets and measured results
 
@@ -98,8 +98,11 @@ Closed at this commit (details in `runs/routed_trim.rst`,
 
 Open:
 
-- Release 1.0 is tagged on these builds, not on one uninterrupted
-  `make signoff` from an empty `build/` at the release commit (see Status).
+- Release 1.0 (tag `v1.0`) rests on the builds named under Status, not on one
+  uninterrupted `make signoff` from an empty `build/` at the release commit:
+  that run builds and signs off every level of both revisions one after the
+  other, which takes longer than one working session on this machine, so it
+  has not been made.
 - The final revision's flat clock skew at SS is 99.0 ps, 1 ps under the limit.
 - The final revision's top: the fix stage's router counts 165 markers of its
   own (M2 spacing between the hub's gated clock nets and the rails) that
