@@ -83,6 +83,14 @@ feed-points:
 	openroad -no_init -exit -python scripts/feed_points.py build/pds_top/final.odb --out signoff/feeds \
 		--partition pds_slice=build/pds_slice/final.odb --partition pds_pathmon=build/pds_pathmon/final.odb
 
+# The top's own feed points, where the chip's assumed M8 straps (plan, Power grid: every
+# 10 um per rail) cross its M7 supply pins; the final revision keeps the same pins.
+TOP_M8_STRAPS ?= VDD=2:10 VSS=7:10
+.PHONY: top-feed-points
+top-feed-points:
+	openroad -no_init -exit -python scripts/top_feed_points.py build/pds_top/final.odb \
+		$(addprefix --strap ,$(TOP_M8_STRAPS)) --out signoff/feeds/pds_top.toml
+
 # The whole run of the slice is fed as u_slice0 is placed. The mirrored slices meet
 # the top's straps at other points, so their own drop comes from a run of its own.
 IR_MIRRORED_SLICE := build/signoff/ir-pds_slice-u_slice1

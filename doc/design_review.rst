@@ -74,7 +74,7 @@ covering run has not been made yet say so.
      - With every top strap taken as a feed, neither level measured the lateral drop along M6 and M7.
      - minor
      - Each level is fed where the level above joins it.
-     - IR runs of each level: fed where the top's M7 straps cross their M6 pins (``signoff/feeds``), the slice measured 0.63% and the path monitor 0.73%. The top measured 2.35% (VDD, at the path monitor) against its 1.0% share, still fed over all of its M7 straps, and ``make ir-sum`` adds the levels to 2.99% (``runs/partition_feed_points.rst``). On the top's seventh route, with the partitions fed at their points and the top still fed over all of its M7 straps, not yet at assumed M8 strap points, the sum is at most 1.85% per rail (``make ir-sum``, ``runs/top_port_stages.rst``).
+     - IR runs of each level: fed where the top's M7 straps cross their M6 pins (``signoff/feeds``), the slice measured 0.63% and the path monitor 0.73%. The top measured 2.35% (VDD, at the path monitor) against its 1.0% share, still fed over all of its M7 straps, and ``make ir-sum`` adds the levels to 2.99% (``runs/partition_feed_points.rst``). On the top's seventh route, with the partitions fed at their points and the top still fed over all of its M7 straps, not yet at assumed M8 strap points, the sum is at most 1.85% per rail (``make ir-sum``, ``runs/top_port_stages.rst``). Since ``runs/top_feed_points.rst`` the top is fed where the chip's assumed M8 straps, every 10 um per rail, cross its M7 pins: 0.97% at worst on both revisions' tops, over its share at 20 um (1.35%) and 40 um (2.93%), so the 10 um pitch is a requirement on the chip (``doc/integration.rst``).
    * - R12
      - Partition status could not be read back over the configuration bus.
      - minor

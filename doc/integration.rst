@@ -242,12 +242,16 @@ chip's grid must join every strap. Below M7 the top has M1 and M2 rails and
 M5 and M6 straps, and each partition has its own grid with M6 straps as its
 supply pins, which the top's M7 straps join.
 
-The specification allows 3% of static drop per rail at the workload's power,
-from the M7 straps down. Because the drops of the levels add, we share it as
-2.0% inside each partition and 1.0% in the top. The chip's drop above the
-straps is its own. The top's figure takes every M7 strap as an ideal supply,
-since a feed from the chip's M8 straps at a stated pitch is not modelled
-yet.
+The specification allows 3% of static drop per rail at the workload's power.
+Because the drops of the levels add, it is shared as 2.0% inside each
+partition and 1.0% in the top. Each level is fed where the level above joins
+it: a partition where the top's M7 straps cross its M6 pins, and the top where
+the chip's M8 straps cross its M7 straps. The block assumes the chip's M8
+straps east-west every 10 um per rail (``VDD`` from 2 um and ``VSS`` from
+7 um above the die's south edge, ``signoff/feeds/pds_top.toml``), and **the
+chip must give it straps at least that dense**: fed every 20 um the top's drop
+was 1.35% and every 40 um 2.93%, over its share (``runs/top_feed_points.rst``).
+The chip's drop above the M8 straps is its own.
 
 .. list-table:: Static drop, worst rail
    :header-rows: 1
@@ -258,27 +262,31 @@ yet.
      - Where it comes from
    * - Slice
      - 2.0%
-     - 1.38% (as ``u_slice0`` and as the mirrored ``u_slice1``)
+     - first revision 1.38% (as ``u_slice0`` and as the mirrored ``u_slice1``);
+       final revision 0.72%
      - whole sign-off runs, fed where the top's straps cross its pins
    * - Path monitor
      - 2.0%
-     - 0.73%
+     - 0.73% (both revisions)
      - as above
    * - Top
      - 1.0%
-     - to be measured
-     - the top's sign-off; 0.64% on ``VDD`` and 0.61% on ``VSS`` with the
-       present grid rebuilt on the second route's database (runs record "Top
-       grid: centre straps over the partitions and vias in the channel rows")
+     - first revision 0.969% (``VDD``), 0.960% (``VSS``); final revision
+       0.970% and 0.962%, all at the path monitor
+     - the tops' whole sign-off runs, fed at the M8 crossings
+       (``runs/top_feed_points.rst``)
    * - Sum through the hierarchy
      - 3.0%
-     - to be measured
-     - ``make ir-sum`` after the top's sign-off
+     - first revision 2.09% (VSS at ``u_slice2``), final revision 1.69% (VSS at
+       ``u_pathmon``)
+     - ``make ir-sum`` and the final revision's own checks
 
 Power is taken at TT on the testbench's sustained workload, with 9 mW for each
 256x128 macro and 5 mW for each 256x64 macro as the specification assumes. A
 slice draws 47.2 mW and the path monitor 32.5 mW (estimates, since the macros'
-share is assumed). The whole block's figure at this revision is to be measured.
+share is assumed). The whole block draws 225.2 mW in the first revision and
+226.4 mW in the final one, macros and partitions included (the tops' sign-off
+runs ``routed-trim`` and ``final-routed-trim``; the final slice draws 47.5 mW).
 
 Scan
 ----

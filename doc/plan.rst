@@ -584,8 +584,14 @@ supply pins.
 The static drop limit of 3% per rail is shared as 2.0% inside each partition
 and 1.0% in the top, because the drops add. Each level is measured from the
 points where the level above joins it: a partition from its M6 straps under the
-top's M7 straps, the top from its M7 straps under the chip's M8 straps. Power is
-taken at TT on the workload with 9 mW per 256x128 and 5 mW per 256x64 macro.
+top's M7 straps, the top from its M7 straps under the chip's M8 straps. The
+chip's M8 straps are assumed to run east-west every 10 um per rail, ``VDD`` from
+2 um and ``VSS`` from 7 um above the die's south edge
+(``scripts/top_feed_points.py``, ``make top-feed-points``); the chip must give
+the block straps at least that dense, since the top's drop at 20 um was 1.35%
+and at 40 um 2.93% against its 1.0% share (``runs/top_feed_points.rst``). Power
+is taken at TT on the workload with 9 mW per 256x128 and 5 mW per 256x64
+macro.
 
 Port budgets
 ------------

@@ -71,7 +71,8 @@ record not applicable).
    * - electrical, routing, DRC, LVS
      - pass; no router marker
    * - ir
-     - 0.678% of the top's 1% share
+     - 0.678% of the top's 1% share, fed over its whole M7 pins (0.969% when
+       fed at the chip's assumed M8 straps, ``runs/top_feed_points.rst``)
 
 The own checks on this database and sign-off's extraction:
 
@@ -88,7 +89,8 @@ The own checks on this database and sign-off's extraction:
      - PASS, all six; worst setup +12.2 ps (``func`` at SS, inside
        ``u_slice0``), worst hold +5.9 ps (FF)
    * - IR sum (``make ir-sum``)
-     - PASS, worst 1.847% on VSS at ``u_slice0``
+     - PASS, worst 1.847% on VSS at ``u_slice0`` (2.085% with the top fed at
+       the M8 straps)
    * - Layout figures and scan shift, every level
      - PASS
 
@@ -143,7 +145,8 @@ faults and record not applicable).
    * - coverage, mutants
      - lines 99.6%, branches 99.0%; 28 of 30 mutants, 19 of 20 control
    * - ir
-     - 0.645% of the top's 1% share
+     - 0.645% of the top's 1% share, fed over its whole M7 pins (0.970% when
+       fed at the chip's assumed M8 straps, ``runs/top_feed_points.rst``)
 
 The own checks of the final revision (``make own-checks-final``) on this
 database and sign-off's extraction:
@@ -163,7 +166,8 @@ database and sign-off's extraction:
      - PASS, all six; worst setup +4.9 ps (``func`` at SS), worst hold +5.5 ps
        (FF)
    * - IR sum
-     - PASS, worst 1.339% on VSS at ``u_pathmon``. In the ``own-checks-final``
+     - PASS, worst 1.339% on VSS at ``u_pathmon`` (1.687% with the top fed
+       at the M8 straps). In the ``own-checks-final``
        run it failed because it started before the top's sign-off run had
        written its report; it was run again with the same command once the
        report was there.

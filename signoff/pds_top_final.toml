@@ -1,5 +1,8 @@
 # Top level, final revision: on the final partitions, in the first revision's outline and pins
-include = "signoff/pds_top.limits.toml"
+include = ["signoff/pds_top.limits.toml", "signoff/feeds/pds_top.toml"]
+# The top's drop is measured from where the chip joins it (plan, Power grid): its M7
+# supply pins under the chip's M8 straps, assumed every 10 um per rail;
+# make top-feed-points writes the points from the top's layout.
 design = "build/final/designs/pds_top.json"
 patience = 3
 

@@ -32,7 +32,10 @@ project's own checks pass on both. The figures come from these builds:
   0909634 and tops on that of 30eddbe, which later commits leave unchanged;
 - both tops' fix stage on the routed database, and everything after it
   (GDS, sign-off, own checks, hand-off views): the fix stage of 6055577 (runs
-  `routed-trim` and `final-routed-trim`, `runs/routed_trim.rst`).
+  `routed-trim` and `final-routed-trim`, `runs/routed_trim.rst`);
+- both tops' whole sign-off runs, `--release` runs and `make ir-sum` were
+  made again on those databases once the tops' configurations fed them where
+  the chip's assumed M8 straps cross their M7 pins (`runs/top_feed_points.rst`).
 
 The stages ran as the make targets that `make signoff` calls, level by level,
 with the sign-off runs started as each level was routed; this is not one
@@ -65,7 +68,7 @@ view (10% derate). Sign-off's recorded figures are in `runs/signoff.csv`.
 | Flat clock skew, every corner | at most 100 ps | 92.7 ps at SS, 81.3 ps at TT, 77.1 ps at FF | 99.0 ps at SS, 81.6 ps at TT, 71.3 ps at FF |
 | Slew | at most 0.32 ns | met at every level | met at every level |
 | DRC, LVS, router markers | clean | clean at every level | clean at every level (sign-off's checkers) |
-| Static IR drop | 3% per rail in all (1% top, 2% partition) | worst sum 1.85% on VSS at `u_slice0` (`make ir-sum`); top 0.68% of its 1% share | worst sum 1.34% on VSS at `u_pathmon`; top 0.64% of its 1% share |
+| Static IR drop | 3% per rail in all (1% top, 2% partition) | worst sum 2.09% on VSS at `u_slice2` (`make ir-sum`); top 0.97% of its 1% share, fed at the chip's M8 straps every 10 um | worst sum 1.69% on VSS at `u_pathmon`; top 0.97% of its 1% share, fed likewise |
 | Die area | slice 12,500, path monitor 5,950, top 125,000 um2 | 12,195, 5,919 and 122,067 um2 | same outlines (`frozen`) |
 | Partition utilization, plan's definition | slice 54%, path monitor 52% | 48.7% and 46.4% | 53.6% and 45.8% |
 | SLVT share of cells | at most 32% | slice 9.0%, path monitor 24.0%, top 11.7% | slice 10.7%, path monitor 17.6%, top 13.7% (flow's figures) |
@@ -94,6 +97,9 @@ Closed at this commit (details in `runs/routed_trim.rst`,
 - Hand-off views of both revisions (`make handoff`): GDS, LEF, Liberty at SS,
   TT and FF, netlist, SPEF by corner and SDC by mode of every level, into
   `build/handoff/`.
+- Each level is fed where the level above joins it (review finding R11): the
+  top now where the chip's assumed M8 straps cross its M7 pins
+  (`make top-feed-points`, `runs/top_feed_points.rst`).
 - `signoff/pending` is empty.
 
 Open:
@@ -112,8 +118,11 @@ Open:
   the slice's measured ACK budget (730 ps) and its transmit inputs' hold
   figure are not applied, since the slice as routed misses them by 21 ps and
   3 to 4.5 ps.
-- The top is fed over all of its M7 straps in the IR analysis, not at the
-  chip's assumed M8 strap points that the plan names.
+- The top meets its 1% IR share only if the chip's M8 straps are at most
+  10 um apart a rail: fed there it drops 0.97%, at 20 um 1.35% and at 40 um
+  2.93%, at the path monitor (`runs/top_feed_points.rst`). Its sign-off now
+  feeds it at 10 um, which `doc/integration.rst` states as a requirement on
+  the chip; a stronger top grid over the path monitor would relax it.
 - The upper bitmap macro holds only zeros under the interface's ACK format
   (design review F6); a SACK base offset would make the whole window live,
   which needs the customer's decision.
@@ -163,6 +172,7 @@ Python 3 with pytest, and rumur for `make model`.
 | `make throughput-seeds-final` | the same on the final revision's bench and RTL, whose workload makes one ACK-port event in ten a trimmed NACK |
 | `make signoff` | every level of both revisions from a clean checkout to GDS, its whole sign-off run, then the own checks, first revision first (hours, outside CI) |
 | `make feed-points` | the partitions' feed points from the top's layout into `signoff/feeds/` |
+| `make top-feed-points` | the top's feed points where the chip's assumed M8 straps (every 10 um a rail) cross its M7 pins, into `signoff/feeds/pds_top.toml` |
 | `make ir-mirrored-slice`, `make ir-sum` | the mirrored slices' own drop, and the top's drop at each partition's feed points added to the partition's own, against 3% per rail |
 | `make final-STAGE-LEVEL` | one flow stage of a level's final revision (`final-place-pds_slice`), on `eco/rtl.patch` applied to a copy of `rtl/` |
 | `make full-final-LEVEL`, `make signoff-final` | the whole sign-off run of a level's final revision (`signoff/LEVEL_final.toml`), and every level of it followed by `make own-checks-final` |
