@@ -35,25 +35,70 @@ mutants-ci:
 model:
 	$(MAKE) -C model model
 
-# Sign-off of the whole design from a clean checkout, both revisions: every level of the
-# first revision to GDS and through the whole signoff run, partitions first, then the
-# project's own checks, then the same for the final revision (signoff-final in final.mk). It takes
-# hours and runs outside CI. The flow keeps its pinned thread counts, so that the
-# results repeat those in the README; SIGNOFF_JOBS sets only the checks' parallelism.
-# The partitions are fed at the points that the previous top left in signoff/feeds, so
-# a top that moves them stops the run until the partitions are signed off again.
+# Sign-off of the whole design from a clean checkout, both revisions: every level to GDS
+# and through the whole signoff run, then the project's own checks. It takes hours and
+# runs outside CI. The two revisions run side by side (SIGNOFF_PARALLEL jobs, 3 by
+# default), in the order that their inputs allow: the first revision's partitions, then
+# its top; the final revision's partitions once the first revision's floorplans exist,
+# and its top once the first top is floorplanned; each final level's sign-off once the
+# first revision's level it is frozen against is routed. The flow keeps its pinned
+# thread counts, so that the results repeat those in the README whatever runs beside
+# them; SIGNOFF_JOBS sets only the checks' parallelism.
+# The partitions and the top are fed at the points that the top left in signoff/feeds,
+# so a top that moves them stops the run until the levels are signed off again.
 # A failing own check of the first revision does not stop the final revision's run, but
 # the target fails. After a change that moves the recorded figures, SIGNOFF_ARGS=--record
-# renews runs/signoff.csv.
-.PHONY: signoff handoff
+# renews runs/signoff.csv; SIGNOFF_ARGS="--release --record" applies the release bars too.
+SIGNOFF_PARALLEL ?= 3
+SIGNOFF_STEPS := so-floorplans so-first-flow-pds_slice so-first-flow-pds_pathmon so-first-pds_slice \
+	so-first-pds_pathmon so-first-top-floorplan so-first-pds_top so-feeds so-own-first so-final-prepare \
+	so-final-flow-pds_slice so-final-flow-pds_pathmon so-final-pds_slice so-final-pds_pathmon \
+	so-final-flow-pds_top so-final-pds_top so-own-final
+.PHONY: signoff signoff-steps $(SIGNOFF_STEPS)
 signoff:
-	$(MAKE) full-pds_slice full-pds_pathmon
+	rm -f build/signoff/own-first.failed
+	$(MAKE) -j $(SIGNOFF_PARALLEL) -k signoff-steps
+	@test ! -f build/signoff/own-first.failed || { echo "signoff: an own check of the first revision failed"; exit 1; }
+
+signoff-steps: so-own-first so-own-final
+
+# No two steps below work on the same level's stages at once: a level's sign-off runs on
+# its routed database (signoff-routed-*) while the next level builds on its views.
+so-floorplans:
+	$(MAKE) floorplan-pds_slice floorplan-pds_pathmon synth-pds_top
+so-first-flow-pds_slice so-first-flow-pds_pathmon: so-first-flow-%: so-floorplans
+	$(MAKE) gds-$* abstract-$*
+so-first-pds_slice so-first-pds_pathmon: so-first-%: so-first-flow-%
+	$(MAKE) signoff-routed-$*
+so-first-top-floorplan: so-first-flow-pds_slice so-first-flow-pds_pathmon
+	$(MAKE) floorplan-pds_top
+so-first-pds_top: so-first-top-floorplan
 	$(MAKE) full-pds_top
-	$(MAKE) feed-points
+so-feeds: so-first-pds_top so-first-pds_slice so-first-pds_pathmon
+	$(MAKE) feed-points top-feed-points
 	@test -z "$$(git status --porcelain signoff/feeds)" || \
-	  { echo "signoff/feeds changed with the top: commit it and run the partitions' sign-off again"; exit 1; }
-	status=0; $(MAKE) -k own-checks scan-shift || status=1; \
-	  $(MAKE) signoff-final || status=1; exit $$status
+	  { echo "signoff/feeds changed with the top: commit it and run the levels' sign-off again"; exit 1; }
+# A failing own check lets the others run, and the final revision's own checks after
+# them; the mark fails the target at the end.
+so-own-first: so-feeds
+	$(MAKE) -k own-checks scan-shift xprop || { mkdir -p build/signoff; touch build/signoff/own-first.failed; }
+so-final-prepare: so-floorplans
+	$(MAKE) $(FINAL)/rtl/.patched $(FINAL)/tb/.patched $(FINAL_WORK)/.linked \
+		$(foreach part,$(PARTITIONS),$(FINAL_SDC)/$(part)_func.sdc) $(foreach level,$(LEVELS),$(FINAL)/designs/$(level).json)
+# The final top's synthesis goes with the shorter partition.
+FINAL_FLOW_EXTRA_pds_pathmon := final-synth-pds_top
+so-final-flow-pds_slice so-final-flow-pds_pathmon: so-final-flow-%: so-final-prepare
+	$(MAKE) final-gds-$* final-abstract-$* $(FINAL_FLOW_EXTRA_$*)
+# a final level is frozen against the first revision's routed level
+so-final-pds_slice so-final-pds_pathmon: so-final-%: so-final-flow-% so-first-flow-%
+	$(MAKE) signoff-routed-final-$*
+so-final-flow-pds_top: so-final-flow-pds_slice so-final-flow-pds_pathmon so-first-top-floorplan
+	$(MAKE) final-gds-pds_top
+so-final-pds_top: so-final-flow-pds_top so-first-pds_top
+	$(MAKE) signoff-routed-final-pds_top
+# after the first revision's own checks, which share the first revision's build folder
+so-own-final: so-final-pds_top so-final-pds_slice so-final-pds_pathmon so-own-first
+	$(MAKE) -k own-checks-final
 
 # Hand-off views of both revisions into build/handoff/REVISION/LEVEL: GDS, LEF, Liberty at
 # SS, TT and FF, netlist, SPEF by corner and SDC by mode, each file's source listed in

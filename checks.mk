@@ -136,7 +136,10 @@ $(foreach level,pds_slice pds_pathmon pds_top,$(eval $(call compare_macros_rule,
 # folder on its routed levels and sign-off runs. Only the mirrored slices' drop is run
 # from here, since sign-off runs from the checkout.
 IR_MIRRORED_SLICE_FINAL := build/signoff/ir-final-pds_slice-u_slice1
-.PHONY: own-checks-final ir-mirrored-slice-final xprop-final
+.PHONY: own-checks-final ir-mirrored-slice-final xprop xprop-final
+# four-state reset on the first revision's RTL (tests/test_xprop.py runs it in CI too)
+xprop:
+	$(OWN_PYTHON) scripts/xprop.py
 # four-state reset on the final revision's patched RTL
 xprop-final: build/final/designs/pds_top.json
 	$(OWN_PYTHON) scripts/xprop.py --design $<

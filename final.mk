@@ -81,9 +81,11 @@ final-%: $(FINAL)/rtl/.patched $(FINAL_WORK)/.linked $(foreach part,$(PARTITIONS
 # folder's build/signoff.
 FINAL_SIGNOFF := $(FINAL_WORK)/build/signoff
 
-.PHONY: signoff-final $(addprefix full-final-,$(LEVELS))
+.PHONY: signoff-final $(addprefix full-final-,$(LEVELS)) $(addprefix signoff-routed-final-,$(LEVELS))
 define final_signoff_rule
 full-final-$(1): final-gds-$(1) $(FINAL)/designs/$(1).json
+	signoff run signoff/$(1)_final.toml -j $$(SIGNOFF_JOBS) $$(SIGNOFF_ARGS) --out $(FINAL_SIGNOFF)/full-$(1)
+signoff-routed-final-$(1): $(FINAL)/designs/$(1).json
 	signoff run signoff/$(1)_final.toml -j $$(SIGNOFF_JOBS) $$(SIGNOFF_ARGS) --out $(FINAL_SIGNOFF)/full-$(1)
 endef
 $(foreach level,$(LEVELS),$(eval $(call final_signoff_rule,$(level))))

@@ -209,6 +209,11 @@ check-final-$(1): build/$(1)/final.odb
 full-$(1): build/$(1)/final.gds
 	signoff run signoff/$(1).toml -j $$(SIGNOFF_JOBS) $$(SIGNOFF_ARGS) --out build/signoff/full-$(1)
 
+# the same run on a level already routed, without looking at its stages (make signoff's
+# steps use it while another make works on the level's stages)
+signoff-routed-$(1):
+	signoff run signoff/$(1).toml -j $$(SIGNOFF_JOBS) $$(SIGNOFF_ARGS) --out build/signoff/full-$(1)
+
 route-picture-$(1): build/$(1)/final.odb
 	QT_QPA_PLATFORM=offscreen PICTURE_DB=$$< PICTURE_PNG=build/$(1)/route.png $$(OPENROAD) flow/picture.tcl
 	convert build/$(1)/route.png -colors 16 PNG8:runs/$(1)_route.png
