@@ -40,8 +40,8 @@ model:
 # runs outside CI. The two revisions run side by side (SIGNOFF_PARALLEL jobs, 3 by
 # default), in the order that their inputs allow: the first revision's partitions, then
 # its top; the final revision's partitions once the first revision's floorplans exist,
-# and its top once the first top is floorplanned; each final level's sign-off once the
-# first revision's level it is frozen against is routed. The flow keeps its pinned
+# and its top once the first top is floorplanned; each level's sign-off once it is routed
+# and, in the final revision, once the first revision's level it is frozen against is. The flow keeps its pinned
 # thread counts, so that the results repeat those in the README whatever runs beside
 # them; SIGNOFF_JOBS sets only the checks' parallelism.
 # The partitions and the top are fed at the points that the top left in signoff/feeds,
@@ -51,7 +51,7 @@ model:
 # renews runs/signoff.csv; SIGNOFF_ARGS="--release --record" applies the release bars too.
 SIGNOFF_PARALLEL ?= 3
 SIGNOFF_STEPS := so-floorplans so-first-flow-pds_slice so-first-flow-pds_pathmon so-first-pds_slice \
-	so-first-pds_pathmon so-first-top-floorplan so-first-pds_top so-feeds so-own-first so-final-prepare \
+	so-first-pds_pathmon so-first-top-floorplan so-first-flow-pds_top so-first-pds_top so-feeds so-own-first so-final-prepare \
 	so-final-flow-pds_slice so-final-flow-pds_pathmon so-final-pds_slice so-final-pds_pathmon \
 	so-final-flow-pds_top so-final-pds_top so-own-final
 .PHONY: signoff signoff-steps $(SIGNOFF_STEPS)
@@ -72,8 +72,10 @@ so-first-pds_slice so-first-pds_pathmon: so-first-%: so-first-flow-%
 	$(MAKE) signoff-routed-$*
 so-first-top-floorplan: so-first-flow-pds_slice so-first-flow-pds_pathmon
 	$(MAKE) floorplan-pds_top
-so-first-pds_top: so-first-top-floorplan
-	$(MAKE) full-pds_top
+so-first-flow-pds_top: so-first-top-floorplan
+	$(MAKE) gds-pds_top
+so-first-pds_top: so-first-flow-pds_top
+	$(MAKE) signoff-routed-pds_top
 so-feeds: so-first-pds_top so-first-pds_slice so-first-pds_pathmon
 	$(MAKE) feed-points top-feed-points
 	@test -z "$$(git status --porcelain signoff/feeds)" || \
@@ -85,16 +87,20 @@ so-own-first: so-feeds
 so-final-prepare: so-floorplans
 	$(MAKE) $(FINAL)/rtl/.patched $(FINAL)/tb/.patched $(FINAL_WORK)/.linked \
 		$(foreach part,$(PARTITIONS),$(FINAL_SDC)/$(part)_func.sdc) $(foreach level,$(LEVELS),$(FINAL)/designs/$(level).json)
+# One final-* goal a make: each starts a make of its own in the final revision's folder,
+# so that two goals of one level given together would build its stages twice at once.
 # The final top's synthesis goes with the shorter partition.
 FINAL_FLOW_EXTRA_pds_pathmon := final-synth-pds_top
 so-final-flow-pds_slice so-final-flow-pds_pathmon: so-final-flow-%: so-final-prepare
-	$(MAKE) final-gds-$* final-abstract-$* $(FINAL_FLOW_EXTRA_$*)
+	$(MAKE) final-gds-$*
+	$(MAKE) final-abstract-$*
+	$(if $(FINAL_FLOW_EXTRA_$*),$(MAKE) $(FINAL_FLOW_EXTRA_$*))
 # a final level is frozen against the first revision's routed level
 so-final-pds_slice so-final-pds_pathmon: so-final-%: so-final-flow-% so-first-flow-%
 	$(MAKE) signoff-routed-final-$*
 so-final-flow-pds_top: so-final-flow-pds_slice so-final-flow-pds_pathmon so-first-top-floorplan
 	$(MAKE) final-gds-pds_top
-so-final-pds_top: so-final-flow-pds_top so-first-pds_top
+so-final-pds_top: so-final-flow-pds_top so-first-flow-pds_top
 	$(MAKE) signoff-routed-final-pds_top
 # after the first revision's own checks, which share the first revision's build folder
 so-own-final: so-final-pds_top so-final-pds_slice so-final-pds_pathmon so-own-first
