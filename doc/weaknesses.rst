@@ -84,7 +84,17 @@ what is closed and open; this page keeps the longer notes.
   the tree's non-default rule (``CTS_NDR_*``, double spacing), so the likely
   cause is that rule's spacing, which the kit's rules don't ask for; this was
   read from the marker report and the database, not confirmed marker by
-  marker.
+  marker. A script that measured each marker of that report against the
+  database's shapes gave: 163 metal spacing markers and 2 shorts; 141 of the
+  spacing markers on M2, with gaps of 18 or 27 nm between the two shapes, where
+  the kit's M2 spacing is 18 nm and the tree's rule asks double, each with a
+  clock net of that rule among its two nets; 13 on M1; 1 on M3 not measured.
+  The two shorts, on M2 near (205.3, 134.0) um, name two signal nets each
+  (``net5565`` with a slew buffer's net, and ``_03008_`` with ``net5544``), but
+  the written DEF has no shape of ``net5565`` inside the marker's box (its M2
+  ends at x 204.597 um and starts again at 205.569 um), so they were read as
+  markers of an intermediate state of the route that the last iteration
+  removed, not as shorts of the written layout. The script was not kept.
 - The fix stage's leaf trim reads the top's own registers without the derates
   that the flat clock check applies, so its spread reads about 6% under the flat
   figure, and it sees only the top's own registers, not the partitions'. Its

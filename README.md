@@ -39,8 +39,10 @@ project's own checks pass on both. The figures come from these builds:
 
 The stages ran as the make targets that `make signoff` calls, level by level,
 with the sign-off runs started as each level was routed; this is not one
-uninterrupted `make signoff` from an empty `build/` at one commit, which takes
-longer than one working session here. Placement and tree ran on 4 threads,
+uninterrupted `make signoff` from an empty `build/` at one commit. Since
+b4ecd58 `make signoff` runs both revisions side by side (three steps at once),
+which brings a clean run to an estimated six hours; no such run has finished
+at this commit, so none of the figures below come from one. Placement and tree ran on 4 threads,
 the slice's route and ECO on 8, the top's route, ECO and fix on 12. Figures
 that rest on the fakeram macros are estimates, since those have only a typical
 view (10% derate). Sign-off's recorded figures are in `runs/signoff.csv`.
@@ -105,10 +107,9 @@ Closed at this commit (details in `runs/routed_trim.rst`,
 Open:
 
 - Release 1.0 (tag `v1.0`) rests on the builds named under Status, not on one
-  uninterrupted `make signoff` from an empty `build/` at the release commit:
-  that run builds and signs off every level of both revisions one after the
-  other, which takes longer than one working session on this machine, so it
-  has not been made.
+  uninterrupted `make signoff` from an empty `build/` at the release commit.
+  That run now builds both revisions side by side (since b4ecd58), but no
+  such run has finished yet.
 - The final revision's flat clock skew at SS is 99.0 ps, 1 ps under the limit.
 - The final revision's top: the fix stage's router counts 165 markers of its
   own (M2 spacing between the hub's gated clock nets and the rails) that
@@ -170,7 +171,7 @@ Python 3 with pytest, and rumur for `make model`.
 | `make flat-timing`, `make flat-clock`, `make layout-figures-LEVEL` | the own checks on the routed levels and sign-off's parasitics |
 | `make throughput-seeds` | the bench's workload at seeds 1 to 20 against 1,600 events per kcycle in all and 400 per slice (outside CI); `PROBE=1` adds each slice's lost slots |
 | `make throughput-seeds-final` | the same on the final revision's bench and RTL, whose workload makes one ACK-port event in ten a trimmed NACK |
-| `make signoff` | every level of both revisions from a clean checkout to GDS, its whole sign-off run, then the own checks, first revision first (hours, outside CI) |
+| `make signoff` | every level of both revisions from a clean checkout to GDS, its whole sign-off run, then the own checks; the two revisions side by side, `SIGNOFF_PARALLEL` steps at once (3), each step in the order its inputs allow (about six hours, outside CI) |
 | `make feed-points` | the partitions' feed points from the top's layout into `signoff/feeds/` |
 | `make top-feed-points` | the top's feed points where the chip's assumed M8 straps (every 10 um a rail) cross its M7 pins, into `signoff/feeds/pds_top.toml` |
 | `make ir-mirrored-slice`, `make ir-sum` | the mirrored slices' own drop, and the top's drop at each partition's feed points added to the partition's own, against 3% per rail |
