@@ -48,7 +48,9 @@ model:
 # so a top that moves them stops the run until the levels are signed off again.
 # A failing own check of the first revision does not stop the final revision's run, but
 # the target fails. After a change that moves the recorded figures, SIGNOFF_ARGS=--record
-# renews runs/signoff.csv; SIGNOFF_ARGS="--release --record" applies the release bars too.
+# renews runs/signoff.csv; SIGNOFF_ARGS=--release applies the release bars and compares
+# the figures with that record, so it comes in a run after it: signoff refuses the two
+# flags in one run (SIGNOFF ERROR).
 SIGNOFF_PARALLEL ?= 3
 SIGNOFF_STEPS := so-floorplans so-first-flow-pds_slice so-first-flow-pds_pathmon so-first-pds_slice \
 	so-first-pds_pathmon so-first-top-floorplan so-first-flow-pds_top so-first-pds_top so-feeds so-own-first so-final-prepare \
