@@ -1,0 +1,104 @@
+Clean sign-off build at one commit
+==================================
+
+Runs ``clean-signoff`` (first revision) and ``final-clean-signoff`` (final
+revision), at commit b4ecd58. A fresh clone with an empty ``build/`` ran
+``make signoff SIGNOFF_ARGS="--release --record"``, which builds both revisions
+side by side (three steps at once) in the order of ``Makefile``. Placement and
+tree ran on 4 threads, the slice's route and ECO on 8, the top's route, ECO and
+fix on 12, as ``flow.mk`` pins them. Figures are at SS unless named otherwise.
+
+What ran, and what did not
+--------------------------
+
+- Every flow stage of every level of the first revision, and of both final
+  partitions, ran from the empty ``build/`` inside that one ``make signoff``.
+- Its sign-off steps stopped at once with ``SIGNOFF ERROR: CI and releases
+  compare figures with the record; write it in a run of your own``: signoff
+  refuses ``--release`` and ``--record`` in one run, which the ``Makefile``'s
+  comment had given as a valid setting (corrected in a45011d). With ``-k`` the
+  flow steps went on; the steps that depend on a sign-off step (the feed
+  points and the own checks) did not run.
+- The whole sign-off runs were then made on that build, in the same clone and
+  at the same commit, with the make targets that the sign-off steps call
+  (``make signoff-routed-LEVEL`` and ``make signoff-routed-final-LEVEL``,
+  ``SIGNOFF_ARGS=--record``), one at a time as each level was routed, and a
+  ``--release`` run of each configuration after its ``--record`` run, into a
+  folder of its own. The own checks ran with their make targets on the same
+  build.
+- So this is one clean build from an empty ``build/`` at one commit, but not
+  one uninterrupted ``make signoff``: the sign-off runs were started by hand
+  on it.
+
+Stage figures are in ``runs/runs.csv`` (``scripts/run_rows.py``), sign-off's
+in ``runs/signoff.csv``.
+
+Partitions
+----------
+
+Every stage figure of the first revision's slice and path monitor and of the
+final path monitor equals that of runs ``clean-rebuild`` and
+``final-clean-rebuild`` (``runs/clean_rebuild.rst``) to the last digit, and
+their ``--record`` runs wrote ``runs/signoff.csv`` back unchanged: the flow and
+sign-off repeat at the pinned thread counts on a new machine.
+
+The final slice repeats through its global route. Its ECO's first pass then
+found no access point at one scan input (``u_pending.pending[146]``), routed
+that cell's nets again and ended at 842 router markers, unchanged over its
+last eleven iterations: shorts and spacing on M2 between the rails and the
+gated clocks' root nets (``clknet_0_...entry_clk``), which carry the tree's
+double-spacing rule. The ECO's second pass, a full route, ended at none. The
+result differs a little from run ``final-clean-rebuild``: 25,037 cells against
+25,036, 3,601.1 against 3,600.8 um2 of cells, setup +0.004 against +0.002 ns at
+sign-off. The earlier build's first-pass marker count was not recorded, so
+where the two builds part was not found; the ECO's retry on a pin without
+access point is the only step of that stage whose course depends on what the
+router met.
+
+.. list-table:: whole sign-off runs of the partitions
+   :header-rows: 1
+
+   * - Configuration
+     - ``--record`` run
+     - ``--release`` run
+   * - ``pds_slice``
+     - SIGNOFF PASS (28 checks), setup +0.009 ns, hold +0.011 ns, IR 1.376%
+     - SIGNOFF PASS (29 checks, ``record`` among them)
+   * - ``pds_pathmon``
+     - SIGNOFF PASS (28 checks), setup +0.084 ns, hold +0.003 ns, IR 0.726%
+     - SIGNOFF PASS (29 checks, ``record`` among them)
+   * - ``pds_slice_final``
+     - SIGNOFF PASS (29 checks, ``frozen`` among them), setup +0.004 ns, hold
+       +0.006 ns, IR 0.666%
+     - not finished when the session ended
+   * - ``pds_pathmon_final``
+     - SIGNOFF PASS (29 checks, ``frozen`` among them), setup +0.037 ns, hold
+       +0.013 ns, IR 0.726%
+     - SIGNOFF PASS (30 checks, ``record`` among them)
+
+Own checks that need only the routed partitions or the RTL, on this build:
+four-state reset of both revisions (``make xprop``, ``make xprop-final``),
+scan shift and layout figures of both first-revision partitions, and the
+mirrored slices' own drop (``make ir-mirrored-slice``): PASS. The final
+partitions' macros against the first revision's (``make
+compare-macros-pds_slice``, ``make compare-macros-pds_pathmon``): PASS, 4
+macros each.
+
+The tops
+--------
+
+Both tops were still in their flow when the working session ended, so neither
+was signed off on this build:
+
+- The first revision's top repeated run ``clean-rebuild`` to the last digit
+  through its detailed route (placement, tree, global route and its repair,
+  route: setup -0.042 ns, hold +0.006 ns in the flow's view, 17,841 cells, no
+  router marker) and was in the first pass of its ECO (152 nets routed again,
+  one marker left at the router's second iteration).
+- The final revision's top had been placed on the final partitions' views and
+  was in its clock tree stage.
+
+Not run on this build: the tops' sign-off, the feed points, flat timing, flat
+clock, the IR sum, the top's layout figures and scan shift, the top's
+macro comparison and the hand-off views. The README's figures for these
+stay those of the earlier builds that it names.

@@ -39,18 +39,34 @@ project's own checks pass on both. The figures come from these builds:
 
 The stages ran as the make targets that `make signoff` calls, level by level,
 with the sign-off runs started as each level was routed; this is not one
-uninterrupted `make signoff` from an empty `build/` at one commit. Since
-b4ecd58 `make signoff` runs both revisions side by side (three steps at once),
-which brings a clean run to an estimated six hours; no such run has finished
-at this commit, so none of the figures below come from one. Placement and tree ran on 4 threads,
-the slice's route and ECO on 8, the top's route, ECO and fix on 12. Figures
+uninterrupted `make signoff` from an empty `build/` at one commit.
+
+A clean build from an empty `build/` at b4ecd58 (runs `clean-signoff` and
+`final-clean-signoff`, `runs/clean_signoff.rst`) was started with
+`make signoff` in a fresh clone and did not finish in its working session. Its
+sign-off steps stopped with SIGNOFF ERROR, since the run was given `--release`
+and `--record` together, which signoff refuses; the flow stages went on, and
+the whole sign-off runs were made on that build with the same make targets.
+On it: the first revision's slice and path monitor and the final path monitor
+repeated the earlier builds' stage and sign-off figures to the last digit; all
+four partitions of both revisions gave SIGNOFF PASS in a whole `--record` run
+and a `--release` run; the final slice differs a little (setup +0.004 ns at
+sign-off, was +0.002 ns; 25,037 cells, was 25,036), and its figures below are
+this build's. Both tops were still in their flow (the first top had repeated
+the earlier build through its detailed route) when the session ended, so the
+tops' figures, the flat checks and the IR sum below come from the earlier
+builds, the final revision's on the earlier final slice.
+Later commits change no input of the flow or of sign-off.
+
+Placement and tree ran on 4 threads, the slice's route and ECO on 8, the
+top's route, ECO and fix on 12. Figures
 that rest on the fakeram macros are estimates, since those have only a typical
 view (10% derate). Sign-off's recorded figures are in `runs/signoff.csv`.
 
 | Level | First revision | Final revision (trimmed-NACK drop) |
 |---|---|---|
-| `pds_slice` | SIGNOFF PASS, 48.7%; `--release` PASS | SIGNOFF PASS, 53.6%; `--release` PASS |
-| `pds_pathmon` | SIGNOFF PASS, 46.4%; `--release` PASS | SIGNOFF PASS, 45.8%; `--release` PASS |
+| `pds_slice` | SIGNOFF PASS, 48.7%; `--release` PASS (both builds) | SIGNOFF PASS, 53.6%; `--release` PASS (both builds) |
+| `pds_pathmon` | SIGNOFF PASS, 46.4%; `--release` PASS (both builds) | SIGNOFF PASS, 45.8%; `--release` PASS (both builds) |
 | `pds_top` | SIGNOFF PASS (29 checks); `--release` PASS (30 checks) | SIGNOFF PASS (30 checks, `frozen` among them); `--release` PASS (31 checks) |
 
 ## Targets and measured results
@@ -62,8 +78,8 @@ view (10% derate). Sign-off's recorded figures are in `runs/signoff.csv`.
 | NACK to retransmit request | at most 9 cycles | 8 | 9 (NACK and trimmed NACK) |
 | RTL coverage | at least 90% of lines and branches | slice 100% and 99.2%, path monitor 100% and 98.5%, top 99.6% and 98.7% | top 99.6% and 99.0%; slice and path monitor met (their sign-off runs) |
 | Mutants caught (all, control) | 26 of 30, 14 of 20 | slice 26 and 20, path monitor 29 and 19, top 29 and 19 | top 28 and 19; slice and path monitor met |
-| Setup at SS, signed off | at least 0 | slice +0.009 ns, path monitor +0.084 ns, top +0.026 ns | slice +0.002 ns, path monitor +0.037 ns, top +0.062 ns |
-| Hold, every corner, signed off | at least 0 | slice +0.011 ns, path monitor +0.003 ns, top +0.006 ns | slice +0.005 ns, path monitor +0.013 ns, top +0.006 ns |
+| Setup at SS, signed off | at least 0 | slice +0.009 ns, path monitor +0.084 ns, top +0.026 ns | slice +0.004 ns (+0.002 ns in the build the top was made on), path monitor +0.037 ns, top +0.062 ns |
+| Hold, every corner, signed off | at least 0 | slice +0.011 ns, path monitor +0.003 ns, top +0.006 ns | slice +0.006 ns (+0.005 ns in the build the top was made on), path monitor +0.013 ns, top +0.006 ns |
 | Port register skew at the top | at most 58.8 ps (5% of the period) | 30.6 ps | 28.6 ps |
 | Flat setup and hold through the hierarchy | at least 0 | met in `func` and `shift` at SS, TT and FF (worst +12.2 ps setup, +5.9 ps hold) | met likewise (worst +4.9 ps setup, +5.5 ps hold) |
 | Flat `core_clk` insertion, SS | at most 590 ps | 572.6 ps | 563.0 ps |
@@ -103,13 +119,22 @@ Closed at this commit (details in `runs/routed_trim.rst`,
   top now where the chip's assumed M8 straps cross its M7 pins
   (`make top-feed-points`, `runs/top_feed_points.rst`).
 - `signoff/pending` is empty.
+- A clean build from an empty `build/` on a new machine (run `clean-signoff`,
+  `runs/clean_signoff.rst`) repeated the first revision's partitions and the
+  first top through its detailed route to the last digit, and signed off all
+  four partitions again, each in a `--record` and a `--release` run.
 
 Open:
 
 - Release 1.0 (tag `v1.0`) rests on the builds named under Status, not on one
   uninterrupted `make signoff` from an empty `build/` at the release commit.
-  That run now builds both revisions side by side (since b4ecd58), but no
-  such run has finished yet.
+  The clean build at b4ecd58 (`runs/clean_signoff.rst`) signed off all four
+  partitions but did not reach the tops' sign-off in its session, and its
+  sign-off steps had to be started by hand after `--release` and `--record`
+  given together stopped them; a run with plain `make signoff` (then a
+  `--record` and a `--release` run of each level) is still to be made. It
+  needs about seven hours with both tops' flows, longer than what is left of a
+  working session once the machine has been replaced.
 - The final revision's flat clock skew at SS is 99.0 ps, 1 ps under the limit.
 - The final revision's top: the fix stage's router counts 165 markers of its
   own (M2 spacing between the hub's gated clock nets and the rails) that
@@ -171,7 +196,8 @@ Python 3 with pytest, and rumur for `make model`.
 | `make flat-timing`, `make flat-clock`, `make layout-figures-LEVEL` | the own checks on the routed levels and sign-off's parasitics |
 | `make throughput-seeds` | the bench's workload at seeds 1 to 20 against 1,600 events per kcycle in all and 400 per slice (outside CI); `PROBE=1` adds each slice's lost slots |
 | `make throughput-seeds-final` | the same on the final revision's bench and RTL, whose workload makes one ACK-port event in ten a trimmed NACK |
-| `make signoff` | every level of both revisions from a clean checkout to GDS, its whole sign-off run, then the own checks; the two revisions side by side, `SIGNOFF_PARALLEL` steps at once (3), each step in the order its inputs allow (about six hours, outside CI) |
+| `make signoff` | every level of both revisions from a clean checkout to GDS, its whole sign-off run, then the own checks; the two revisions side by side, `SIGNOFF_PARALLEL` steps at once (3), each step in the order its inputs allow (about seven hours, outside CI) |
+| `scripts/run_rows.py BUILD LEVEL RUN COMMIT` | the rows of `runs/runs.csv` for one level of a build, from its stage figures and DRC reports |
 | `make feed-points` | the partitions' feed points from the top's layout into `signoff/feeds/` |
 | `make top-feed-points` | the top's feed points where the chip's assumed M8 straps (every 10 um a rail) cross its M7 pins, into `signoff/feeds/pds_top.toml` |
 | `make ir-mirrored-slice`, `make ir-sum` | the mirrored slices' own drop, and the top's drop at each partition's feed points added to the partition's own, against 3% per rail |
