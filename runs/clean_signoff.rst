@@ -70,7 +70,7 @@ router met.
    * - ``pds_slice_final``
      - SIGNOFF PASS (29 checks, ``frozen`` among them), setup +0.004 ns, hold
        +0.006 ns, IR 0.666%
-     - not finished when the session ended
+     - SIGNOFF PASS (30 checks, ``record`` among them)
    * - ``pds_pathmon_final``
      - SIGNOFF PASS (29 checks, ``frozen`` among them), setup +0.037 ns, hold
        +0.013 ns, IR 0.726%
@@ -79,7 +79,8 @@ router met.
 Own checks that need only the routed partitions or the RTL, on this build:
 four-state reset of both revisions (``make xprop``, ``make xprop-final``),
 scan shift and layout figures of both first-revision partitions, and the
-mirrored slices' own drop (``make ir-mirrored-slice``): PASS. The final
+mirrored slices' own drop in both revisions (``make ir-mirrored-slice``,
+``make ir-mirrored-slice-final``): PASS. The final
 partitions' macros against the first revision's (``make
 compare-macros-pds_slice``, ``make compare-macros-pds_pathmon``): PASS, 4
 macros each.
