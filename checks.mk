@@ -105,8 +105,11 @@ IR_SUM_RUNS ?= u_slice0=build/signoff/full-pds_slice u_slice2=build/signoff/full
 ir-sum:
 	$(OWN_PYTHON) scripts/ir_sum.py --top $(IR_SUM_TOP) $(addprefix --partition ,$(IR_SUM_RUNS)) --max-pct $(IR_MAX_PCT)
 
+# The IR sum reads the mirrored slice's run, which that run empties first, so it runs
+# after it; make signoff calls this target as a sub-make that shares its job slots.
 own-checks: flat-timing flat-clock layout-figures-pds_slice layout-figures-pds_pathmon layout-figures-pds_top \
-	ir-mirrored-slice ir-sum
+	ir-mirrored-slice
+	$(MAKE) ir-sum
 
 # The bench's sustained workload at seeds 1 to THROUGHPUT_SEEDS. CI runs seed 1
 # alone, through sign-off. PROBE=1 binds the slot and queue counters in.

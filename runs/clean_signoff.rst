@@ -26,9 +26,16 @@ What ran, and what did not
   ``--release`` run of each configuration after its ``--record`` run, into a
   folder of its own. The own checks ran with their make targets on the same
   build.
+- - The build ran over two working sessions. The first ended with the first
+  top in its ECO and the final top in its route; the build folder was kept,
+  and in the second session ``make gds-pds_top`` and ``make
+  final-gds-pds_top`` went on from it at the same commit. Every stage whose
+  inputs' content was unchanged was kept, as ``flow.mk`` keeps stages by
+  content hash; the stages that the session's end had stopped (the first
+  top's ECO, the final top's route) ran again from their start.
 - So this is one clean build from an empty ``build/`` at one commit, but not
   one uninterrupted ``make signoff``: the sign-off runs were started by hand
-  on it.
+  on it, and it spans two sessions.
 
 Stage figures are in ``runs/runs.csv`` (``scripts/run_rows.py``), sign-off's
 in ``runs/signoff.csv``.
@@ -88,18 +95,41 @@ macros each.
 The tops
 --------
 
-Both tops were still in their flow when the working session ended, so neither
-was signed off on this build:
+Both tops' flows ran to GDS in the second session (the first top's ECO, fix
+stage and GDS; the final top's route, ECO and fix stage).
 
-- The first revision's top repeated run ``clean-rebuild`` to the last digit
-  through its detailed route (placement, tree, global route and its repair,
-  route: setup -0.042 ns, hold +0.006 ns in the flow's view, 17,841 cells, no
-  router marker) and was in the first pass of its ECO (152 nets routed again,
-  one marker left at the router's second iteration).
-- The final revision's top had been placed on the final partitions' views and
-  was in its clock tree stage.
+First revision's top:
 
-Not run on this build: the tops' sign-off, the feed points, flat timing, flat
-clock, the IR sum, the top's layout figures and scan shift, the top's
-macro comparison and the hand-off views. The README's figures for these
-stay those of the earlier builds that it names.
+- Every stage figure equals run ``clean-rebuild`` through the ECO and run
+  ``routed-trim`` for the fix stage, to the last digit (``runs/runs.csv``:
+  ECO setup +0.064 ns, one router marker, which the fix stage cleared; after
+  the fix stage +0.050 ns, hold +0.005 ns, 18,162 cells).
+- Whole sign-off run (``make signoff-routed-pds_top SIGNOFF_ARGS=--record``):
+  SIGNOFF PASS, 29 checks; it wrote ``runs/signoff.csv``'s top rows back
+  unchanged.
+- ``make feed-points top-feed-points`` wrote ``signoff/feeds/`` back
+  unchanged (``git status`` clean), so the levels' sign-off stands.
+- Own checks: flat timing in ``func`` and ``shift`` at SS, TT and FF, flat
+  clock (skew 92.71 ps at SS, 81.31 at TT, 77.11 at FF; insertion 572.64 ps
+  at SS), the layout figures of all three levels, the mirrored slice's own
+  drop, the IR sum (worst 2.085% on VSS at ``u_slice2``), scan shift of the
+  top (24 chains) and four-state reset: PASS, each the same figure as the
+  earlier builds.
+- The first run of these checks (``make -k -j3 own-checks scan-shift
+  xprop``) ended with ``own-checks`` not remade because of an error, whose
+  message the kept log had cut. Each of its checks was then run again on
+  its own and passed. The likely cause is an ordering fault in
+  ``checks.mk``: ``own-checks`` listed ``ir-mirrored-slice`` and ``ir-sum``
+  side by side, so with parallel jobs the IR sum could read the mirrored
+  slice's run while that run was emptying its folder; ``make signoff`` calls
+  the target as a sub-make that shares its job slots, so it was exposed
+  there too. A later commit runs the IR sum after the mirrored slice's run.
+
+The final revision's top was built on this build's final slice, so its
+figures differ from run ``final-clean-rebuild``: after the ECO setup
++0.063 ns, hold +0.006 ns, 17,741 cells and no router marker (the earlier
+build: 17,930 cells). Its fix stage, whose router again found a hub queue
+register's scan input without an access point (twice, at
+``u_ack_hub.g_slice[2].u_queue``), was still routing when this record was
+written; its sign-off, the final revision's own checks and the hand-off
+views are not yet run on this build.

@@ -43,20 +43,30 @@ uninterrupted `make signoff` from an empty `build/` at one commit.
 
 A clean build from an empty `build/` at b4ecd58 (runs `clean-signoff` and
 `final-clean-signoff`, `runs/clean_signoff.rst`) was started with
-`make signoff` in a fresh clone and did not finish in its working session. Its
-sign-off steps stopped with SIGNOFF ERROR, since the run was given `--release`
-and `--record` together, which signoff refuses; the flow stages went on, and
-the whole sign-off runs were made on that build with the same make targets.
-On it: the first revision's slice and path monitor and the final path monitor
-repeated the earlier builds' stage and sign-off figures to the last digit; all
-four partitions of both revisions gave SIGNOFF PASS in a whole `--record` run
-and a `--release` run; the final slice differs a little (setup +0.004 ns at
-sign-off, was +0.002 ns; 25,037 cells, was 25,036), and its figures below are
-this build's. Both tops were still in their flow (the first top had repeated
-the earlier build through its detailed route) when the session ended, so the
-tops' figures, the flat checks and the IR sum below come from the earlier
-builds, the final revision's on the earlier final slice.
-Later commits change no input of the flow or of sign-off.
+`make signoff` in a fresh clone. Its sign-off steps stopped with SIGNOFF ERROR,
+since the run was given `--release` and `--record` together, which signoff
+refuses; the flow stages went on, and the whole sign-off runs were made on that
+build with the same make targets. The build spans two working sessions: the
+second went on from the kept build folder, where stages with unchanged inputs
+stay. On it, at that one commit:
+
+- the first revision's three levels repeat the earlier builds' stage figures
+  to the last digit, from placement to the top's fix stage, and their
+  `--record` runs give SIGNOFF PASS and write `runs/signoff.csv` back
+  unchanged; the top's feed points come out unchanged; flat timing, flat
+  clock, the IR sum, scan shift, four-state reset and the layout figures pass
+  with the same figures;
+- all four partitions of both revisions give SIGNOFF PASS in a `--record` run
+  and a `--release` run; the final slice differs a little (setup +0.004 ns at
+  sign-off, was +0.002 ns; 25,037 cells, was 25,036), and its figures below
+  are this build's;
+- the final top, built on that final slice, had reached its fix stage when
+  these figures were written; its sign-off and the final revision's flat
+  checks and IR sum on this build are still to run, so those figures below
+  come from the earlier builds, on the earlier final slice.
+
+Later commits change no input of the flow or of sign-off; one puts the IR sum
+after the run it reads (Closed, below).
 
 Placement and tree ran on 4 threads, the slice's route and ECO on 8, the
 top's route, ECO and fix on 12. Figures
@@ -119,22 +129,26 @@ Closed at this commit (details in `runs/routed_trim.rst`,
   top now where the chip's assumed M8 straps cross its M7 pins
   (`make top-feed-points`, `runs/top_feed_points.rst`).
 - `signoff/pending` is empty.
-- A clean build from an empty `build/` on a new machine (run `clean-signoff`,
-  `runs/clean_signoff.rst`) repeated the first revision's partitions and the
-  first top through its detailed route to the last digit, and signed off all
-  four partitions again, each in a `--record` and a `--release` run.
+- A clean build from an empty `build/` on a new machine at b4ecd58 (run
+  `clean-signoff`, `runs/clean_signoff.rst`) repeated the whole first
+  revision to the last digit and signed it off again (every level SIGNOFF
+  PASS in a `--record` run, the own checks passing), and signed off all four
+  partitions of both revisions in `--record` and `--release` runs.
+- `make own-checks` runs the IR sum after the mirrored slice's run that it
+  reads; side by side, as `make signoff`'s job slots allowed, the sum could
+  read that run while it was emptying its folder.
 
 Open:
 
-- Release 1.0 (tag `v1.0`) rests on the builds named under Status, not on one
-  uninterrupted `make signoff` from an empty `build/` at the release commit.
-  The clean build at b4ecd58 (`runs/clean_signoff.rst`) signed off all four
-  partitions but did not reach the tops' sign-off in its session, and its
-  sign-off steps had to be started by hand after `--release` and `--record`
-  given together stopped them; a run with plain `make signoff` (then a
-  `--record` and a `--release` run of each level) is still to be made. It
-  needs about seven hours with both tops' flows, longer than what is left of a
-  working session once the machine has been replaced.
+- Release 1.0: no tag `v1.0` is in this repository, and the release rests on
+  the builds named under Status. The clean build at b4ecd58
+  (`runs/clean_signoff.rst`) signed off the whole first revision and the
+  final partitions; the final top's sign-off on it, the final revision's own
+  checks on it, the `--release` runs of both tops and the hand-off views on it
+  are still to run. It is not one uninterrupted `make signoff`: it was
+  started with a flag pair that signoff refuses, its sign-off runs were
+  started by hand, and it needs about eight hours with both tops' flows,
+  which spans two working sessions.
 - The final revision's flat clock skew at SS is 99.0 ps, 1 ps under the limit.
 - The final revision's top: the fix stage's router counts 165 markers of its
   own (M2 spacing between the hub's gated clock nets and the rails) that
