@@ -106,7 +106,9 @@ First revision's top:
   the fix stage +0.050 ns, hold +0.005 ns, 18,162 cells).
 - Whole sign-off run (``make signoff-routed-pds_top SIGNOFF_ARGS=--record``):
   SIGNOFF PASS, 29 checks; it wrote ``runs/signoff.csv``'s top rows back
-  unchanged.
+  unchanged. Its ``--release`` run after it (``signoff run
+  signoff/pds_top.toml --release``, a folder of its own): SIGNOFF PASS, 30
+  checks, ``record`` among them (20 of 20 figures).
 - ``make feed-points top-feed-points`` wrote ``signoff/feeds/`` back
   unchanged (``git status`` clean), so the levels' sign-off stands.
 - Own checks: flat timing in ``func`` and ``shift`` at SS, TT and FF, flat
@@ -131,5 +133,8 @@ figures differ from run ``final-clean-rebuild``: after the ECO setup
 build: 17,930 cells). Its fix stage, whose router again found a hub queue
 register's scan input without an access point (twice, at
 ``u_ack_hub.g_slice[2].u_queue``), was still routing when this record was
-written; its sign-off, the final revision's own checks and the hand-off
+written: its first route, after a third pin without access point (at
+``u_ack_hub.g_slice[3].u_queue``), ended at 404 router markers (the earlier
+build's fix stage ended at 165), mostly on the hub's gated clock nets and the rails, and its
+second marker round had started; its sign-off, the final revision's own checks and the hand-off
 views are not yet run on this build.

@@ -53,7 +53,7 @@ stay. On it, at that one commit:
 - the first revision's three levels repeat the earlier builds' stage figures
   to the last digit, from placement to the top's fix stage, and their
   `--record` runs give SIGNOFF PASS and write `runs/signoff.csv` back
-  unchanged; the top's feed points come out unchanged; flat timing, flat
+  unchanged, and their `--release` runs give SIGNOFF PASS; the top's feed points come out unchanged; flat timing, flat
   clock, the IR sum, scan shift, four-state reset and the layout figures pass
   with the same figures;
 - all four partitions of both revisions give SIGNOFF PASS in a `--record` run
@@ -144,7 +144,7 @@ Open:
   the builds named under Status. The clean build at b4ecd58
   (`runs/clean_signoff.rst`) signed off the whole first revision and the
   final partitions; the final top's sign-off on it, the final revision's own
-  checks on it, the `--release` runs of both tops and the hand-off views on it
+  checks on it, the final top's `--release` run and the hand-off views on it
   are still to run. It is not one uninterrupted `make signoff`: it was
   started with a flag pair that signoff refuses, its sign-off runs were
   started by hand, and it needs about eight hours with both tops' flows,
