@@ -308,14 +308,26 @@ proc route_retrying {report} {
     }
 }
 
-for {set round 1} {1} {incr round} {
-    set drc_count [route_retrying build/$design/final.drc.rpt]
-    puts "fix: $drc_count router violations after route $round"
-    if {!$drc_count || $round >= $fix_marker_rounds} break
-    foreach name [marker_nets build/$design/final.drc.rpt] {
-        set net [$block findNet $name]
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
+# With no net touched and no marker left by the ECO there is nothing to route, and the
+# router is not run. On the final revision's top at 06b64d5 this stage found nothing to
+# fix, yet the detailed router, run on the ECO's clean routing with no net changed,
+# counted 106 markers by 80% of its first iteration and then stopped on a pin without an
+# access point that the ECO's route had reached; the build at b4ecd58 went on from
+# there through three such retries to 404 markers.
+if {![dict size $touched] && ![llength $marker_nets]} {
+    file copy -force build/$design/eco_out/final.drc.rpt build/$design/final.drc.rpt
+    set drc_count 0
+    puts "fix: nothing touched and no marker after the ECO, the ECO's routing kept"
+} else {
+    for {set round 1} {1} {incr round} {
+        set drc_count [route_retrying build/$design/final.drc.rpt]
+        puts "fix: $drc_count router violations after route $round"
+        if {!$drc_count || $round >= $fix_marker_rounds} break
+        foreach name [marker_nets build/$design/final.drc.rpt] {
+            set net [$block findNet $name]
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
         }
     }
 }
