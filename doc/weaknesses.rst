@@ -95,6 +95,17 @@ what is closed and open; this page keeps the longer notes.
   ends at x 204.597 um and starts again at 205.569 um), so they were read as
   markers of an intermediate state of the route that the last iteration
   removed, not as shorts of the written layout. The script was not kept.
+  On the third clean build (run ``final-clean-signoff-2``) the fix stage
+  found nothing to fix and touched no net. Its router, run all the same on the
+  ECO's clean routing, counted 106 markers by 80% of its first iteration, then
+  stopped on the same scan input (``g_slice[2]``, ``g_entry[1]``,
+  ``value[17]``). So the router, run again over routing that it did not
+  change, makes these markers and loses that pin's access points. Since
+  71fd526 the stage keeps the ECO's routing when it touches nothing and the
+  ECO left no marker, and the final top then signed off with no router marker.
+  A fix stage that does touch nets still runs the router over the whole
+  design and can meet the same thing. The first top's fix stage, which routes
+  193 nets again, ended with no marker in every build.
 - The router's retry after a pin without an access point (DRT-1231) leaves
   markers that it never repairs. The error stops ``detailed_route`` partway
   through an iteration, and the ECO and the fix stage then destroy the named

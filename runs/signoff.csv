@@ -95,16 +95,16 @@ pds_top_final,bench_nack_latency_cycles,9
 pds_top_final,bench_slice_min_events_per_kcycle,422
 pds_top_final,bench_trimmed_nack_latency_cycles,9
 pds_top_final,bench_walk_under_load_cycles,75
-pds_top_final,cell_area_um2,2847.78
+pds_top_final,cell_area_um2,2810.09
 pds_top_final,core_area_um2,120471
 pds_top_final,die_area_um2,122067
 pds_top_final,excepted_endpoints,400
 pds_top_final,exceptions,17
-pds_top_final,hold_slack_ns,0.005999
+pds_top_final,hold_slack_ns,0.007053
 pds_top_final,max_delays_ns,7.352
 pds_top_final,period_ns,1.176
-pds_top_final,power_mw,226.373
-pds_top_final,setup_slack_ns,0.061505
+pds_top_final,power_mw,226.333
+pds_top_final,setup_slack_ns,0.061976
 pds_top_final,synth_cells,12642
 pds_top_final,timed_endpoints,17465
-pds_top_final,wire_length_um,266124
+pds_top_final,wire_length_um,264137

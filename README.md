@@ -23,50 +23,22 @@ Each partition's own picture is in `runs/`.
 ## Status
 
 Both revisions are signed off at every level: SIGNOFF PASS in a whole
-`--record` run and again in a `--release` run of each configuration, and the
-project's own checks pass on both. The figures come from these builds:
+`--record` run and in a `--release` run of each configuration, and the
+project's own checks pass on both.
 
-- every partition of both revisions and every stage of both tops up to the ECO:
-  the clean rebuild from an empty `build/` (runs `clean-rebuild` and
-  `final-clean-rebuild`, `runs/clean_rebuild.rst`), partitions on the flow of
-  0909634 and tops on that of 30eddbe, which later commits leave unchanged;
-- both tops' fix stage on the routed database, and everything after it
-  (GDS, sign-off, own checks, hand-off views): the fix stage of 6055577 (runs
-  `routed-trim` and `final-routed-trim`, `runs/routed_trim.rst`);
-- both tops' whole sign-off runs, `--release` runs and `make ir-sum` were
-  made again on those databases once the tops' configurations fed them where
-  the chip's assumed M8 straps cross their M7 pins (`runs/top_feed_points.rst`).
-
-The stages ran as the make targets that `make signoff` calls, level by level,
-with the sign-off runs started as each level was routed; this is not one
-uninterrupted `make signoff` from an empty `build/` at one commit.
-
-A clean build from an empty `build/` at b4ecd58 (runs `clean-signoff` and
-`final-clean-signoff`, `runs/clean_signoff.rst`) was started with
-`make signoff` in a fresh clone. Its sign-off steps stopped with SIGNOFF ERROR,
-since the run was given `--release` and `--record` together, which signoff
-refuses; the flow stages went on, and the whole sign-off runs were made on that
-build with the same make targets. The build spans two working sessions: the
-second went on from the kept build folder, where stages with unchanged inputs
-stay. On it, at that one commit:
-
-- the first revision's three levels repeat the earlier builds' stage figures
-  to the last digit, from placement to the top's fix stage, and their
-  `--record` runs give SIGNOFF PASS and write `runs/signoff.csv` back
-  unchanged, and their `--release` runs give SIGNOFF PASS; the top's feed points come out unchanged; flat timing, flat
-  clock, the IR sum, scan shift, four-state reset and the layout figures pass
-  with the same figures;
-- all four partitions of both revisions give SIGNOFF PASS in a `--record` run
-  and a `--release` run; the final slice differs a little (setup +0.004 ns at
-  sign-off, was +0.002 ns; 25,037 cells, was 25,036), and its figures below
-  are this build's;
-- the final top, built on that final slice, had reached its fix stage when
-  these figures were written; its sign-off and the final revision's flat
-  checks and IR sum on this build are still to run, so those figures below
-  come from the earlier builds, on the earlier final slice.
-
-Later commits change no input of the flow or of sign-off; one puts the IR sum
-after the run it reads (Closed, below).
+The figures come from a clean build, made in one working session on a new
+machine (runs `clean-signoff-2` and `final-clean-signoff-2`,
+`runs/clean_signoff_2.rst`). A fresh clone with an empty `build/` ran
+`make signoff SIGNOFF_ARGS=--record` at 06b64d5. It built every level of both
+revisions. The partitions and the first top repeat the earlier clean build at
+b4ecd58 (`runs/clean_signoff.rst`) to the last digit, and their `--record`
+runs gave SIGNOFF PASS and left `runs/signoff.csv` unchanged. The final top's
+fix stage found nothing to fix, but its router, run on the ECO's clean routing,
+made markers and lost a pin's access points. That run was stopped, the stage
+was changed to keep the ECO's routing when it touches nothing (71fd526), and
+the final top's fix stage, GDS and whole sign-off ran again in the same clone
+at that commit. So the build is clean and complete, but it is not one
+uninterrupted `make signoff` at one commit. RELEASE_RUNS
 
 Placement and tree ran on 4 threads, the slice's route and ECO on 8, the
 top's route, ECO and fix on 12. Figures
