@@ -96,4 +96,34 @@ find, came from that stage's route and not from the ECO.
 Own checks
 ----------
 
-OWN_CHECKS
+First revision, in ``make signoff``: flat timing in ``func`` and ``shift`` at
+SS, TT and FF, flat clock (skew 92.71 ps at SS, 81.31 at TT, 77.11 at FF;
+insertion 572.64 ps at SS), the layout figures of all three levels, the
+mirrored slices' own drop, the IR sum (worst 2.085% on VSS at ``u_slice2``),
+scan shift of every level and four-state reset: PASS, each with the figures
+of run ``clean-signoff``.
+
+Final revision, ``make -k own-checks-final`` after the final top's sign-off:
+the macros against the first revision's (4, 4 and 5 macros), four-state
+reset, flat timing in ``func`` and ``shift`` at SS, TT and FF, the layout
+figures of all three levels, the IR sum (worst 1.687% on VSS at
+``u_pathmon``) and scan shift of both partitions: PASS. Flat clock: PASS,
+skew 93.06 ps at SS, 76.65 at TT and 67.25 at FF, insertion 551.87 ps at SS.
+The earlier build's final top read 99.0, 81.6 and 71.3 ps, with 563.0 ps of
+insertion. The latest sink is now a final slice's fast-retransmit register
+(``u_slice0/u_rtxq.scan_psn[30]``). The top's scan shift was still running
+when this record was written.
+
+``--release`` runs on this build, each in a folder of its own after the
+``--record`` runs: ``pds_slice`` and ``pds_pathmon`` SIGNOFF PASS (29 checks,
+``record`` among them), ``pds_slice_final`` and ``pds_pathmon_final`` SIGNOFF
+PASS (30 checks). The two tops' ``--release`` runs and ``make handoff`` were
+still running when this record was written.
+
+.. image:: pds_top_final_route.png
+   :alt: Final revision's top after its route, ECO and fix stage on this build
+
+The final revision's top on this build (``make final-route-picture-pds_top``;
+its recipe's copy into ``runs/`` fails in the final revision's working
+folder, which has no ``runs/``, so the picture was copied by hand with the
+same ``convert`` call).
