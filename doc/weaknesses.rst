@@ -143,3 +143,12 @@ what is closed and open; this page keeps the longer notes.
   earliest the top's own, 99.0 ps apart, 1 ps under the limit (run
   ``final-routed-trim``); the rule would need the partitions' arrivals to pad
   against them.
+- Four top-level sign-off runs side by side exceed the 47 GB machine. In run
+  ``final-release-signoff`` the final top's ``--record`` run and the first
+  top's, each with a ``--release`` run started beside it, checked at once;
+  the kernel killed the final top's routing check's router (7.8 GB
+  resident, ``openroad exited with -9``), and the ``--record`` run failed on
+  ``routing`` although the ``--release`` run on the same database passed it.
+  Nothing in ``make`` limits the memory of the steps it runs side by side;
+  ``SIGNOFF_PARALLEL`` (3) counts steps, not sign-off runs started by hand
+  beside them.

@@ -248,3 +248,41 @@ route,pds_top,final-clean-signoff-2,06b64d5,-0.072,-87.176,0.007,0,4,2776.3,1759
 eco1,pds_top,final-clean-signoff-2,06b64d5,0.065,0.000,0.006,,0,2783.9,17636,4.6
 final,pds_top,final-clean-signoff-2,06b64d5,0.063,0.000,0.006,,0,2810.1,17741,4.6
 fix,pds_top,final-clean-signoff-2,71fd526,0.061,0.000,0.007,,0,2810.1,17741,4.6
+place,pds_slice,release-signoff,e167a6c,0.081,0.000,0.010,0,,2981.1,21162,44.5
+cts,pds_slice,release-signoff,e167a6c,0.004,0.000,0.005,,,3252.3,23850,48.5
+grt,pds_slice,release-signoff,e167a6c,-0.029,-0.187,-0.018,0,,3252.3,23850,48.5
+route,pds_slice,release-signoff,e167a6c,-0.029,-0.187,-0.018,0,0,3252.3,23850,48.5
+eco1,pds_slice,release-signoff,e167a6c,0.009,0.000,0.012,,0,3267.1,24054,48.7
+final,pds_slice,release-signoff,e167a6c,0.009,0.000,0.012,,0,3268.6,24074,48.7
+place,pds_pathmon,release-signoff,e167a6c,0.197,0.000,0.008,0,,1208.3,9374,44.6
+cts,pds_pathmon,release-signoff,e167a6c,0.157,0.000,0.009,,,1248.0,9671,46.0
+grt,pds_pathmon,release-signoff,e167a6c,0.106,0.000,0.005,0,,1248.0,9671,46.0
+route,pds_pathmon,release-signoff,e167a6c,0.106,0.000,0.005,0,0,1248.0,9671,46.0
+final,pds_pathmon,release-signoff,e167a6c,0.107,0.000,0.012,,0,1259.9,9834,46.4
+place,pds_top,release-signoff,e167a6c,0.002,0.000,0.010,0,,2301.1,13295,3.8
+cts,pds_top,release-signoff,e167a6c,0.041,0.000,0.009,,,2783.0,17703,4.6
+grt,pds_top,release-signoff,e167a6c,-0.058,-33.954,0.002,0,,2783.0,17703,4.6
+grt_repair,pds_top,release-signoff,e167a6c,-0.042,-29.384,0.006,0,,2798.4,17841,4.6
+route,pds_top,release-signoff,e167a6c,-0.042,-29.384,0.006,0,0,2798.4,17841,4.6
+eco1,pds_top,release-signoff,e167a6c,0.041,0.000,0.006,,0,2806.6,17911,4.6
+final,pds_top,release-signoff,e167a6c,0.064,0.000,0.006,,1,2839.9,18063,4.7
+fix,pds_top,release-signoff,e167a6c,0.050,0.000,0.005,,0,2847.3,18162,4.7
+place,pds_slice,final-release-signoff,e167a6c,0.071,0.000,0.009,0,,3332.4,22660,49.7
+cts,pds_slice,final-release-signoff,e167a6c,0.002,0.000,0.009,,,3568.5,24603,53.1
+grt,pds_slice,final-release-signoff,e167a6c,-0.023,-0.091,0.005,0,,3568.5,24603,53.1
+route,pds_slice,final-release-signoff,e167a6c,-0.023,-0.091,0.005,0,0,3568.5,24603,53.1
+eco1,pds_slice,final-release-signoff,e167a6c,0.017,0.000,0.012,,842,3595.0,24953,53.5
+final,pds_slice,final-release-signoff,e167a6c,0.004,0.000,0.012,,0,3601.1,25037,53.6
+place,pds_pathmon,final-release-signoff,e167a6c,0.089,0.000,0.009,0,,1203.8,9421,44.4
+cts,pds_pathmon,final-release-signoff,e167a6c,0.044,0.000,0.009,,,1239.9,9664,45.7
+grt,pds_pathmon,final-release-signoff,e167a6c,0.028,0.000,0.007,0,,1239.9,9664,45.7
+route,pds_pathmon,final-release-signoff,e167a6c,0.028,0.000,0.007,0,0,1239.9,9664,45.7
+final,pds_pathmon,final-release-signoff,e167a6c,0.039,0.000,0.012,,0,1243.6,9715,45.8
+place,pds_top,final-release-signoff,e167a6c,0.034,0.000,0.013,0,,2295.0,13274,3.8
+cts,pds_top,final-release-signoff,e167a6c,0.031,0.000,0.009,,,2763.5,17481,4.5
+grt,pds_top,final-release-signoff,e167a6c,-0.115,-103.472,-0.001,0,,2763.5,17481,4.5
+grt_repair,pds_top,final-release-signoff,e167a6c,-0.072,-87.176,0.007,0,,2776.3,17592,4.6
+route,pds_top,final-release-signoff,e167a6c,-0.072,-87.176,0.007,0,4,2776.3,17592,4.6
+eco1,pds_top,final-release-signoff,e167a6c,0.065,0.000,0.006,,0,2783.9,17636,4.6
+final,pds_top,final-release-signoff,e167a6c,0.063,0.000,0.006,,0,2810.1,17741,4.6
+fix,pds_top,final-release-signoff,e167a6c,0.061,0.000,0.007,,0,2810.1,17741,4.6

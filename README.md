@@ -24,27 +24,23 @@ Each partition's own picture is in `runs/`.
 
 Both revisions are signed off at every level: SIGNOFF PASS in a whole
 `--record` run and in a `--release` run of each configuration, and the
-project's own checks pass on both.
+project's own checks pass on both. Release 1.0 is not tagged yet (Open).
 
-The figures come from a clean build, made in one working session on a new
-machine (runs `clean-signoff-2` and `final-clean-signoff-2`,
-`runs/clean_signoff_2.rst`). A fresh clone with an empty `build/` ran
-`make signoff SIGNOFF_ARGS=--record` at 06b64d5. It built every level of both
-revisions. The partitions and the first top repeat the earlier clean build at
-b4ecd58 (`runs/clean_signoff.rst`) to the last digit, and their `--record`
-runs gave SIGNOFF PASS and left `runs/signoff.csv` unchanged. The final top's
-fix stage found nothing to fix, but its router, run on the ECO's clean routing,
-made markers and lost a pin's access points. That run was stopped, the stage
-was changed to keep the ECO's routing when it touches nothing (71fd526), and
-the final top's fix stage, GDS and whole sign-off ran again in the same clone
-at that commit. So the build is clean and complete, but it is not one
-uninterrupted `make signoff` at one commit.
-
-On this build the four partitions' `--release` runs gave SIGNOFF PASS (29
-and 30 checks, `record` among them). The two tops' `--release` runs and the
-final top's scan shift were still running when this commit landed, and the
-hand-off views had not been rebuilt. So the tops' `--release` PASS in the
-table below comes from earlier builds.
+The latest build is the release attempt (runs `release-signoff` and
+`final-release-signoff`, `runs/release_signoff.rst`): a fresh clone with an
+empty `build/` ran `make signoff SIGNOFF_ARGS=--record` at e167a6c. Every
+stage of every level of both revisions repeats the previous clean build
+(runs `clean-signoff-2` and `final-clean-signoff-2`,
+`runs/clean_signoff_2.rst`) to the last digit. Five `--record` runs gave
+SIGNOFF PASS and left `runs/signoff.csv` unchanged, and all six
+configurations' `--release` runs gave SIGNOFF PASS on this build, both tops
+included. The final top's `--record` run failed one check, `routing`, because
+the kernel killed its router when the machine ran out of memory with four
+top-level sign-off runs side by side. The same check passed in the final
+top's `--release` run on the same database. So `make signoff` ended in error,
+and the final revision's own checks did not run in it. The own-check figures
+of the final revision in the table come from `clean-signoff-2`, whose stages
+this build repeats.
 
 Placement and tree ran on 4 threads, the slice's route and ECO on 8, the
 top's route, ECO and fix on 12. Figures
@@ -53,9 +49,9 @@ view (10% derate). Sign-off's recorded figures are in `runs/signoff.csv`.
 
 | Level | First revision | Final revision (trimmed-NACK drop) |
 |---|---|---|
-| `pds_slice` | SIGNOFF PASS (28 checks), 48.7%; `--release` PASS (this build) | SIGNOFF PASS (29 checks), 53.6%; `--release` PASS (this build) |
-| `pds_pathmon` | SIGNOFF PASS (28 checks), 46.4%; `--release` PASS (this build) | SIGNOFF PASS (29 checks), 45.8%; `--release` PASS (this build) |
-| `pds_top` | SIGNOFF PASS (29 checks); `--release` PASS (30 checks, b4ecd58 build) | SIGNOFF PASS (30 checks, `frozen` among them); `--release` PASS (31 checks, on the database of run `final-routed-trim`) |
+| `pds_slice` | SIGNOFF PASS (28 checks), 48.7%; `--release` PASS (29, e167a6c build) | SIGNOFF PASS (29 checks), 53.6%; `--release` PASS (30, e167a6c build) |
+| `pds_pathmon` | SIGNOFF PASS (28 checks), 46.4%; `--release` PASS (29, e167a6c build) | SIGNOFF PASS (29 checks), 45.8%; `--release` PASS (30, e167a6c build) |
+| `pds_top` | SIGNOFF PASS (29 checks); `--release` PASS (30, e167a6c build) | SIGNOFF PASS (30 checks, `frozen` among them, 71fd526 build; at e167a6c the `--record` run lost `routing` to the machine's memory); `--release` PASS (31, e167a6c build) |
 
 ## Targets and measured results
 
@@ -69,7 +65,7 @@ view (10% derate). Sign-off's recorded figures are in `runs/signoff.csv`.
 | Setup at SS, signed off | at least 0 | slice +0.009 ns, path monitor +0.084 ns, top +0.026 ns | slice +0.004 ns, path monitor +0.037 ns, top +0.062 ns |
 | Hold, every corner, signed off | at least 0 | slice +0.011 ns, path monitor +0.003 ns, top +0.006 ns | slice +0.006 ns, path monitor +0.013 ns, top +0.007 ns |
 | Port register skew at the top | at most 58.8 ps (5% of the period) | 30.6 ps | 28.6 ps |
-| Flat setup and hold through the hierarchy | at least 0 | met in `func` and `shift` at SS, TT and FF (worst +12.2 ps setup, +5.9 ps hold) | met likewise (this build; worst +4.9 ps setup, +5.5 ps hold on the earlier build) |
+| Flat setup and hold through the hierarchy | at least 0 | met in `func` and `shift` at SS, TT and FF (worst +12.2 ps setup, +5.9 ps hold) | met likewise (run `final-clean-signoff-2`; worst +4.9 ps setup, +5.5 ps hold on the build before it) |
 | Flat `core_clk` insertion, SS | at most 590 ps | 572.6 ps | 551.9 ps |
 | Flat clock skew, every corner | at most 100 ps | 92.7 ps at SS, 81.3 ps at TT, 77.1 ps at FF | 93.1 ps at SS, 76.7 ps at TT, 67.3 ps at FF |
 | Slew | at most 0.32 ns | met at every level | met at every level |
@@ -78,17 +74,19 @@ view (10% derate). Sign-off's recorded figures are in `runs/signoff.csv`.
 | Die area | slice 12,500, path monitor 5,950, top 125,000 um2 | 12,195, 5,919 and 122,067 um2 | same outlines (`frozen`) |
 | Partition utilization, plan's definition | slice 54%, path monitor 52% | 48.7% and 46.4% | 53.6% and 45.8% |
 | SLVT share of cells | at most 32% | slice 9.0%, path monitor 24.0%, top 11.7% | slice 10.7%, path monitor 17.6%, top 13.7% (flow's figures) |
-| Scan shift through every chain | every chain shifts | slice 4 of 908, path monitor 4 of 316 and 317, top 24 chains | every chain of the partitions shifts on this build; the top's 24 chains on the earlier build |
+| Scan shift through every chain | every chain shifts | slice 4 of 908, path monitor 4 of 316 and 317, top 24 chains | every chain shifts, partitions and the top's 24 chains (run `final-clean-signoff-2`) |
 | Four-state reset | no control output unknown | none unknown | none unknown (`make xprop-final`) |
 
 ## Closed and open
 
-Closed at this commit (details in `runs/clean_signoff_2.rst`,
+Closed at this commit (details in `runs/release_signoff.rst`, `runs/clean_signoff_2.rst`,
 `runs/routed_trim.rst`, `runs/clean_rebuild.rst`, `doc/revisions.rst`):
 
-- Both revisions are signed off at every level on one clean build from an
-  empty `build/` (Status), each configuration in a whole `--record` run and
-  a `--release` run.
+- Both revisions are signed off at every level on a clean build from an
+  empty `build/` (`clean-signoff-2`), each configuration in a whole
+  `--record` run and a `--release` run. On the e167a6c build, whose stages
+  repeat it to the last digit, every configuration's `--release` run gives
+  SIGNOFF PASS.
 - The final top has no router marker. Its fix stage keeps the ECO's routing
   when it has nothing to fix (71fd526). Before that change, its router, run
   over the ECO's clean routing, made the markers that the earlier builds
@@ -104,8 +102,8 @@ Closed at this commit (details in `runs/clean_signoff_2.rst`,
   pins are frozen.
 - Hand-off views of both revisions (`make handoff`): GDS, LEF, Liberty at SS,
   TT and FF, netlist, SPEF by corner and SDC by mode of every level, into
-  `build/handoff/`. They were last built on the earlier
-  builds, not yet on this one.
+  `build/handoff/`, built on the e167a6c build (`make handoff-first` and
+  `make handoff-final`, 11 files a level).
 - Each level is fed where the level above joins it (review finding R11): the
   top where the chip's assumed M8 straps cross its M7 pins
   (`make top-feed-points`, `runs/top_feed_points.rst`).
@@ -113,14 +111,18 @@ Closed at this commit (details in `runs/clean_signoff_2.rst`,
 
 Open:
 
-- Release 1.0: there is no tag `v1.0` in this repository. This build is
-  clean and complete, but it is not one uninterrupted `make signoff` at one
-  commit, since the final top's fix stage ran again at 71fd526. Measured on
-  it: the first revision with its own checks took 4 h 55 min from the
-  empty `build/`, and the final top's sign-off ended 5 h 05 min after the
-  start, 13 min of which went to the stopped fix stage. So one `make
-  signoff` at 71fd526 or later should fit in a working session. It is the
-  next step, and the tag goes on its commit.
+- Release 1.0: there is no tag `v1.0` in this repository. The
+  `make signoff` at e167a6c failed one step: the final top's `--record` run
+  lost its `routing` check to the kernel's out-of-memory kill while four
+  top-level sign-off runs checked side by side (the two `--release` runs had
+  been started beside the two `--record` runs). So the final revision's own
+  checks did not run in it. The release run needs a `make signoff` with
+  nothing run beside the tops' sign-off. Measured on this build, the tops'
+  sign-off runs ended 5 h 34 min after the start (slowed by the runs beside
+  them), and the two revisions' own checks, about 30 and 45 minutes in run
+  `clean-signoff-2`, run one after the other after that. That is longer than
+  a working session leaves before its landing, so the release run needs the
+  two own-check steps side by side or a session given to it alone.
 - The slice's clock arrival (274 ps at SS) is over the plan's 240 ps share.
   The slice's measured ACK budget (730 ps) and its transmit inputs' hold
   figure are not applied, since the slice as routed misses them by 21 ps and
@@ -181,7 +183,7 @@ Python 3 with pytest, and rumur for `make model`.
 | `make flat-timing`, `make flat-clock`, `make layout-figures-LEVEL` | the own checks on the routed levels and sign-off's parasitics |
 | `make throughput-seeds` | the bench's workload at seeds 1 to 20 against 1,600 events per kcycle in all and 400 per slice (outside CI); `PROBE=1` adds each slice's lost slots |
 | `make throughput-seeds-final` | the same on the final revision's bench and RTL, whose workload makes one ACK-port event in ten a trimmed NACK |
-| `make signoff` | every level of both revisions from a clean checkout to GDS, its whole sign-off run, then the own checks; the two revisions side by side, `SIGNOFF_PARALLEL` steps at once (3), each step in the order its inputs allow (about five and a half hours on 15 cores, run `clean-signoff-2`; outside CI) |
+| `make signoff` | every level of both revisions from a clean checkout to GDS, its whole sign-off run, then the own checks; the two revisions side by side, `SIGNOFF_PARALLEL` steps at once (3), each step in the order its inputs allow (about five and a half hours on 15 cores to the tops' sign-off and some 75 minutes of own checks after it, run `release-signoff`; outside CI) |
 | `scripts/run_rows.py BUILD LEVEL RUN COMMIT` | the rows of `runs/runs.csv` for one level of a build, from its stage figures and DRC reports |
 | `make feed-points` | the partitions' feed points from the top's layout into `signoff/feeds/` |
 | `make top-feed-points` | the top's feed points where the chip's assumed M8 straps (every 10 um a rail) cross its M7 pins, into `signoff/feeds/pds_top.toml` |
