@@ -50,8 +50,12 @@ Result
   tops' sign-off runs had ended): every level of both revisions, 11 files
   each, into ``build/handoff/``. The final top's SPEF there comes from the
   failed ``--record`` run's extraction, whose ``parasitics`` check passed.
-- The first revision's own checks (``so-own-first``) were still running when
-  this record was written.
+- The first revision's own checks (``so-own-first``: flat timing in
+  ``func`` and ``shift`` at SS, TT and FF, flat clock at the three corners,
+  layout figures, the IR sum, scan shift of every level and four-state
+  reset) passed; the IR sum's worst is 2.085% on VSS at ``u_slice2``, as in
+  run ``clean-signoff-2``. ``make signoff`` ended at 10:44:55 UTC with the
+  final top's step as its one error.
 
 Time: the tops' sign-off runs started at 09:20 (4 h 25 min after the start)
 and ended at 10:28 and 10:29, slowed by the four runs side by side (the final

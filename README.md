@@ -38,7 +38,8 @@ included. The final top's `--record` run failed one check, `routing`, because
 the kernel killed its router when the machine ran out of memory with four
 top-level sign-off runs side by side. The same check passed in the final
 top's `--release` run on the same database. So `make signoff` ended in error,
-and the final revision's own checks did not run in it. The own-check figures
+and the final revision's own checks did not run in it; the first revision's
+own checks passed in it. The own-check figures
 of the final revision in the table come from `clean-signoff-2`, whose stages
 this build repeats.
 
