@@ -161,11 +161,23 @@ Clocks
 ------
 
 ``core_clk`` runs at 850 MHz (1,176 ps) and ``hclk`` at 400 MHz (2,500 ps),
-asynchronous to it. In ``shift`` both run at 100 MHz. The block is timed with
-35 ps of setup and 8 ps of hold uncertainty and 5% on-chip variation, setup at
-SS (0.63 V, 100 C) and hold at SS, TT and FF. The only crossings between the
-two clocks are inside the block, through two-flop synchronizers, so the chip
-may clock them from unrelated sources.
+asynchronous to it. In functional use ``hclk`` must run at 120 MHz at least.
+In ``shift`` both run at 100 MHz. The block is timed with 35 ps of setup and
+8 ps of hold uncertainty and 5% on-chip variation, setup at SS (0.63 V, 100 C)
+and hold at SS, TT and FF. The only crossings between the two clocks are inside
+the block, through two-flop synchronizers, so the chip may clock them from
+unrelated sources, and at 120 MHz or above any ratio of the two clocks works.
+
+The lower limit on ``hclk`` comes from the core reset. The AHB side hands an
+access to the core only when its synchronized copy of the core's state shows
+idle, and that copy can be two ``hclk`` periods old. After a ``core_rst_n``
+pulse that spans no ``core_clk`` edge, the core shows its reset state from the
+third ``core_clk`` edge after the fall, and it turns away a request started on
+the old idle state only if the request is raised within 15 ``core_clk`` cycles
+(17.6 ns) of that edge. A request raised later is carried out once the reset
+state ends, but the AHB side has seen the reset state by then and answers
+ERROR. Longer pulses leave more time. Two periods at 120 MHz take 16.7 ns,
+which leaves about 1 ns for the two synchronizers.
 
 ``core_clk`` enters at the south-west corner, where the NIC's clock generator
 sits, and a trunk of buffers takes it to the hub between the four slices. The

@@ -63,7 +63,7 @@ Ports
    * - ``hclk``
      - in
      - 1
-     - AHB-Lite clock, 400 MHz, asynchronous to ``core_clk``
+     - AHB-Lite clock, 400 MHz (at least 120 MHz), asynchronous to ``core_clk``
    * - ``hresetn``
      - in
      - 1
@@ -211,8 +211,9 @@ Entropy value
 ~~~~~~~~~~~~~
 
 ``ent_data[11:0]`` is the index of a value whose blacklist flag was clear when
-the path monitor read it. ``ent_data[15:12]`` counts the values handed out and
-wraps, so that successive values spread over the full 16-bit space.
+the path monitor read it. ``ent_data[15:12]`` is 0 for the first value after a
+core reset and adds one for each value handed out, wrapping after 15, so that
+successive values spread over the full 16-bit space.
 
 Slice behaviour
 ---------------
@@ -222,20 +223,34 @@ maintenance operation (op) on a connection sees the results of every earlier op
 on that connection. The outcomes below are those of ops in the order the slice
 serves them.
 
+No bound is given for the time from an op to its completion at ``cpl`` or its
+request at ``rtx_req``. While the output is ready, a result waits only behind
+the results that its slice has already queued and the merge's round robin
+(section "Where requests meet").
+
 Event rate
 ~~~~~~~~~~
 
-A slice accepts one event every two cycles and, with its timer sweep running,
-sustains at least 400 events per 1,000 cycles. When events are spread evenly
-over the four slices, the block takes at least 1,600 per 1,000 cycles at its
-two event ports (1,691 to 1,693 over 20 seeds of the testbench's workload, at
-least 422 in every slice).
+A slice accepts one event every two cycles. With its timer sweep running at the
+default interval it takes 422 or 423 events per 1,000 cycles while its hub
+queues hold events, above its target of 400.
 
-Each event port holds an event until its slice's queue in the hub has room, so
-a burst to one slice also stalls the other slices' events behind it on that
-port. With runs of up to four events to one slice and the slices taken in turn,
-the block sustains 1,507 to 1,544 events per 1,000 cycles over the same 20
-seeds (1,532 on seed 1), and the lowest slice 363 to 381.
+The block's rate is measured with both event ports valid in every cycle, every
+output ready, and each event's slice drawn at random with equal shares,
+independently at each port. On this spread the block takes 1,570 to 1,605
+events per 1,000 cycles over seeds 1 to 20 of the testbench's workload, and the
+lowest slice 380 to 398. That is below the targets of 1,600 in all and 400 in
+every slice. Each event port holds its head event until that slice's queue in
+the hub has room, and the hub queues 4 events per slice and port. While a port
+waits on one slice's full queue, the queues of other slices can run dry, and
+those slices lose slots.
+
+The shortfall comes from the spread, not from the slices. When each slice is
+given exactly its share at both ports, the block takes 1,691 to 1,693 per 1,000
+cycles over the same seeds and at least 422 in every slice. Runs of events to
+one slice cost more. With runs of up to four events to one slice and the
+slices taken in turn, the block takes 1,507 to 1,544 (1,532 on seed 1), and
+the lowest slice 363 to 381.
 
 Transmit events
 ~~~~~~~~~~~~~~~
@@ -270,13 +285,14 @@ Checks are made in this order. The first that applies decides.
    outstanding before it, the timer restarts. With ``first`` a work request
    starts. With ``last`` it ends at this PSN.
 
-A work request is outstanding from its first packet until its completion
-leaves, refused ones included, and each takes one tracker entry. A refused
-work request gets exactly one completion, with status 1, in its place in the
-order. A request refused at its first packet takes no PSN, so the transmit
-engine gives that PSN to its next packet, and the request completes as soon as
-every older request has completed. A request refused part
-way through completes once its packets already recorded are acknowledged.
+A work request is outstanding from its first packet until the op that
+completes it (its completion may still wait for ``cpl_ready``), refused ones
+included, and each takes one tracker entry. A refused work request gets
+exactly one completion, with status 1, in its place in the order. A request
+refused at its first packet takes no PSN, so the transmit engine gives that PSN
+to its next packet, and the request completes as soon as every older request
+has completed. A request refused part way through completes once its packets
+already recorded are acknowledged.
 Later packets of a refused request are dropped (rule 5) until the next
 ``first``.
 
@@ -288,7 +304,8 @@ ACK and NACK events
 ~~~~~~~~~~~~~~~~~~~
 
 Reserved bits not zero or ``kind`` 3: dropped, counted in ``DROP_FORMAT``. On
-a closed connection: dropped, counted in ``DROP_CLOSED``.
+a closed connection: dropped, counted in ``DROP_CLOSED``. The format check
+comes first.
 
 An ACK with cumulative PSN ``c`` is checked against the base ``b`` and next
 ``n`` that the slice holds when it serves it:
@@ -344,13 +361,21 @@ request that it holds completes, in order, with status 2 (or 1 where refused),
 and the connection closes. Otherwise the notice is discarded, so that a late
 notice can't close a connection that has been opened again.
 
+No bound is given for the time from a notice to its walk. A walk needs room
+in the completion queue, which transmit events and ACKs also fill, and while
+events are waiting it takes a slot only with maintenance credit, which the
+timer checks also spend. Pending walks are also served lowest connection first.
+How long a walk waits therefore depends on the load of events and notices.
+
 Path monitor behaviour
 ----------------------
 
 Each of the 4,096 tracked values (index ``e[11:0]``) has a failure count, a
 blacklist flag and an age. A NACK report adds one to the value's count (it stops
-at 255). When the count reaches ``BLACKLIST_THRESHOLD`` the value is
-blacklisted. The aging sweep steps through all values, one word of four values
+at 255). A NACK report that leaves the count at or above
+``BLACKLIST_THRESHOLD`` blacklists the value, so 0 and 1 blacklist at the first
+report, and a threshold written below a value's count takes effect at its next
+report. The aging sweep steps through all values, one word of four values
 every ``AGING_INTERVAL`` cycles. It halves each count, and increments the age
 of a blacklisted value, releasing it with a count of 0 when the age reaches
 ``BLACKLIST_AGE``.
@@ -385,6 +410,10 @@ all 256 words of each memory, one a cycle, and the event ports stay not ready
 and ``ent_valid`` stays low until that has ended (about 270 cycles). All
 connections are then closed. An AHB access to core registers that starts or is
 in progress during a core reset ends with an ERROR response and has no effect.
+An access whose acknowledge is already on its way when ``core_rst_n`` falls
+may still end with OKAY, at most 3 ``hclk`` cycles after the fall, because the
+pin reaches the AHB side through a two-flop synchronizer. The reset then clears
+what the access wrote.
 
 A reset of ``hclk`` alone (``hresetn`` low) returns the AHB-Lite interface to
 idle and leaves configuration and traffic untouched. An access may start in
@@ -455,13 +484,13 @@ slice serves, dropped ones included.
      - ``AGING_INTERVAL``
      - RW
      - 64
-     - cycles between aging steps (16 bits, 0 stops aging)
+     - cycles between aging steps (16 bits, 0 stops aging, 1 acts as 2)
    * - path monitor
      - 0x410
      - ``BLACKLIST_AGE``
      - RW
      - 16
-     - aging passes until a value is released (6 bits)
+     - aging passes until a value is released (6 bits, 0 acts as 1)
    * - path monitor
      - 0x440
      - ``CLEAN_COUNT``
@@ -491,7 +520,9 @@ slice serves, dropped ones included.
      - ``RTO``
      - RW
      - 2
-     - retransmit timeout in ticks (12 bits)
+     - retransmit timeout in ticks (12 bits). Values above 2,048 are
+       forbidden, because a deadline more than 2,048 ticks ahead counts as
+       reached.
    * - slice n
      - + 0x040
      - ``EVT_COUNT``
@@ -559,6 +590,8 @@ Where requests meet
        two events in five cycles.
    * - A timer check and an event on one connection
      - The order is free. Each sees the other's result.
+   * - An unreachable walk and an event on one connection
+     - The order is free. Each sees the other's result.
    * - Both event ports to one slice in one cycle
      - The slice alternates between its two ingress queues. The order is free.
    * - Reports from four slices to one path monitor bank
@@ -573,10 +606,13 @@ Where requests meet
        that has one waiting sends one before that slice sends again, so with
        all four slices waiting, a slice waits behind at most three transfers.
        While the output is not ready, the output stage holds up to three
-       results already merged. They leave first, and the rule applies from
-       the fourth transfer on. Results of one slice keep their order.
+       results already merged, and they leave first. The held results took
+       their slices' turns when they were merged, so the round robin goes on
+       from the slice after the last of them. Results of one slice keep their
+       order.
    * - An AHB access and a core reset
-     - The access ends with ERROR and has no effect.
+     - The access ends with ERROR and has no effect, unless its acknowledge
+       was already on its way (section "Resets").
    * - An AHB access and an ``hclk`` reset
      - The access is abandoned. The next one waits until the core side is idle.
 
@@ -704,12 +740,12 @@ blacklisted value that is released leaves with its flag clear.
 The aging step that next visits the value's word clears the flag, wherever the
 sweep is when the value is marked. A value therefore stays suspect for only a
 few cycles when the sweep's step at its word follows right after the mark, and
-for up to one aging pass (1,024 times ``AGING_INTERVAL`` cycles) when the sweep
-has just passed it. It stays suspect for as long as aging is stopped. For
-example, with ``AGING_INTERVAL`` at 64, a value marked in the cycle before the
-sweep's step at its word can be handed out again as soon as the generator next
-reads that word, while one marked in the cycle after is withheld for about
-65,536 cycles.
+for up to one aging pass (1,024 times ``AGING_INTERVAL`` cycles, 2,048 at an
+interval of 1) when the sweep has just passed it. It stays suspect for as
+long as aging is stopped. For example, with ``AGING_INTERVAL`` at 64, a value
+marked in the cycle before the sweep's step at its word can be handed out again
+as soon as the generator next reads that word, while one marked in the cycle
+after is withheld for about 65,536 cycles.
 
 In the final revision a value is clean when it is neither blacklisted nor
 suspect. ``CLEAN_COUNT`` counts those values, and the ``MIN_CLEAN`` rule
@@ -765,10 +801,11 @@ its transfer at ``ack_evt`` without contention. With the slice and the
 retransmit path otherwise idle, its request reaches ``rtx_req_valid`` within 9
 cycles of that transfer, as a NACK's does.
 
-The event rates of section "Event rate" hold with trimmed NACKs mixed in: at
-least 1,600 events per 1,000 cycles at the two event ports and 400 in the
-lowest slice, with one ACK-port event in ten a trimmed NACK for an outstanding
-PSN and ``rtx_req_ready`` high. Under trimmed NACKs at 0.1 per cycle, timer
+With one ACK-port event in ten a trimmed NACK for an outstanding PSN and
+``rtx_req_ready`` high, the block takes 1,556 to 1,613 events per 1,000 cycles
+on the random spread of section "Event rate" over seeds 1 to 20, and the lowest
+slice 370 to 394, below the targets as in the first revision. With exact
+shares it takes 1,690 to 1,693 and at least 422 in every slice. Under trimmed NACKs at 0.1 per cycle, timer
 expiries go on retransmitting, because a request of the retransmit queue waits
 behind at most 16 fast ones. The rest of a run of eight that has started to
 leave is therefore sent within 119 more transfers of the slice's output (7

@@ -35,9 +35,6 @@ what is closed and open; this page keeps the longer notes.
   check that pending walks are served lowest connection first. The window,
   sequence-wrap and long-request cases run on slices 1 to 3, which the slice's
   draw does not see, and every run stops at its first error.
-- The interface gives no bound on how long an unreachable walk may take. The
-  bench's walk-under-load case uses its own bound of 2,000 cycles (worst seen
-  77).
 - The bench turns the RTL's assertions on only after eight cycles of core
   reset, since gate-level runs start with every register at one. Before that
   they would judge meaningless state.

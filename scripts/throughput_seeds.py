@@ -18,7 +18,6 @@ PROBE = ROOT / "scripts" / "throughput_probe.sv"
 
 FIGURE = re.compile(r"^FIGURE (\w+) (\d+)$", re.M)
 WINDOW = re.compile(r"workload window (\d+) cycles, events per slice (\d+) (\d+) (\d+) (\d+)")
-THROUGHPUT_CHECK = re.compile(r"events per 1000 cycles, below|lowest slice took")
 SLICE_PROBE = re.compile(r"^PROBE \S*u_slice(\d)\.u_throughput_probe slots (\d+) events (\d+) .* lost_starved (\d+) "
                          r"lost_arriving (\d+) lost_blocked (\d+) dry_cycles (\d+) (\d+)$", re.M)
 
@@ -62,8 +61,7 @@ def run_seed(bench, seed, plusargs, period, out):
     found["slices"] = [int(window.group(2 + s)) * 1000 // cycles for s in range(4)]
     failed = re.search(r"^BENCH FAIL (.*)$", result.stdout, re.M)
     found["verdict"] = "PASS" if re.search(r"^BENCH PASS$", result.stdout, re.M) and not failed else "FAIL"
-    # The bench's own throughput checks are judged here, against the limits given.
-    if found["verdict"] == "FAIL" and not (failed and THROUGHPUT_CHECK.search(failed.group(1))):
+    if found["verdict"] == "FAIL":
         found["errors"].append(f"bench failed: {failed.group(1) if failed else 'no verdict'}")
     found["probe"] = {int(m[0]): [int(x) for x in m[1:]] for m in SLICE_PROBE.findall(result.stdout)}
     return found

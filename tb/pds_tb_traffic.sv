@@ -9,6 +9,9 @@ package pds_tb_traffic_pkg;
   localparam byte LOST      = 1;
   localparam byte NACKED    = 2;
 
+  // how the slice of the next event is chosen
+  typedef enum {SPREAD_TURN, SPREAD_BALANCED, SPREAD_RANDOM} spread_t;
+
   class pds_traffic;
     pds_model model;
 
@@ -24,7 +27,7 @@ package pds_tb_traffic_pkg;
     int work_use;
     bit near_wrap;
     bit fill_acks;
-    bit balanced;
+    spread_t spread;
     bit tx_on;
     bit ack_on;
 
@@ -81,7 +84,7 @@ package pds_tb_traffic_pkg;
       work_use        = 5;
       near_wrap       = 1;
       fill_acks       = 1;
-      balanced        = 0;
+      spread          = SPREAD_TURN;
       tx_on           = 0;
       ack_on          = 0;
       bad_wanted      = 2;
@@ -134,7 +137,7 @@ package pds_tb_traffic_pkg;
     // on a full queue of another.
     function int next_slice(int current, int given[4], int other[4]);
       int chosen;
-      if (!balanced) begin
+      if (spread == SPREAD_TURN) begin
         return (current + 1) % 4;
       end
       chosen = (current + 1) % 4;
@@ -146,6 +149,17 @@ package pds_tb_traffic_pkg;
         end
       end
       return chosen;
+    endfunction
+
+    // Random spread: every event's slice is drawn with equal shares, and a run
+    // to one connection goes on only while the draw repeats its slice.
+    function int draw_slice(int current, ref int left);
+      int drawn;
+      drawn = $urandom % 4;
+      if (drawn != current) begin
+        left = 0;
+      end
+      return drawn;
     endfunction
 
     // connections in use, spread over each slice's entries
@@ -265,7 +279,9 @@ package pds_tb_traffic_pkg;
           event_data = tx_packet(conn);
           tx_given[tx_slice]++;
           tx_left--;
-          if (tx_left == 0) begin
+          if (spread == SPREAD_RANDOM) begin
+            tx_slice = draw_slice(tx_slice, tx_left);
+          end else if (tx_left == 0) begin
             tx_slice = next_slice(tx_slice, tx_given, ack_given);
           end
           return 1;
@@ -443,7 +459,9 @@ package pds_tb_traffic_pkg;
           end
           ack_given[ack_slice]++;
           ack_left--;
-          if (ack_left == 0) begin
+          if (spread == SPREAD_RANDOM) begin
+            ack_slice = draw_slice(ack_slice, ack_left);
+          end else if (ack_left == 0) begin
             ack_slice = next_slice(ack_slice, ack_given, tx_given);
           end
           return 1;
