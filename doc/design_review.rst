@@ -147,10 +147,10 @@ six faults that the plan had not foreseen. They are kept in the same form.
      - Each partition is fed where the top's M7 straps cross its M6 pins, written from the top's layout by ``scripts/feed_points.py``, and ``scripts/ir_sum.py`` adds the levels at each instance against 3%. The top's grid has strap pairs over each partition column (``runs/top_power_grid_centre.rst``).
      - ``make ir-sum`` and the top's whole sign-off on the seventh route: at most 1.85% per rail, the top's own share met (``runs/top_port_stages.rst``). The top itself is still fed over all of its M7 straps. On the first pass's layouts the sum had reached 2.99% (``runs/partition_feed_points.rst``).
    * - F5
-     - The workload's throughput depended on the seed. Seeds 16 and 17 gave 398 and 395 events per kcycle for the lowest slice, because the source took the slices in turn and their shares of a port drifted, so the figure measured the workload's shares and not the block's capacity.
-     - minor
-     - After each run of events the workload picks the slice that has been given the fewest, so every slice gets an even share. The bench fails if the source has no event for a slice at its turn.
-     - ``make throughput-seeds`` (seeds 1 to 20): at least 1,691 per kcycle in all and 422 for the lowest slice (``runs/throughput_seeds.rst``).
+     - Open. The workload's throughput depended on the seed. Seeds 16 and 17 gave 398 and 395 events per kcycle for the lowest slice, because the source took the slices in turn and their shares of a port drifted. A port waits at its head on one slice's full hub queue, so a slice whose share falls behind runs dry.
+     - serious
+     - Not fixed in the design. The workload draws each event's slice at random, as connections spread real traffic, and the bench fails if the source has no event for a slice at its turn. Given exact shares the block takes at least 1,691 per kcycle and 422 in every slice.
+     - ``make throughput-seeds`` and ``make throughput-seeds-final`` (seeds 1 to 20): 1,570 to 1,605 in all and 380 to 398 for the lowest slice, 1,556 to 1,613 and 370 to 394 in the final revision, below 1,600 and 400 (``runs/throughput_seeds.rst``).
    * - F6
      - Open. With the ACK format of the interface, the base always reaches the cumulative ACK, and the SACK field names only the 64 PSNs after it. No stored bitmap bit past offset 64 is ever set, so offsets 65 to 127 of ``u_bitmap_lo_ram`` and all of ``u_bitmap_hi_ram`` are written with zeros only, at any window. The macro is read and written but holds no live state, and the reason for a window of 160 in F1 does not hold.
      - serious

@@ -805,9 +805,10 @@ With one ACK-port event in ten a trimmed NACK for an outstanding PSN and
 ``rtx_req_ready`` high, the block takes 1,556 to 1,613 events per 1,000 cycles
 on the random spread of section "Event rate" over seeds 1 to 20, and the lowest
 slice 370 to 394, below the targets as in the first revision. With exact
-shares it takes 1,690 to 1,693 and at least 422 in every slice. Under trimmed NACKs at 0.1 per cycle, timer
-expiries go on retransmitting, because a request of the retransmit queue waits
-behind at most 16 fast ones. The rest of a run of eight that has started to
+shares it takes 1,690 to 1,693 and at least 422 in every slice.
+
+Under trimmed NACKs at 0.1 per cycle, timer expiries go on retransmitting,
+because a request of the retransmit queue waits behind at most 16 fast ones. The rest of a run of eight that has started to
 leave is therefore sent within 119 more transfers of the slice's output (7
 times 17), and the timer checks that wait for it (section "Timers") go on
 after that.

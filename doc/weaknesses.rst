@@ -5,13 +5,14 @@ Weaknesses of the design, its bench and its flow that are known and not
 fixed, found by the project's own runs, probes and reasoning. The README lists
 what is closed and open; this page keeps the longer notes.
 
-- The workload gives every slice the same share of events at both ports. With
-  the slices taken in turn instead, a slice's share drifts, and a port that
-  waits at its head on one slice's full hub queue starves the others. The
-  lowest slice then takes 395 to 408 per kcycle over 20 seeds, and with runs
-  of up to 4 events to one connection 363 to 381 (1,507 to 1,544 in all, 1,532
-  at seed 1). With even shares, runs of up to 4 still give 1,688 to 1,692 in
-  all (``runs/throughput_seeds.rst``).
+- The block misses its event-rate targets when each event's slice is drawn at
+  random: 1,570 to 1,605 per kcycle in all and 380 to 398 for the lowest slice
+  over 20 seeds (final revision 1,556 to 1,613 and 370 to 394). A port waits at
+  its head on one slice's full 4-entry hub queue while other slices run dry.
+  Deeper hub queues narrow the gap, but 16 entries still leave a slice below
+  400 at three seeds (``runs/throughput_seeds.rst``). The workload run prints
+  the rates and the top's goals judge them, so the bench's own runs pass on
+  the shortfall and only the goals fail.
 - Mutants that survive: at the top, two in the configuration bus
   (``pds_top_cfg``) that change nothing seen at a port; in the slice's draw at
   window 160, mutants 4, 13, 21 and 22, none proved equivalent. Mutant 4 holds

@@ -288,3 +288,72 @@ The ``edges`` and ``vec`` runs of the bench fail on this branch at
 set to 160 to match the RTL, and the vectors and the long-request case still
 assume 128. Coverage and mutants were not run again on the changed workload.
 The 20-seed script and its counters run outside CI.
+
+Random spread
+-------------
+
+The workload above gave each slice exactly its share, which real traffic does
+not do: connections spread events over the slices, so each event's slice is in
+effect drawn at random. The workload now draws every event's slice at random
+with equal shares, independently at each port (``+spread=random``, the
+default). A run of events to one connection goes on only while the draw
+repeats its slice. ``+spread=balanced`` and ``+spread=turn`` give the two
+earlier orders. The rates are no longer checked by the workload run itself but
+by the top's goals, so that the shortfall below leaves every run passing for
+the mutants, gate-level and coverage checks.
+
+``make throughput-seeds`` and ``make throughput-seeds-final`` at c7d0091
+(seeds 1 to 20, events per 1,000 cycles)::
+
+   first revision   total 1,570 to 1,605 (median 1,587.5)   lowest slice 380 to 398
+   final revision   total 1,556 to 1,613 (median 1,582.5)   lowest slice 370 to 394
+   THROUGHPUT FAIL 76 misses over 20 seeds        (first)
+   THROUGHPUT FAIL 74 misses over 20 seeds        (final)
+
+Seed 15 of the first revision reaches 1,605 in all and seed 16 of the final
+revision 1,613, but no seed of either revision has every slice at 400. The
+same benches with ``--plusarg +spread=balanced`` pass at every seed, 1,691 to
+1,693 in all and 422 for the lowest slice (final revision 1,690 to 1,693 and
+422), as before.
+
+With the counters bound in (``--probe``, seeds 1 to 4), every lost slot is a
+slot with no event in the slice, none is held back for output room, and the
+source always had an event ready::
+
+   seed 1  lost slots (starved, arriving, blocked) per slice: 220/66/0 250/89/0 269/76/0 293/88/0
+   PROBE u_tx_probe  slice 3 dry_cycles head_waiting 679 head_serving_other 1202 source_idle 0
+   PROBE u_ack_probe slice 3 dry_cycles head_waiting 872 head_serving_other 1289 source_idle 0
+
+So a slice starves while a port's head waits on another slice's full 4-entry
+hub queue, or while the port serves other slices. This is the hub's
+head-of-line blocking, and the goals ``bench_events_per_kcycle`` and
+``bench_slice_min_events_per_kcycle`` of both tops are listed in
+``signoff/pending`` with these figures.
+
+Deeper queues alone do not mend it. Two trials on a copy of the RTL with the
+hub queue made deeper, simulated only and not in the tree, gave:
+
+.. list-table:: First revision, random spread, seeds 1 to 20
+   :header-rows: 1
+
+   * - Hub queue per slice and port
+     - All
+     - Lowest slice
+     - Seeds with a slice below 400
+   * - 4 entries (the design)
+     - 1,570 to 1,605
+     - 380 to 398
+     - 20
+   * - 8 entries
+     - 1,601 to 1,644
+     - 388 to 405
+     - 10
+   * - 16 entries
+     - 1,629 to 1,658
+     - 393 to 410
+     - 3
+
+Sixteen entries a queue would add about 8.6 kbit of flip-flops to the top (12
+more entries of 56 and 123 bits for each slice) and still miss the slice target
+at three seeds. A mend needs another way for the hub to hold events that wait
+on a full queue, and a layout run of both tops. Neither was made.

@@ -58,8 +58,8 @@ view (10% derate). Sign-off's recorded figures are in `runs/signoff.csv`.
 
 | Target | Limit | First revision | Final revision |
 |---|---|---|---|
-| Events accepted, both ports | at least 1,600 per kcycle | 1,692 (1,691 to 1,693 over seeds 1 to 20) | 1,691 (1,690 to 1,693 over seeds 1 to 20) |
-| Events of the lowest slice | at least 400 per kcycle | 423 (422 to 423) | 422 (422 or more) |
+| Events accepted, both ports | at least 1,600 per kcycle | missed: 1,584 at seed 1, 1,570 to 1,605 over seeds 1 to 20 with each event's slice drawn at random (1,691 to 1,693 with exact shares) | missed: 1,586, and 1,556 to 1,613 (1,690 to 1,693 with exact shares) |
+| Events of the lowest slice | at least 400 per kcycle | missed: 392, and 380 to 398 (422 or 423 with exact shares) | missed: 387, and 370 to 394 (422 or 423 with exact shares) |
 | NACK to retransmit request | at most 9 cycles | 8 | 9 (NACK and trimmed NACK) |
 | RTL coverage | at least 90% of lines and branches | slice 100% and 99.2%, path monitor 100% and 98.5%, top 99.6% and 98.7% | top 99.6% and 99.0%; slice and path monitor met (their sign-off runs) |
 | Mutants caught (all, control) | 26 of 30, 14 of 20 | slice 26 and 20, path monitor 29 and 19, top 29 and 19 | top 28 and 19; slice and path monitor met |
@@ -108,10 +108,20 @@ Closed at this commit (details in `runs/release_signoff.rst`, `runs/clean_signof
 - Each level is fed where the level above joins it (review finding R11): the
   top where the chip's assumed M8 straps cross its M7 pins
   (`make top-feed-points`, `runs/top_feed_points.rst`).
-- `signoff/pending` is empty.
 
 Open:
 
+- The block misses its event-rate targets when each event's slice is drawn
+  at random with equal shares, as connection numbers spread real traffic:
+  1,570 to 1,605 events per kcycle in all and 380 to 398 for the lowest
+  slice over seeds 1 to 20 (final revision 1,556 to 1,613 and 370 to 394),
+  against 1,600 and 400 (`make throughput-seeds`, `runs/throughput_seeds.rst`).
+  A port waits at its head on one slice's full 4-entry hub queue while the
+  other slices run dry. Given exact shares the block takes 1,691 to 1,693.
+  `signoff/pending` lists the two goals of each top with their figures, so
+  the tops' sign-off ends in SIGNOFF OPEN. Queues of 16 entries, simulated
+  only, still leave a slice below 400 at three seeds, so the mend is a change
+  to how the hub holds waiting events and a layout run of both tops.
 - Release 1.0: there is no tag `v1.0` in this repository. The
   `make signoff` at e167a6c failed one step: the final top's `--record` run
   lost its `routing` check to the kernel's out-of-memory kill while four
@@ -182,7 +192,7 @@ Python 3 with pytest, and rumur for `make model`.
 | `make full-LEVEL` | the whole `signoff run` of a level into `build/signoff/full-LEVEL`; `SIGNOFF_ARGS=--record` renews its figures in `runs/signoff.csv` |
 | `make scan-shift-LEVEL` | the scan shift simulation of a level's final netlist |
 | `make flat-timing`, `make flat-clock`, `make layout-figures-LEVEL` | the own checks on the routed levels and sign-off's parasitics |
-| `make throughput-seeds` | the bench's workload at seeds 1 to 20 against 1,600 events per kcycle in all and 400 per slice (outside CI); `PROBE=1` adds each slice's lost slots |
+| `make throughput-seeds` | the bench's workload, each event's slice drawn at random, at seeds 1 to 20 against 1,600 events per kcycle in all and 400 per slice (outside CI; it fails on the open shortfall); `PROBE=1` adds each slice's lost slots |
 | `make throughput-seeds-final` | the same on the final revision's bench and RTL, whose workload makes one ACK-port event in ten a trimmed NACK |
 | `make signoff` | every level of both revisions from a clean checkout to GDS, its whole sign-off run, then the own checks; the two revisions side by side, `SIGNOFF_PARALLEL` steps at once (3), each step in the order its inputs allow (about five and a half hours on 15 cores to the tops' sign-off and some 75 minutes of own checks after it, run `release-signoff`; outside CI) |
 | `scripts/run_rows.py BUILD LEVEL RUN COMMIT` | the rows of `runs/runs.csv` for one level of a build, from its stage figures and DRC reports |
