@@ -286,3 +286,19 @@ route,pds_top,final-release-signoff,e167a6c,-0.072,-87.176,0.007,0,4,2776.3,1759
 eco1,pds_top,final-release-signoff,e167a6c,0.065,0.000,0.006,,0,2783.9,17636,4.6
 final,pds_top,final-release-signoff,e167a6c,0.063,0.000,0.006,,0,2810.1,17741,4.6
 fix,pds_top,final-release-signoff,e167a6c,0.061,0.000,0.007,,0,2810.1,17741,4.6
+place,pds_slice,random-spread,c7d0091,0.081,0.000,0.010,0,,2981.1,21162,44.5
+cts,pds_slice,random-spread,c7d0091,0.004,0.000,0.005,,,3252.3,23850,48.5
+grt,pds_slice,random-spread,c7d0091,-0.029,-0.187,-0.018,0,,3252.3,23850,48.5
+route,pds_slice,random-spread,c7d0091,-0.029,-0.187,-0.018,0,0,3252.3,23850,48.5
+eco1,pds_slice,random-spread,c7d0091,0.009,0.000,0.012,,0,3267.1,24054,48.7
+final,pds_slice,random-spread,c7d0091,0.009,0.000,0.012,,0,3268.6,24074,48.7
+place,pds_pathmon,random-spread,c7d0091,0.197,0.000,0.008,0,,1208.3,9374,44.6
+cts,pds_pathmon,random-spread,c7d0091,0.157,0.000,0.009,,,1248.0,9671,46.0
+grt,pds_pathmon,random-spread,c7d0091,0.106,0.000,0.005,0,,1248.0,9671,46.0
+route,pds_pathmon,random-spread,c7d0091,0.106,0.000,0.005,0,0,1248.0,9671,46.0
+final,pds_pathmon,random-spread,c7d0091,0.107,0.000,0.012,,0,1259.9,9834,46.4
+place,pds_pathmon,final-random-spread,c7d0091,0.089,0.000,0.009,0,,1203.8,9421,44.4
+cts,pds_pathmon,final-random-spread,c7d0091,0.044,0.000,0.009,,,1239.9,9664,45.7
+grt,pds_pathmon,final-random-spread,c7d0091,0.028,0.000,0.007,0,,1239.9,9664,45.7
+route,pds_pathmon,final-random-spread,c7d0091,0.028,0.000,0.007,0,0,1239.9,9664,45.7
+final,pds_pathmon,final-random-spread,c7d0091,0.039,0.000,0.012,,0,1243.6,9715,45.8

@@ -1,8 +1,8 @@
 name,figure,value
-pds_pathmon,bench_cycles,13226
-pds_pathmon,bench_events_per_kcycle,1692
+pds_pathmon,bench_cycles,13188
+pds_pathmon,bench_events_per_kcycle,1584
 pds_pathmon,bench_nack_latency_cycles,8
-pds_pathmon,bench_slice_min_events_per_kcycle,423
+pds_pathmon,bench_slice_min_events_per_kcycle,392
 pds_pathmon,bench_walk_under_load_cycles,75
 pds_pathmon,cell_area_um2,1259.87
 pds_pathmon,core_area_um2,5572.48
@@ -11,15 +11,15 @@ pds_pathmon,excepted_endpoints,0
 pds_pathmon,exceptions,4
 pds_pathmon,hold_slack_ns,0.002762
 pds_pathmon,period_ns,1.176
-pds_pathmon,power_mw,32.4591
+pds_pathmon,power_mw,32.4579
 pds_pathmon,setup_slack_ns,0.084385
 pds_pathmon,synth_cells,9505
 pds_pathmon,timed_endpoints,5764
 pds_pathmon,wire_length_um,56834
-pds_pathmon_final,bench_cycles,13265
-pds_pathmon_final,bench_events_per_kcycle,1691
+pds_pathmon_final,bench_cycles,13301
+pds_pathmon_final,bench_events_per_kcycle,1586
 pds_pathmon_final,bench_nack_latency_cycles,9
-pds_pathmon_final,bench_slice_min_events_per_kcycle,422
+pds_pathmon_final,bench_slice_min_events_per_kcycle,387
 pds_pathmon_final,bench_trimmed_nack_latency_cycles,9
 pds_pathmon_final,bench_walk_under_load_cycles,75
 pds_pathmon_final,cell_area_um2,1243.57
@@ -29,16 +29,16 @@ pds_pathmon_final,excepted_endpoints,0
 pds_pathmon_final,exceptions,4
 pds_pathmon_final,hold_slack_ns,0.012974
 pds_pathmon_final,period_ns,1.176
-pds_pathmon_final,power_mw,32.5159
+pds_pathmon_final,power_mw,32.5107
 pds_pathmon_final,setup_slack_ns,0.036971
 pds_pathmon_final,synth_cells,9548
 pds_pathmon_final,timed_endpoints,5828
 pds_pathmon_final,utilisation_of_free_core_pct,45.8311
 pds_pathmon_final,wire_length_um,57245.8
-pds_slice,bench_cycles,13226
-pds_slice,bench_events_per_kcycle,1692
+pds_slice,bench_cycles,13188
+pds_slice,bench_events_per_kcycle,1584
 pds_slice,bench_nack_latency_cycles,8
-pds_slice,bench_slice_min_events_per_kcycle,423
+pds_slice,bench_slice_min_events_per_kcycle,392
 pds_slice,bench_walk_under_load_cycles,75
 pds_slice,cell_area_um2,3268.59
 pds_slice,core_area_um2,11722.4
@@ -47,7 +47,7 @@ pds_slice,excepted_endpoints,0
 pds_slice,exceptions,4
 pds_slice,hold_slack_ns,0.011249
 pds_slice,period_ns,1.176
-pds_slice,power_mw,47.2334
+pds_slice,power_mw,47.1551
 pds_slice,setup_slack_ns,0.009413
 pds_slice,synth_cells,21302
 pds_slice,timed_endpoints,15572

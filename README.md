@@ -22,25 +22,40 @@ Each partition's own picture is in `runs/`.
 
 ## Status
 
-Both revisions are signed off at every level: SIGNOFF PASS in a whole
-`--record` run and in a `--release` run of each configuration, and the
-project's own checks pass on both. Release 1.0 is not tagged yet (Open).
+The design meets the specification's targets in the table below except the
+event rate. When each event's slice is drawn at random, as connection numbers spread
+real traffic, the block takes 1,570 to 1,605 events per kcycle against 1,600
+and its lowest slice 380 to 398 against 400 (Open). The two goals are listed
+in `signoff/pending` for both tops, so at this commit the tops' sign-off can
+give SIGNOFF OPEN at best. Apart from these two goals, both revisions are
+signed off at every level, on the e167a6c build and on the levels built again
+at c7d0091. Release 1.0 is not tagged (Open).
 
-The latest build is the release attempt (runs `release-signoff` and
-`final-release-signoff`, `runs/release_signoff.rst`): a fresh clone with an
-empty `build/` ran `make signoff SIGNOFF_ARGS=--record` at e167a6c. Every
-stage of every level of both revisions repeats the previous clean build
-(runs `clean-signoff-2` and `final-clean-signoff-2`,
+The latest build (runs `random-spread` and `final-random-spread`,
+`runs/random_spread_signoff.rst`) ran at c7d0091 from an empty `build/`,
+after the bench's workload changed. The first revision's slice and path
+monitor and the final path monitor repeat the stages of e167a6c to the last
+digit, and their `--record` runs give SIGNOFF PASS (28, 28 and 29 checks)
+with the workload's new figures in `runs/signoff.csv`. The final slice and
+both tops were not signed off at c7d0091: their last sign-off is the e167a6c
+build's below, whose RTL, constraints and flow equal c7d0091's. Their
+`record` check needs a `--record` run for the bench's moved figures, and the
+tops' `goals` check is open on the two listed goals.
+
+The build before it (runs `release-signoff` and `final-release-signoff`,
+`runs/release_signoff.rst`) ran `make signoff SIGNOFF_ARGS=--record` at
+e167a6c from an empty `build/`, on the workload that gave each slice exactly
+its share. Every stage of every level of both revisions repeats the clean
+build before it (runs `clean-signoff-2` and `final-clean-signoff-2`,
 `runs/clean_signoff_2.rst`) to the last digit. Five `--record` runs gave
-SIGNOFF PASS and left `runs/signoff.csv` unchanged, and all six
-configurations' `--release` runs gave SIGNOFF PASS on this build, both tops
-included. The final top's `--record` run failed one check, `routing`, because
-the kernel killed its router when the machine ran out of memory with four
-top-level sign-off runs side by side. The same check passed in the final
-top's `--release` run on the same database. So `make signoff` ended in error,
-and the final revision's own checks did not run in it; the first revision's
-own checks passed in it. The own-check figures
-of the final revision in the table come from `clean-signoff-2`, whose stages
+SIGNOFF PASS, and all six configurations' `--release` runs gave SIGNOFF PASS
+on this build, both tops included. The final top's `--record` run failed one
+check, `routing`, because the kernel killed its router when the machine ran
+out of memory with four top-level sign-off runs side by side. The same check
+passed in the final top's `--release` run on the same database. So `make
+signoff` ended in error, and the final revision's own checks did not run in
+it; the first revision's own checks passed in it. The own-check figures of
+the final revision in the table come from `clean-signoff-2`, whose stages
 this build repeats.
 
 Placement and tree ran on 4 threads, the slice's route and ECO on 8, the
@@ -50,9 +65,9 @@ view (10% derate). Sign-off's recorded figures are in `runs/signoff.csv`.
 
 | Level | First revision | Final revision (trimmed-NACK drop) |
 |---|---|---|
-| `pds_slice` | SIGNOFF PASS (28 checks), 48.7%; `--release` PASS (29, e167a6c build) | SIGNOFF PASS (29 checks), 53.6%; `--release` PASS (30, e167a6c build) |
-| `pds_pathmon` | SIGNOFF PASS (28 checks), 46.4%; `--release` PASS (29, e167a6c build) | SIGNOFF PASS (29 checks), 45.8%; `--release` PASS (30, e167a6c build) |
-| `pds_top` | SIGNOFF PASS (29 checks); `--release` PASS (30, e167a6c build) | SIGNOFF PASS (30 checks, `frozen` among them, 71fd526 build; at e167a6c the `--record` run lost `routing` to the machine's memory); `--release` PASS (31, e167a6c build) |
+| `pds_slice` | SIGNOFF PASS (28 checks), 48.7%, c7d0091 build; `--release` PASS (29, e167a6c build) | SIGNOFF PASS (29 checks), 53.6%; `--release` PASS (30, e167a6c build) |
+| `pds_pathmon` | SIGNOFF PASS (28 checks), 46.4%, c7d0091 build; `--release` PASS (29, e167a6c build) | SIGNOFF PASS (29 checks), 45.8%, c7d0091 build; `--release` PASS (30, e167a6c build) |
+| `pds_top` | SIGNOFF PASS (29 checks) on the e167a6c bench; at c7d0091 the two event-rate goals are open; `--release` PASS (30, e167a6c build) | SIGNOFF PASS (30 checks, `frozen` among them, 71fd526 build; at e167a6c the `--record` run lost `routing` to the machine's memory); at c7d0091 the two event-rate goals are open; `--release` PASS (31, e167a6c build) |
 
 ## Targets and measured results
 
@@ -80,14 +95,17 @@ view (10% derate). Sign-off's recorded figures are in `runs/signoff.csv`.
 
 ## Closed and open
 
-Closed at this commit (details in `runs/release_signoff.rst`, `runs/clean_signoff_2.rst`,
-`runs/routed_trim.rst`, `runs/clean_rebuild.rst`, `doc/revisions.rst`):
+Closed at this commit (details in `runs/random_spread_signoff.rst`,
+`runs/release_signoff.rst`, `runs/clean_signoff_2.rst`, `runs/routed_trim.rst`,
+`runs/clean_rebuild.rst`, `doc/revisions.rst`):
 
 - Both revisions are signed off at every level on a clean build from an
   empty `build/` (`clean-signoff-2`), each configuration in a whole
-  `--record` run and a `--release` run. On the e167a6c build, whose stages
-  repeat it to the last digit, every configuration's `--release` run gives
-  SIGNOFF PASS.
+  `--record` run and a `--release` run, on the workload that gave each slice
+  exactly its share. On the e167a6c build, whose stages repeat it to the last
+  digit, every configuration's `--release` run gives SIGNOFF PASS. At
+  c7d0091, on the random spread, the slice, the path monitor and the final
+  path monitor repeat those stages and pass their `--record` runs.
 - The final top has no router marker. Its fix stage keeps the ECO's routing
   when it has nothing to fix (71fd526). Before that change, its router, run
   over the ECO's clean routing, made the markers that the earlier builds
@@ -122,8 +140,10 @@ Open:
   the tops' sign-off ends in SIGNOFF OPEN. Queues of 16 entries, simulated
   only, still leave a slice below 400 at three seeds, so the mend is a change
   to how the hub holds waiting events and a layout run of both tops.
-- Release 1.0: there is no tag `v1.0` in this repository. The
-  `make signoff` at e167a6c failed one step: the final top's `--record` run
+- Release 1.0: there is no tag `v1.0` in this repository. While the
+  event-rate goals are open, the tops' `--release` runs can't pass, since
+  the release bars allow nothing open. The `make signoff` at e167a6c failed
+  one step: the final top's `--record` run
   lost its `routing` check to the kernel's out-of-memory kill while four
   top-level sign-off runs checked side by side (the two `--release` runs had
   been started beside the two `--record` runs). So the final revision's own
