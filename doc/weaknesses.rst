@@ -6,11 +6,10 @@ fixed, found by the project's own runs, probes and reasoning. The README lists
 what is closed and open; this page keeps the longer notes.
 
 - The block misses its event-rate targets when each event's slice is drawn at
-  random: 1,570 to 1,605 per kcycle in all and 380 to 398 for the lowest slice
-  over 20 seeds (final revision 1,556 to 1,613 and 370 to 394). A port waits at
-  its head on one slice's full 4-entry hub queue while other slices run dry.
-  Deeper hub queues narrow the gap, but 16 entries still leave a slice below
-  400 at three seeds (``runs/throughput_seeds.rst``). The workload run prints
+  random (``doc/interface.rst``, "Event rate"). A port waits at its head on
+  one slice's full 4-entry hub queue while other slices run dry. Deeper hub
+  queues narrow the gap, but 16 entries still leave a slice below 400 at
+  three seeds of 20 (``runs/throughput_seeds.rst``). The workload run prints
   the rates and the top's goals judge them, so the bench's own runs pass on
   the shortfall and only the goals fail.
 - Mutants that survive: at the top, two in the configuration bus

@@ -23,13 +23,12 @@ Each partition's own picture is in `runs/`.
 ## Status
 
 The design meets the specification's targets in the table below except the
-event rate. When each event's slice is drawn at random, as connection numbers spread
-real traffic, the block takes 1,570 to 1,605 events per kcycle against 1,600
-and its lowest slice 380 to 398 against 400 (Open). The two goals are listed
-in `signoff/pending` for both tops, so at this commit the tops' sign-off can
-give SIGNOFF OPEN at best. Apart from these two goals, both revisions are
-signed off at every level, on the e167a6c build and on the levels built again
-at c7d0091. Release 1.0 is not tagged (Open).
+event rate, which it misses when each event's slice is drawn at random
+(Open). The two goals are listed in `signoff/pending` for both tops, so at
+this commit the tops' sign-off can give SIGNOFF OPEN at best. Apart from
+these two goals, both revisions are signed off at every level, on the
+e167a6c build and on the levels built again at c7d0091. Release 1.0 is not
+tagged (Open).
 
 The latest build (runs `random-spread` and `final-random-spread`,
 `runs/random_spread_signoff.rst`) ran at c7d0091 from an empty `build/`,
