@@ -77,9 +77,9 @@ module pds_top
     .ports_ready    (ports_ready)
   );
 
-  // The handshake pins are also gated by the synchronizer output, which a
-  // core reset clears at once. The port registers themselves clear one edge
-  // later, and from a random power-up state they would show for that edge.
+  // The handshake pins are also gated by the port reset, which a core reset
+  // clears at once. The port registers themselves clear one edge later, and
+  // from a random power-up state they would show for that edge.
   logic tx_port_ready;
   logic ack_port_ready;
   logic rtx_port_valid;

@@ -20,10 +20,13 @@ module pds_top_reset (
     .rst_n_out (sync_rst_n)
   );
 
-  // The port registers take the synchronizer's output itself, so ready and
-  // valid fall at the first clock edge of a reset, two edges before the
-  // partitions see it.
-  assign port_rst_n = sync_rst_n;
+  // The port registers are held in reset from the synchronizer's output until
+  // the partitions' reset has been released, so they leave reset only after
+  // every state that they sample has been reset, even after a pulse that spans
+  // no clock edge. Ready and valid still fall with the synchronizer's output.
+  // The AND rises only with the last of the three, and at any other edge where
+  // one of them rises another holds it low, so it does not glitch.
+  assign port_rst_n = sync_rst_n & stage_rst_n & rst_n;
 
   // two registered stages to the partitions
   always_ff @(posedge core_clk) begin
