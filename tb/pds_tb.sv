@@ -235,6 +235,15 @@ module pds_tb;
   int sweep_cycles  = 0;
   int core_resets   = 0;
 
+  // A core_rst_n pulse between two rising edges still resets the partitions,
+  // because the synchronizer asserts at once. Its fall is noted here and the
+  // reset begins at the next rising edge, as if released just before it.
+  bit core_fell = 0;
+
+  always @(negedge core_rst_n) begin
+    core_fell = 1;
+  end
+
   // sources
   bit [95:0]  tx_queue[$];
   bit [127:0] ack_queue[$];
@@ -481,6 +490,9 @@ module pds_tb;
         if (ent_any) begin
           check(ent_data[15:12] == 4'(ent_last[15:12] + 1),
                 $sformatf("ent_data %h after %h: the upper digit must count the values handed out", ent_data, ent_last));
+        end else begin
+          check(ent_data[15:12] == 0, $sformatf("ent_data %h is the first value after a core reset: the upper digit must be 0",
+                                                ent_data));
         end
         ent_any   = 1;
         ent_last  = ent_data;
@@ -577,10 +589,12 @@ module pds_tb;
     bit ack_done;
 
     cycle = cycle + 1;
+    if ((!core_rst_n || core_fell) && reset_edges == 0) begin
+      begin_core_reset();
+      since_release = 0;
+    end
+    core_fell = 0;
     if (!core_rst_n) begin
-      if (reset_edges == 0) begin
-        begin_core_reset();
-      end
       reset_edges++;
       since_release = 0;
     end else begin
@@ -3096,6 +3110,7 @@ module pds_tb;
       ahb_res_t result;
       int       conn_x;
       int       conn_y;
+      int       pulse_cycle;
 
       max_cycles = 20000;
       power_up();
@@ -3172,6 +3187,45 @@ module pds_tb;
       reg_check(A_SCRATCH);
       reg_check(A_STATUS);
       group_done("short core reset pulse under a pending write");
+
+      // A pulse from 100 ps after a falling edge to 300 ps later, while idle,
+      // with an event at each port and ent_ready high. No rising edge samples
+      // it low, yet the partitions reset, so nothing may be taken and no
+      // entropy value shown until their clear sweep has ended.
+      ent_ready_percent = 100;
+      reg_write(A_SCRATCH, 32'h3c3c_0004);
+      wait_quiet(50);
+      conn_x = 'h0d2;
+      conn_y = 'h3a7;
+      @(negedge core_clk);
+      send_tx(tx_word(conn_x, 32'h91, 1, 1, 1, 12'h0d2));
+      send_ack(ack_word(conn_y, 5));
+      @(negedge core_clk);
+      check(tx_evt_valid && ack_evt_valid && ent_ready, "bench: events or ent_ready not up before the pulse");
+      pulse_cycle = cycle;
+      #0.1;
+      core_rst_n = 0;
+      #0.3;
+      core_rst_n = 1;
+      check(cycle == pulse_cycle, "bench: the core reset pulse spanned a rising core_clk edge");
+      @(negedge core_clk);
+      check(!swept, "bench: the pulse was not taken as a core reset");
+      wait_swept();
+      cycles(2);
+      note($sformatf("event ports ready %0d cycles after the pulse", sweep_cycles));
+      check(tx_taken_at == tx_first_ready, "transmit event held across the pulse not taken in the first tx_evt_ready cycle");
+      check(ack_taken_at == ack_first_ready, "ACK event held across the pulse not taken in the first ack_evt_ready cycle");
+
+      cycles(SERVED_AFTER);
+      send_ack(ack_word(conn_x, 32'h92));
+      wait_quiet(50);
+      check(ent_any, "bench: no entropy value taken after the pulse");
+      reg_check(A_SCRATCH);
+      reg_check(slice_reg(1, 'h0));
+      reg_check(A_STATUS);
+      check_counters();
+      ent_ready_percent = 80;
+      group_done("core reset pulse between rising edges, events held at the ports");
 
       // More resets in mid-traffic. Before each one, NACKs for a connection of
       // slice 0 that is not in the traffic meet a closed retransmit output, so
