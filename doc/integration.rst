@@ -227,10 +227,12 @@ Resets
 synchronizer on ``core_clk``, so the chip may release it at any time. The port
 registers drop ``tx_evt_ready``, ``ack_evt_ready`` and every output valid at
 the first clock edge of a reset. The partitions see the reset two registered
-stages later. After release each slice and the path monitor clear every word
-of their SRAMs, one a cycle, and the event ports stay not ready and
-``ent_valid`` low until all have finished, about 270 cycles in all. Software
-can read the same condition in bit 0 of ``STATUS``.
+stages later, and the port registers stay in reset until the partitions have
+left it, so they never sample state that has not been reset. After release
+each slice and the path monitor clear every word of their SRAMs, one a cycle,
+and the event ports stay not ready and ``ent_valid`` low until all have
+finished, about 270 cycles in all. Software can read the same condition in
+bit 0 of ``STATUS``.
 
 ``hresetn`` belongs to the AHB-Lite fabric. It must be released synchronously
 to ``hclk``, since it is timed as an ordinary input with the AHB-Lite budget,

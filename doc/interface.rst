@@ -408,7 +408,9 @@ every output valid falls, at the first ``core_clk`` rising edge with
 ``core_rst_n`` low. After release, each slice and the path monitor clear
 all 256 words of each memory, one a cycle, and the event ports stay not ready
 and ``ent_valid`` stays low until that has ended (about 270 cycles). All
-connections are then closed. An AHB access to core registers that starts or is
+connections are then closed. A pulse that spans no ``core_clk`` rising edge is
+a core reset with the same outcome, and no port takes a transfer from its fall
+until the clearing has ended. An AHB access to core registers that starts or is
 in progress during a core reset ends with an ERROR response and has no effect.
 An access whose acknowledge is already on its way when ``core_rst_n`` falls
 may still end with OKAY, at most 3 ``hclk`` cycles after the fall, because the

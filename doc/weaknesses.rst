@@ -38,6 +38,10 @@ what is closed and open; this page keeps the longer notes.
 - The bench turns the RTL's assertions on only after eight cycles of core
   reset, since gate-level runs start with every register at one. Before that
   they would judge meaningless state.
+- The bench tries a ``core_rst_n`` pulse that spans no rising ``core_clk``
+  edge at one phase and width only (falling 100 ps after a falling edge, 300 ps
+  long), with traffic off and no AHB access in flight. An access that meets
+  such a pulse is untested.
 - ``test_mode`` reaches no logic inside a partition (its clock gates open on
   ``scan_en``, and every reset there is synchronous), so the scan shift
   simulation holding it at 1 tests nothing there. The comment at the slice's
