@@ -302,3 +302,9 @@ cts,pds_pathmon,final-random-spread,c7d0091,0.044,0.000,0.009,,,1239.9,9664,45.7
 grt,pds_pathmon,final-random-spread,c7d0091,0.028,0.000,0.007,0,,1239.9,9664,45.7
 route,pds_pathmon,final-random-spread,c7d0091,0.028,0.000,0.007,0,0,1239.9,9664,45.7
 final,pds_pathmon,final-random-spread,c7d0091,0.039,0.000,0.012,,0,1243.6,9715,45.8
+place,pds_slice,final-reset-pulse,66090de,0.071,0.000,0.009,0,,3332.4,22660,49.7
+cts,pds_slice,final-reset-pulse,66090de,0.002,0.000,0.009,,,3568.5,24603,53.1
+grt,pds_slice,final-reset-pulse,66090de,-0.023,-0.091,0.005,0,,3568.5,24603,53.1
+route,pds_slice,final-reset-pulse,66090de,-0.023,-0.091,0.005,0,0,3568.5,24603,53.1
+eco1,pds_slice,final-reset-pulse,66090de,0.017,0.000,0.012,,755,3594.7,24953,53.5
+final,pds_slice,final-reset-pulse,66090de,0.002,0.000,0.012,,0,3600.8,25036,53.6

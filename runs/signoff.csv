@@ -52,25 +52,25 @@ pds_slice,setup_slack_ns,0.009413
 pds_slice,synth_cells,21302
 pds_slice,timed_endpoints,15572
 pds_slice,wire_length_um,152495
-pds_slice_final,bench_cycles,13265
-pds_slice_final,bench_events_per_kcycle,1691
+pds_slice_final,bench_cycles,13301
+pds_slice_final,bench_events_per_kcycle,1586
 pds_slice_final,bench_nack_latency_cycles,9
-pds_slice_final,bench_slice_min_events_per_kcycle,422
+pds_slice_final,bench_slice_min_events_per_kcycle,387
 pds_slice_final,bench_trimmed_nack_latency_cycles,9
 pds_slice_final,bench_walk_under_load_cycles,75
-pds_slice_final,cell_area_um2,3601.1
+pds_slice_final,cell_area_um2,3600.78
 pds_slice_final,core_area_um2,11722.4
 pds_slice_final,die_area_um2,12194.8
 pds_slice_final,excepted_endpoints,0
 pds_slice_final,exceptions,4
-pds_slice_final,hold_slack_ns,0.005543
+pds_slice_final,hold_slack_ns,0.005498
 pds_slice_final,period_ns,1.176
-pds_slice_final,power_mw,47.4752
-pds_slice_final,setup_slack_ns,0.004094
+pds_slice_final,power_mw,47.393
+pds_slice_final,setup_slack_ns,0.001958
 pds_slice_final,synth_cells,22845
 pds_slice_final,timed_endpoints,18522
-pds_slice_final,utilisation_of_free_core_pct,53.6278
-pds_slice_final,wire_length_um,169721
+pds_slice_final,utilisation_of_free_core_pct,53.6231
+pds_slice_final,wire_length_um,169695
 pds_top,bench_cycles,13226
 pds_top,bench_events_per_kcycle,1692
 pds_top,bench_nack_latency_cycles,8

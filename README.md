@@ -22,40 +22,38 @@ Each partition's own picture is in `runs/`.
 
 ## Status
 
-The design meets the specification's targets in the table below except the
-event rate, which it misses when each event's slice is drawn at random
-(Open). The two goals are listed in `signoff/pending` for both tops, so at
-this commit the tops' sign-off can give SIGNOFF OPEN at best. Apart from
-these two goals, both revisions are signed off at every level, on the
-e167a6c build and on the levels built again at c7d0091. Release 1.0 is not
-tagged (Open).
+At this commit the partitions of both revisions are signed off, and the two
+tops are not. Commit 74789ff changed the top's reset of its port registers
+(`runs/reset_pulse.rst`), so both tops are being laid out again from
+synthesis, and their last sign-off, below, is of the RTL before that change.
+The tops also miss the event rate when each event's slice is drawn at random
+(Open). Those two goals are listed in `signoff/pending`, so the tops'
+sign-off can give SIGNOFF OPEN at best. Release 1.0 is not tagged (Open).
 
-The latest build (runs `random-spread` and `final-random-spread`,
-`runs/random_spread_signoff.rst`) ran at c7d0091 from an empty `build/`,
-after the bench's workload changed. The first revision's slice and path
-monitor and the final path monitor repeat the stages of e167a6c to the last
-digit, and their `--record` runs give SIGNOFF PASS (28, 28 and 29 checks)
-with the workload's new figures in `runs/signoff.csv`. The final slice and
-both tops were not signed off at c7d0091: their last sign-off is the e167a6c
-build's below, whose RTL, constraints and flow equal c7d0091's. Their
-`record` check needs a `--record` run for the bench's moved figures, and the
-tops' `goals` check is open on the two listed goals.
+The latest build (runs `reset-pulse` and `final-reset-pulse`,
+`runs/reset_pulse.rst`) ran at 66090de, whose partition RTL, constraints and
+flow equal c7d0091's. The first revision's slice and path monitor give
+SIGNOFF PASS (29 checks each) with the figures recorded at c7d0091, and the
+final slice's `--record` run gives SIGNOFF PASS (29 checks). The final path
+monitor's last sign-off is c7d0091's (run `random-spread`), on the same
+layout. When this commit was written, the first top was in its second ECO
+pass and the final top in its route, so neither has a layout or sign-off at
+66090de. The tops' figures in the tables below come from the e167a6c build,
+whose top RTL is 74789ff's parent.
 
-The build before it (runs `release-signoff` and `final-release-signoff`,
-`runs/release_signoff.rst`) ran `make signoff SIGNOFF_ARGS=--record` at
-e167a6c from an empty `build/`, on the workload that gave each slice exactly
-its share. Every stage of every level of both revisions repeats the clean
-build before it (runs `clean-signoff-2` and `final-clean-signoff-2`,
-`runs/clean_signoff_2.rst`) to the last digit. Five `--record` runs gave
-SIGNOFF PASS, and all six configurations' `--release` runs gave SIGNOFF PASS
-on this build, both tops included. The final top's `--record` run failed one
-check, `routing`, because the kernel killed its router when the machine ran
-out of memory with four top-level sign-off runs side by side. The same check
-passed in the final top's `--release` run on the same database. So `make
-signoff` ended in error, and the final revision's own checks did not run in
-it; the first revision's own checks passed in it. The own-check figures of
-the final revision in the table come from `clean-signoff-2`, whose stages
-this build repeats.
+The build before it (runs `random-spread` and `final-random-spread`,
+`runs/random_spread_signoff.rst`) ran at c7d0091 after the bench's workload
+changed, and the first revision's slice and path monitor and the final path
+monitor passed their `--record` runs there. The build before that (runs
+`release-signoff` and `final-release-signoff`, `runs/release_signoff.rst`)
+ran `make signoff SIGNOFF_ARGS=--record` at e167a6c from an empty `build/`,
+on the workload that gave each slice exactly its share. All six
+configurations' `--release` runs gave SIGNOFF PASS on that build, both tops
+included. The final top's `--record` run lost its `routing` check to the
+machine's memory, so the final revision's own checks did not run in it; the
+first revision's own checks passed. The own-check figures of the final
+revision in the table come from `clean-signoff-2`, whose stages that build
+repeats.
 
 Placement and tree ran on 4 threads, the slice's route and ECO on 8, the
 top's route, ECO and fix on 12. Figures
@@ -64,9 +62,9 @@ view (10% derate). Sign-off's recorded figures are in `runs/signoff.csv`.
 
 | Level | First revision | Final revision (trimmed-NACK drop) |
 |---|---|---|
-| `pds_slice` | SIGNOFF PASS (28 checks), 48.7%, c7d0091 build; `--release` PASS (29, e167a6c build) | SIGNOFF PASS (29 checks), 53.6%; `--release` PASS (30, e167a6c build) |
-| `pds_pathmon` | SIGNOFF PASS (28 checks), 46.4%, c7d0091 build; `--release` PASS (29, e167a6c build) | SIGNOFF PASS (29 checks), 45.8%, c7d0091 build; `--release` PASS (30, e167a6c build) |
-| `pds_top` | SIGNOFF PASS (29 checks) on the e167a6c bench; at c7d0091 the two event-rate goals are open; `--release` PASS (30, e167a6c build) | SIGNOFF PASS (30 checks, `frozen` among them, 71fd526 build; at e167a6c the `--record` run lost `routing` to the machine's memory); at c7d0091 the two event-rate goals are open; `--release` PASS (31, e167a6c build) |
+| `pds_slice` | SIGNOFF PASS (29 checks), 48.7%, 66090de build; `--release` PASS (29, e167a6c build) | SIGNOFF PASS (29 checks), 53.6%, 66090de build; `--release` PASS (30, e167a6c build) |
+| `pds_pathmon` | SIGNOFF PASS (29 checks), 46.4%, 66090de build; `--release` PASS (29, e167a6c build) | SIGNOFF PASS (29 checks), 45.8%, c7d0091 build; `--release` PASS (30, e167a6c build) |
+| `pds_top` | not signed off at 66090de (layout under way); SIGNOFF PASS (29 checks) and `--release` PASS (30) on the e167a6c build, before the port reset change | not signed off at 66090de (layout under way); `--release` PASS (31) on the e167a6c build, before the port reset change |
 
 ## Targets and measured results
 
@@ -77,8 +75,8 @@ view (10% derate). Sign-off's recorded figures are in `runs/signoff.csv`.
 | NACK to retransmit request | at most 9 cycles | 8 | 9 (NACK and trimmed NACK) |
 | RTL coverage | at least 90% of lines and branches | slice 100% and 99.2%, path monitor 100% and 98.5%, top 99.6% and 98.7% | top 99.6% and 99.0%; slice and path monitor met (their sign-off runs) |
 | Mutants caught (all, control) | 26 of 30, 14 of 20 | slice 26 and 20, path monitor 29 and 19, top 29 and 19 | top 28 and 19; slice and path monitor met |
-| Setup at SS, signed off | at least 0 | slice +0.009 ns, path monitor +0.084 ns, top +0.026 ns | slice +0.004 ns, path monitor +0.037 ns, top +0.062 ns |
-| Hold, every corner, signed off | at least 0 | slice +0.011 ns, path monitor +0.003 ns, top +0.006 ns | slice +0.006 ns, path monitor +0.013 ns, top +0.007 ns |
+| Setup at SS, signed off | at least 0 | slice +0.009 ns, path monitor +0.084 ns, top +0.026 ns (e167a6c build) | slice +0.002 ns (66090de build), path monitor +0.037 ns, top +0.062 ns (e167a6c build) |
+| Hold, every corner, signed off | at least 0 | slice +0.011 ns, path monitor +0.003 ns, top +0.006 ns (e167a6c build) | slice +0.005 ns (66090de build), path monitor +0.013 ns, top +0.007 ns (e167a6c build) |
 | Port register skew at the top | at most 58.8 ps (5% of the period) | 30.6 ps | 28.6 ps |
 | Flat setup and hold through the hierarchy | at least 0 | met in `func` and `shift` at SS, TT and FF (worst +12.2 ps setup, +5.9 ps hold) | met likewise (run `final-clean-signoff-2`; worst +4.9 ps setup, +5.5 ps hold on the build before it) |
 | Flat `core_clk` insertion, SS | at most 590 ps | 572.6 ps | 551.9 ps |
@@ -94,18 +92,24 @@ view (10% derate). Sign-off's recorded figures are in `runs/signoff.csv`.
 
 ## Closed and open
 
-Closed at this commit (details in `runs/random_spread_signoff.rst`,
-`runs/release_signoff.rst`, `runs/clean_signoff_2.rst`, `runs/routed_trim.rst`,
-`runs/clean_rebuild.rst`, `doc/revisions.rst`):
+Closed at this commit (details in `runs/reset_pulse.rst`,
+`runs/random_spread_signoff.rst`, `runs/release_signoff.rst`,
+`runs/clean_signoff_2.rst`, `runs/routed_trim.rst`, `runs/clean_rebuild.rst`,
+`doc/revisions.rst`):
 
-- Both revisions are signed off at every level on a clean build from an
-  empty `build/` (`clean-signoff-2`), each configuration in a whole
-  `--record` run and a `--release` run, on the workload that gave each slice
-  exactly its share. On the e167a6c build, whose stages repeat it to the last
-  digit, every configuration's `--release` run gives SIGNOFF PASS. At
-  c7d0091, on the random spread, the slice, the path monitor and the final
-  path monitor repeat those stages and pass their `--record` runs.
-- The final top has no router marker. Its fix stage keeps the ECO's routing
+- A `core_rst_n` pulse that spans no rising `core_clk` edge no longer opens
+  the event ports or hands out an entropy value for a cycle (74789ff). The
+  port registers now leave reset with the partitions. The core-reset run of
+  the bench applies such a pulse and fails on the RTL before the change, and
+  `tests/cases/bench_faults.json` keeps the old reset as a fault that it must
+  catch. The `hclk` limit of 120 MHz stands, since the state it rests on
+  takes the partitions' reset, which did not change.
+- The partitions of both revisions are signed off at 66090de (the final path
+  monitor at c7d0091, on the same layout). Both revisions were signed off at
+  every level on a clean build from an empty `build/` (`clean-signoff-2`) and
+  on the e167a6c build, whose `--release` runs all give SIGNOFF PASS, with
+  the top RTL before 74789ff.
+- The final top of the e167a6c build has no router marker. Its fix stage keeps the ECO's routing
   when it has nothing to fix (71fd526). Before that change, its router, run
   over the ECO's clean routing, made the markers that the earlier builds
   listed (165; 404 on the b4ecd58 build).
@@ -115,7 +119,7 @@ Closed at this commit (details in `runs/random_spread_signoff.rst`,
   from 105.2 ps to 92.7 ps at SS. The three earlier attempts are recorded in
   `runs/clean_rebuild.rst`.
 - Flat timing, the IR sum, scan shift, four-state reset and the layout
-  figures pass on both revisions. The final revision's macros sit where the
+  figures pass on both revisions of the e167a6c build. The final revision's macros sit where the
   first revision's do (`make compare-macros-LEVEL`), and its outlines and
   pins are frozen.
 - Hand-off views of both revisions (`make handoff`): GDS, LEF, Liberty at SS,
@@ -128,6 +132,10 @@ Closed at this commit (details in `runs/random_spread_signoff.rst`,
 
 Open:
 
+- The tops of both revisions at 66090de: their layout from synthesis was
+  still running when this commit was written, and neither has been signed
+  off with the changed port reset. Their own checks (flat timing and clocks,
+  the IR sum, scan shift, four-state reset, macro comparison) wait for them.
 - The block misses its event-rate targets when each event's slice is drawn
   at random with equal shares, as connection numbers spread real traffic:
   1,570 to 1,605 events per kcycle in all and 380 to 398 for the lowest
