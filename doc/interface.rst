@@ -409,13 +409,15 @@ every output valid falls, at the first ``core_clk`` rising edge with
 all 256 words of each memory, one a cycle, and the event ports stay not ready
 and ``ent_valid`` stays low until that has ended (about 270 cycles). All
 connections are then closed. A pulse that spans no ``core_clk`` rising edge is
-a core reset with the same outcome, and no port takes a transfer from its fall
-until the clearing has ended. An AHB access to core registers that starts or is
-in progress during a core reset ends with an ERROR response and has no effect.
-An access whose acknowledge is already on its way when ``core_rst_n`` falls
-may still end with OKAY, at most 3 ``hclk`` cycles after the fall, because the
-pin reaches the AHB side through a two-flop synchronizer. The reset then clears
-what the access wrote.
+a core reset with the same outcome, and no event port takes a transfer, and
+``ent_valid`` stays low, from its fall until the clearing has ended. An AHB
+access to core registers that starts or is in progress during a core reset
+ends with an ERROR response and has no effect.
+An access that the core finishes before its logic takes the reset, at the
+third rising ``core_clk`` edge after the fall, may still end with OKAY, at most
+3 ``hclk`` cycles after that edge, because the core's state reaches the AHB
+side through a two-flop synchronizer. The reset then clears what the access
+wrote.
 
 A reset of ``hclk`` alone (``hresetn`` low) returns the AHB-Lite interface to
 idle and leaves configuration and traffic untouched. An access may start in
@@ -613,8 +615,8 @@ Where requests meet
        from the slice after the last of them. Results of one slice keep their
        order.
    * - An AHB access and a core reset
-     - The access ends with ERROR and has no effect, unless its acknowledge
-       was already on its way (section "Resets").
+     - The access ends with ERROR and has no effect, unless the core finished
+       it before its logic took the reset (section "Resets").
    * - An AHB access and an ``hclk`` reset
      - The access is abandoned. The next one waits until the core side is idle.
 
