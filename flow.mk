@@ -225,7 +225,8 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call routed_rules,$(level))))
 # clock pins over the slew target, hold, and the nets that a router marker names. A
 # copy of the ECO's result is kept in eco_out/ whenever the ECO has run again, and the
 # stage starts from it and writes final.odb, final.def, final.v and final.spef over the
-# ECO's.
+# ECO's. Where its router stops on a pin without an access point, the stage lists the
+# pin's cell in fix.retry and runs again in a new session, at most four times.
 build/pds_top/fix.hash: build/pds_top/final.odb FORCE
 	$(call refresh_hash,build/pds_top/eco.hash flow/fix.tcl flow/pds_top/fix.tcl $(SDC_pds_top),$(SDC_pds_top) $(ROUTE_THREADS_pds_top))
 
@@ -234,8 +235,13 @@ build/pds_top/final.fixed: build/pds_top/fix.hash
 	  mkdir -p build/pds_top/eco_out; \
 	  cd build/pds_top && cp final.odb final.def final.v final.spef final.drc.rpt eco.drc_count eco.hash eco_out/; \
 	fi
-	DESIGN=pds_top SDC=$(SDC_pds_top) THREADS=$(ROUTE_THREADS_pds_top) $(OPENROAD) -log build/pds_top/fix.log flow/fix.tcl
-	touch $@
+	rm -f build/pds_top/fix.retry build/pds_top/fix_session*.log; touch build/pds_top/fix.retry
+	for session in 1 2 3 4; do \
+	  if DESIGN=pds_top SDC=$(SDC_pds_top) THREADS=$(ROUTE_THREADS_pds_top) FIX_RETRY=build/pds_top/fix.retry \
+	    $(OPENROAD) -log build/pds_top/fix.log flow/fix.tcl; then touch $@; exit 0; fi; \
+	  cp build/pds_top/fix.log build/pds_top/fix_session$$session.log; \
+	  test "$$(wc -l < build/pds_top/fix.retry)" -eq $$session || exit 1; \
+	done; echo "fix: a pin without an access point in 4 sessions" >&2; exit 1
 
 build/pds_top/final.gds: build/pds_top/final.fixed
 

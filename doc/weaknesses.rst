@@ -107,34 +107,31 @@ what is closed and open; this page keeps the longer notes.
   A fix stage that does touch nets still runs the router over the whole
   design and can meet the same thing. The first top's fix stage, which routes
   193 nets again, ended with no marker in every build.
-- The router's retry after a pin without an access point (DRT-1231) leaves
+- The ECO's retry after a pin without an access point (DRT-1231) leaves
   markers that it never repairs. The error stops ``detailed_route`` partway
-  through an iteration, and the ECO and the fix stage then destroy the named
-  cell's wires and call ``detailed_route`` again in the same session. In the
-  final slice's first ECO pass (runs ``final-clean-signoff`` and
-  ``final-clean-signoff-2``, the same to the last digit) the stopped call's
-  iteration 0 counted 468 violations at 30% and 842 at 60%, and stopped at
-  70% (``u_pending.pending[146]``'s scan input). The second call started at
+  through an iteration, and the ECO then destroys the named cell's wires and
+  calls ``detailed_route`` again in the same session. In the final slice's
+  first ECO pass (runs ``final-clean-signoff`` and ``final-clean-signoff-2``,
+  the same to the last digit) the stopped call's iteration 0 counted 468
+  violations at 30% and 842 at 60%, and stopped at 70%
+  (``u_pending.pending[146]``'s scan input). The second call started at
   2,712, fell to 842 by its fourth iteration, and stayed at exactly 842 for
   its last 26 iterations: 342 shorts, 240 end-of-line keep-outs and 192 metal
   spacing markers, mostly on M2 and M3 between signal nets. Every ECO pass in
   that build that did not meet the error reached no markers in three or four
   iterations (the first slice's first pass from 675, the path monitors' from
-  355 and 118). The marker count that stays equals the stopped call's count
-  when it stopped, so the likely cause is that the stopped call's unfinished
-  wires stay in the design and the second call does not rip them up. This
-  comes from the logs and the marker report only. It was not tried in a
-  session of its own. The final slice's second ECO pass routes those nets
-  again and ends with no markers, so its figures are unaffected. Only the
-  first pass's 30 iterations (about 30 minutes) are lost. The final top's fix
-  stage routes in 2 rounds of 10 iterations, with nothing routed again in
-  full, so the same mechanism is the likely source of its leftover markers:
-  on the earlier build 178 at the end of the first iteration and 164 or 165
-  at the end, and on the b4ecd58 build 404 after three such retries. The fix
-  to try is to run the retry in a new session, from the database written
-  before the route, with the named cell's nets destroyed. That changes
-  ``flow/eco.tcl`` and ``flow/fix.tcl``, which sets every level's stages
-  running again, so this revision does not change it.
+  355 and 118). The ECO's second pass routes those nets again and ends with no
+  markers, so the figures are unaffected, but the first pass's iterations are
+  lost: about 30 minutes in the final slice, and more than an hour in the
+  first top at 66090de (run ``reset-pulse``, 651 markers after two retries).
+  The fix stage had the same retry until run ``reset-pulse``, where it left
+  the first top with 245 markers, 210 of them on M2 between the hub queues'
+  gated clock nets and the rails, that two more routes kept to the last one.
+  The fix stage now stops at the error and runs again in a new session from
+  the ECO's result, with the named cell's nets routed again (``flow/fix.tcl``,
+  ``flow.mk``), and that run ended with no marker in its third session. The
+  ECO keeps its same-session retry, since a change to ``flow/eco.tcl`` sets
+  every level's stages running again.
 - The fix stage's leaf trim reads the top's own registers without the derates
   that the flat clock check applies, so its spread reads about 6% under the flat
   figure, and it sees only the top's own registers, not the partitions'. Its

@@ -275,37 +275,59 @@ if {[info exists eco_final_route_iterations]} {
     set ::route_iterations $eco_final_route_iterations
 }
 # The router can stop on a pin without an access point (DRT-1231), as the ECO's route
-# can: the wires of that pin's cell are destroyed and the route runs again, as in
-# flow/eco.tcl. The error names only its number, so the pin is read from the output.
-proc route_retrying {report} {
-    global block
-    for {set attempt 1} {1} {incr attempt} {
-        utl::teeStringBegin
-        set failed [catch {route_and_count $report} outcome]
-        set output [utl::teeStringEnd]
-        if {!$failed} {
-            return $outcome
-        }
-        set pins [regexp -all -inline {Pin (\S+)/([^/ ]+) does not have access point} $output]
-        if {$attempt >= 4 || ![llength $pins]} {
-            error $outcome
-        }
-        lassign [lrange $pins end-2 end] match inst_name pin_name
-        set inst [$block findInst $inst_name]
-        if {$inst eq "NULL"} {
-            set inst [$block findInst [string map {\\ {}} $inst_name]]
-        }
-        if {$inst eq "NULL"} {
-            error "fix: no instance $inst_name for the pin without an access point"
-        }
-        puts "fix: no access point at $inst_name/$pin_name, routing the cell's nets again"
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
+# can. A second call in the same session keeps the stopped call's unfinished wires and
+# never repairs their markers: on the first top at 66090de, two such retries left 245
+# markers on the hub queues' gated clock nets that two more routes of 10 iterations
+# kept to the last one, where the ECO before it had left none. So the stage stops
+# instead: it adds the pin's cell to the file that FIX_RETRY names, and make runs the
+# stage again in a new session from the ECO's result, which destroys the wires of
+# every listed cell's nets with those of the touched nets before its route. The error
+# names only its number, so the pin is read from the router's output.
+set retry_cells {}
+if {[info exists ::env(FIX_RETRY)] && [file exists $::env(FIX_RETRY)]} {
+    set channel [open $::env(FIX_RETRY)]
+    set retry_cells [split [string trim [read $channel]] "\n"]
+    close $channel
+}
+foreach name $retry_cells {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "fix: no instance $name, listed in $::env(FIX_RETRY)"
+    }
+    set count 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr count
         }
     }
+    puts "fix: $name listed after a pin without an access point, wires of $count nets destroyed"
+}
+proc route_retrying {report} {
+    global block
+    utl::teeStringBegin
+    set failed [catch {route_and_count $report} outcome]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+        return $outcome
+    }
+    set pins [regexp -all -inline {Pin (\S+)/([^/ ]+) does not have access point} $output]
+    if {![llength $pins] || ![info exists ::env(FIX_RETRY)]} {
+        error $outcome
+    }
+    lassign [lrange $pins end-2 end] match inst_name pin_name
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+        error "fix: no instance $inst_name for the pin without an access point"
+    }
+    set channel [open $::env(FIX_RETRY) a]
+    puts $channel [$inst getName]
+    close $channel
+    error "fix: no access point at $inst_name/$pin_name, the stage runs again in a new session with the cell's nets routed again"
 }
 
 # With no net touched and no marker left by the ECO there is nothing to route, and the
@@ -314,7 +336,7 @@ proc route_retrying {report} {
 # counted 106 markers by 80% of its first iteration and then stopped on a pin without an
 # access point that the ECO's route had reached; the build at b4ecd58 went on from
 # there through three such retries to 404 markers.
-if {![dict size $touched] && ![llength $marker_nets]} {
+if {![dict size $touched] && ![llength $marker_nets] && ![llength $retry_cells]} {
     file copy -force build/$design/eco_out/final.drc.rpt build/$design/final.drc.rpt
     set drc_count 0
     puts "fix: nothing touched and no marker after the ECO, the ECO's routing kept"
