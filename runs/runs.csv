@@ -308,3 +308,19 @@ grt,pds_slice,final-reset-pulse,66090de,-0.023,-0.091,0.005,0,,3568.5,24603,53.1
 route,pds_slice,final-reset-pulse,66090de,-0.023,-0.091,0.005,0,0,3568.5,24603,53.1
 eco1,pds_slice,final-reset-pulse,66090de,0.017,0.000,0.012,,755,3594.7,24953,53.5
 final,pds_slice,final-reset-pulse,66090de,0.002,0.000,0.012,,0,3600.8,25036,53.6
+place,pds_top,reset-pulse,66090de,0.010,0.000,0.010,0,,2302.3,13291,3.8
+cts,pds_top,reset-pulse,66090de,0.063,0.000,0.009,,,2769.5,17566,4.6
+grt,pds_top,reset-pulse,66090de,-0.015,-0.172,-0.023,0,,2769.5,17566,4.6
+grt_repair,pds_top,reset-pulse,66090de,-0.011,-0.164,0.007,0,,2793.8,17823,4.6
+route,pds_top,reset-pulse,66090de,-0.011,-0.164,0.007,0,4,2793.8,17823,4.6
+eco1,pds_top,reset-pulse,66090de,0.048,0.000,0.006,,651,2815.4,18049,4.6
+final,pds_top,reset-pulse,66090de,0.065,0.000,0.006,,0,2847.4,18244,4.7
+fix,pds_top,reset-pulse-same-session-retry,66090de,0.036,0.000,0.005,,245,2847.7,18248,4.7
+fix,pds_top,reset-pulse,486a6bd,0.062,0.000,0.003,,0,2847.7,18248,4.7
+place,pds_top,final-reset-pulse,66090de,0.006,0.000,0.013,0,,2297.3,13300,3.8
+cts,pds_top,final-reset-pulse,66090de,0.065,0.000,0.009,,,2764.2,17561,4.5
+grt,pds_top,final-reset-pulse,66090de,-0.069,-52.256,-0.004,0,,2764.2,17561,4.5
+grt_repair,pds_top,final-reset-pulse,66090de,-0.034,-18.210,0.004,0,,2779.2,17688,4.6
+route,pds_top,final-reset-pulse,66090de,-0.034,-18.210,0.004,0,0,2779.2,17688,4.6
+eco1,pds_top,final-reset-pulse,66090de,0.060,0.000,0.006,,0,2787.6,17752,4.6
+final,pds_top,final-reset-pulse,66090de,0.058,0.000,0.006,,0,2815.8,17867,4.6
