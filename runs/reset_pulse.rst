@@ -1,5 +1,5 @@
-Port reset after a core reset pulse between clock edges: 66090de
-=================================================================
+Port reset after a core reset pulse between clock edges: 66090de and 486a6bd
+=============================================================================
 
 Runs ``reset-pulse`` (first revision) and ``final-reset-pulse`` (final
 revision).
@@ -90,18 +90,44 @@ Result
   The first ECO pass met the pin without an access point twice
   (``[ERROR DRT-1231] Pin u_rpt_stage.skid_data\[9\]$_DFF_P_/SI does not
   have access point``), and each retry left the stopped call's markers, the
-  weakness listed in ``doc/weaknesses.rst``. The second pass, which then
-  routes every signal net again (``eco: every signal net routed again
-  (18813)``), was still running when this record was written.
-- Final top: its floorplan, copied from the first top's, was written at
-  04:03 UTC, once the final slice's views existed, and its route was running
-  when this record was written.
+  weakness listed in ``doc/weaknesses.rst``. The second pass, which routes
+  every signal net again (``eco: every signal net routed again (18813)``),
+  ran in a session of its own from the first pass's database
+  (``build/pds_top/eco1.odb``, written before the earlier run was
+  stopped), with the command that make gives for it. It ended with no marker, +0.065 ns of
+  setup and 18,244 cells.
+- First top, fix stage. It found 4 hold endpoints under its margin and routed
+  8 nets again. Its router stopped twice on a pin without an access point,
+  each time on a hub queue register's scan enable::
+
+     [ERROR DRT-1231] Pin u_tx_hub.g_slice\[0\].u_queue.g_entry\[3\].value\[9\]$_DFF_P_/SE does not have access point
+     [ERROR DRT-1231] Pin u_ack_hub.g_slice\[2\].u_queue.g_entry\[2\].value\[50\]$_DFF_P_/SE does not have access point
+
+  With the retry in the same session (flow of 66090de, row
+  ``reset-pulse-same-session-retry``), the route ended with 245 markers, 244
+  metal spacing and one short, 210 on M2 and 35 on M1, nearly all between the
+  hub queues' gated clock nets and the rails or their neighbours. The
+  stage's second round destroyed the named nets' wires and routed again, and
+  the count stayed at 245 through every iteration of both rounds. The ECO
+  before it had left none, so the likely source is the stopped calls.
+  Since 486a6bd the stage stops at the error and make runs it again in a new
+  session from the ECO's result, with the named cells' nets routed again.
+  The third session met no error and ended with no marker: +0.062 ns of
+  setup, hold +0.003 ns on the flow's view, 18,248 cells, signal slew at most
+  285.5 ps, and the top's own registers from 417.6 to 503.8 ps at SS. Its
+  GDS was streamed and its picture taken (``runs/pds_top_route.png``).
+- Final top, from synthesis, on the first top's floorplan: the route ended
+  with no marker, and both ECO passes too, the first at +0.060 ns and the
+  second at +0.058 ns with 17,867 cells. Its fix stage was running when this
+  record was written.
+- ``pds_pathmon_final``, the layout of run ``final-random-spread``: SIGNOFF
+  PASS, 29 checks, in a plain run at 66090de.
 
 Not run
 -------
 
-Neither top has a routed database, a sign-off run or a layout picture at
-66090de yet, so the own checks of both revisions (flat timing and clocks,
-the IR sum, feed points, scan shift, four-state reset, macro comparison) were
-not run on this build. ``pds_pathmon_final`` was still in its sign-off run.
-No layout picture was taken at this build.
+The first top's ``--record`` sign-off was running when this record was
+written, and the final top had no fixed layout yet. So neither top has a
+sign-off at 66090de or later, and the own checks of both revisions (flat
+timing and clocks, the IR sum, feed points, scan shift, four-state reset,
+macro comparison) were not run on this build.

@@ -15,7 +15,8 @@ the output merges and the AHB-Lite registers.
 ![Top level of the first revision: path monitor in the west column, the four slices around the central channel, the event pins in the mouths of the column channel](runs/pds_top_route.png)
 
 The first revision's top after its route, ECO and fix stage (run
-`routed-trim`), with the partitions drawn as their abstracts. The top's own
+`reset-pulse`, fix stage at 486a6bd), with the partitions drawn as their
+abstracts. The top's own
 cells sit in the west column and the central channel, and the event pins and
 their port stages in the mouths of the channel between the slice columns.
 Each partition's own picture is in `runs/`.
@@ -24,8 +25,8 @@ Each partition's own picture is in `runs/`.
 
 At this commit the partitions of both revisions are signed off, and the two
 tops are not. Commit 74789ff changed the top's reset of its port registers
-(`runs/reset_pulse.rst`), so both tops are being laid out again from
-synthesis, and their last sign-off, below, is of the RTL before that change.
+(`runs/reset_pulse.rst`), so both tops were laid out again from synthesis,
+and their last sign-off, below, is of the RTL before that change.
 The tops also miss the event rate when each event's slice is drawn at random
 (Open). Those two goals are listed in `signoff/pending`, so the tops'
 sign-off can give SIGNOFF OPEN at best. Release 1.0 is not tagged (Open).
@@ -33,12 +34,15 @@ sign-off can give SIGNOFF OPEN at best. Release 1.0 is not tagged (Open).
 The latest build (runs `reset-pulse` and `final-reset-pulse`,
 `runs/reset_pulse.rst`) ran at 66090de, whose partition RTL, constraints and
 flow equal c7d0091's. The first revision's slice and path monitor give
-SIGNOFF PASS (29 checks each) with the figures recorded at c7d0091, and the
-final slice's `--record` run gives SIGNOFF PASS (29 checks). The final path
-monitor's last sign-off is c7d0091's (run `random-spread`), on the same
-layout. When this commit was written, the first top was in its second ECO
-pass and the final top in its route, so neither has a layout or sign-off at
-66090de. The tops' figures in the tables below come from the e167a6c build,
+SIGNOFF PASS (29 checks each) with the figures recorded at c7d0091, the
+final slice's `--record` run gives SIGNOFF PASS (29 checks), and the final
+path monitor, on the layout of run `final-random-spread`, gives SIGNOFF PASS
+(29 checks). The first top's layout ended with no router marker and +0.062 ns
+after its fix stage, which since 486a6bd runs again in a new session where
+its router stops on a pin without an access point. When this commit was
+written, the first top's `--record` sign-off was running and the final top
+was in its fix stage, so neither top has a sign-off with the changed port
+reset. The tops' figures in the tables below come from the e167a6c build,
 whose top RTL is 74789ff's parent.
 
 The build before it (runs `random-spread` and `final-random-spread`,
@@ -63,8 +67,8 @@ view (10% derate). Sign-off's recorded figures are in `runs/signoff.csv`.
 | Level | First revision | Final revision (trimmed-NACK drop) |
 |---|---|---|
 | `pds_slice` | SIGNOFF PASS (29 checks), 48.7%, 66090de build; `--release` PASS (29, e167a6c build) | SIGNOFF PASS (29 checks), 53.6%, 66090de build; `--release` PASS (30, e167a6c build) |
-| `pds_pathmon` | SIGNOFF PASS (29 checks), 46.4%, 66090de build; `--release` PASS (29, e167a6c build) | SIGNOFF PASS (29 checks), 45.8%, c7d0091 build; `--release` PASS (30, e167a6c build) |
-| `pds_top` | not signed off at 66090de (layout under way); SIGNOFF PASS (29 checks) and `--release` PASS (30) on the e167a6c build, before the port reset change | not signed off at 66090de (layout under way); `--release` PASS (31) on the e167a6c build, before the port reset change |
+| `pds_pathmon` | SIGNOFF PASS (29 checks), 46.4%, 66090de build; `--release` PASS (29, e167a6c build) | SIGNOFF PASS (29 checks), 45.8%, 66090de build; `--release` PASS (30, e167a6c build) |
+| `pds_top` | not signed off with the port reset change (layout at 486a6bd with no marker, sign-off not finished); SIGNOFF PASS (29 checks) and `--release` PASS (30) on the e167a6c build, before the change | not signed off with the port reset change (layout in its fix stage); `--release` PASS (31) on the e167a6c build, before the change |
 
 ## Targets and measured results
 
@@ -104,8 +108,15 @@ Closed at this commit (details in `runs/reset_pulse.rst`,
   `tests/cases/bench_faults.json` keeps the old reset as a fault that it must
   catch. The `hclk` limit of 120 MHz stands, since the state it rests on
   takes the partitions' reset, which did not change.
-- The partitions of both revisions are signed off at 66090de (the final path
-  monitor at c7d0091, on the same layout). Both revisions were signed off at
+- The fix stage of the top no longer keeps a stopped route's markers: where
+  its router stops on a pin without an access point, it runs again in a new
+  session from the ECO's result (486a6bd). On the first top the same-session
+  retry had left 245 markers; the new one ends with none.
+- `doc/interface.rst`, "Resets", gives the OKAY bound of an access met by a
+  core reset from the edge where the core takes the reset, which holds for a
+  pulse shorter than an `hclk` period, and says that the event ports, not the
+  AHB port, take nothing until the clearing has ended.
+- The partitions of both revisions are signed off at 66090de. Both revisions were signed off at
   every level on a clean build from an empty `build/` (`clean-signoff-2`) and
   on the e167a6c build, whose `--release` runs all give SIGNOFF PASS, with
   the top RTL before 74789ff.
@@ -132,10 +143,12 @@ Closed at this commit (details in `runs/reset_pulse.rst`,
 
 Open:
 
-- The tops of both revisions at 66090de: their layout from synthesis was
-  still running when this commit was written, and neither has been signed
-  off with the changed port reset. Their own checks (flat timing and clocks,
-  the IR sum, scan shift, four-state reset, macro comparison) wait for them.
+- The tops of both revisions with the changed port reset: the first top's
+  layout is done (no marker, +0.062 ns) and its `--record` sign-off was
+  running when this commit was written; the final top was in its fix stage.
+  Neither has been signed off with the change. Their own checks (flat timing
+  and clocks, the IR sum, feed points, scan shift, four-state reset, macro
+  comparison) wait for them.
 - The block misses its event-rate targets when each event's slice is drawn
   at random with equal shares, as connection numbers spread real traffic:
   1,570 to 1,605 events per kcycle in all and 380 to 398 for the lowest
@@ -174,9 +187,11 @@ Open:
 - The upper bitmap macro holds only zeros under the interface's ACK format
   (design review F6). A SACK base offset would make the whole window live,
   which needs the customer's decision.
-- The router's retry after a pin without an access point leaves the stopped
-  call's markers (`doc/weaknesses.rst`). It costs the final slice's first
-  ECO pass about 30 minutes, and the second pass clears them.
+- The ECO's retry after a pin without an access point leaves the stopped
+  call's markers (`doc/weaknesses.rst`). It costs the first ECO pass 30
+  minutes in the final slice and more than an hour in the first top, and
+  the second pass clears them. The fix stage retries in a new session since
+  486a6bd; the ECO does not yet, since a change to it reruns every level.
 
 Known weaknesses of the design, bench and flow are listed in
 `doc/weaknesses.rst`. The locked limits agree with the requirements at this
