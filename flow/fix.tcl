@@ -13,6 +13,8 @@
 # - pads the early leaves of the top's own tree to a window below its latest register;
 # - buffers each signal net whose loads see more than fix_slew_target_ps of slew;
 # - repairs hold with the ECO's margin;
+# - gives a net of a wide rule whose route left a piece too short for its width a rule
+#   of the width the kit allows there, and routes it again;
 # - destroys the wires of every net that it touched and that a router marker names,
 #   and routes them again with the rest of the routing kept. A marker between a net and
 #   a partition (on the rebuild, a via's M6 enclosure 33 nm outside the path monitor's
@@ -34,7 +36,7 @@ source flow/$design/fix.tcl
 if {[info exists eco_corners]} {
     set ::flow_corners $eco_corners
 }
-foreach name {fix_clock_slew_ps fix_clock_driver fix_leaf_window_ps fix_pad_buffer fix_pad_step_ps fix_slew_target_ps fix_slew_buffer fix_marker_keepout_um fix_marker_rounds eco_hold_margin_ps} {
+foreach name {fix_clock_slew_ps fix_clock_driver fix_leaf_window_ps fix_pad_buffer fix_pad_step_ps fix_slew_target_ps fix_slew_buffer fix_marker_keepout_um fix_marker_rounds fix_wide_width eco_hold_margin_ps} {
     if {![info exists $name]} {
         error "fix: $name is not set in flow/$design/fix.tcl or routing.tcl"
     }
@@ -82,6 +84,69 @@ proc marker_nets {report} {
     return [lsort -unique $nets]
 }
 set marker_nets [marker_nets build/$design/eco_out/final.drc.rpt]
+
+# Short wide pieces. The kit allows a wire whose width is an even multiple of its
+# layer's minimum only where the piece runs at least 641 nm (rules M6.W.3 and M7.W.3 of
+# its deck). The trunk's rule draws M6 and M7 at 64 nm, twice the minimum, and where the
+# trunk steps between tracks the router leaves pieces of 160 to 316 nm: three on the
+# first top at 486a6bd, two of which sign-off's DRC found. A net with such a piece, on a
+# layer that fix_wide_width lists, takes a copy of its rule with that layer's width from
+# fix_wide_width, an odd multiple, and is routed again.
+proc short_wide_nets {} {
+    global block fix_wide_width
+    set shortest [expr {round(0.641 * [$block getDbUnitsPerMicron])}]
+    set found [dict create]
+    foreach net [$block getNets] {
+        set rule [$net getNonDefaultRule]
+        set wire [$net getWire]
+        if {$rule eq "NULL" || $wire eq "NULL"} continue
+        set paths [odb::dbWirePathItr]
+        set path [odb::dbWirePath]
+        set piece [odb::dbWirePathShape]
+        $paths begin $wire
+        while {[$paths getNextPath $path]} {
+            while {[$paths getNextShape $piece]} {
+                set shape [$piece cget -shape]
+                if {[$shape isVia]} continue
+                set layer [$shape getTechLayer]
+                if {![dict exists $fix_wide_width [$layer getName]]} continue
+                if {[$layer getDirection] eq "HORIZONTAL"} {
+                    set width [$shape getDY]
+                    set length [$shape getDX]
+                } else {
+                    set width [$shape getDX]
+                    set length [$shape getDY]
+                }
+                if {$width % (2 * [$layer getWidth]) || $length >= $shortest} continue
+                puts [format "fix: %s, rule %s, %s piece %d nm wide and %d nm long at (%.3f, %.3f)" \
+                    [$net getName] [$rule getName] [$layer getName] $width $length \
+                    [expr {[$shape xMin] / double([$block getDbUnitsPerMicron])}] \
+                    [expr {[$shape yMin] / double([$block getDbUnitsPerMicron])}]]
+                dict set found [$net getName] [$rule getName]
+            }
+        }
+    }
+    return $found
+}
+set wide_nets [short_wide_nets]
+dict for {name rule_name} $wide_nets {
+    set odd_rule ${rule_name}_odd
+    if {[$block findNonDefaultRule $odd_rule] eq "NULL"} {
+        set rule [$block findNonDefaultRule $rule_name]
+        set spacings {}
+        foreach layer [[[ord::get_db] getTech] getLayers] {
+            if {[$layer getType] ne "ROUTING"} continue
+            set layer_rule [$rule getLayerRule $layer]
+            if {$layer_rule ne "NULL" && [$layer_rule getSpacing] > 0} {
+                lappend spacings [$layer getName] [expr {[$layer_rule getSpacing] / double([$block getDbUnitsPerMicron])}]
+            }
+        }
+        create_ndr -name $odd_rule -width $fix_wide_width -spacing $spacings
+        puts "fix: rule $odd_rule, widths $fix_wide_width, spacings $spacings"
+    }
+    assign_ndr -ndr $odd_rule -net $name
+}
+puts "fix: [dict size $wide_nets] nets with a short wide piece"
 
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -247,6 +312,9 @@ foreach inst $fixed {
 }
 
 set touched [dict create]
+foreach name [dict keys $wide_nets] {
+    dict set touched $name [$block findNet $name]
+}
 foreach name $marker_nets {
     set net [$block findNet $name]
     if {$net eq "NULL" || [$net isSpecial]} {
@@ -352,6 +420,11 @@ if {![dict size $touched] && ![llength $marker_nets] && ![llength $retry_cells]}
             }
         }
     }
+}
+
+set wide_nets [short_wide_nets]
+if {[dict size $wide_nets]} {
+    error "fix: [dict size $wide_nets] nets keep a short wide piece after the route"
 }
 
 fill_rows

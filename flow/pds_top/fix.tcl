@@ -25,3 +25,7 @@ set fix_slew_buffer BUFx4f_ASAP7_75t_L
 # edge; and at most two routes
 set fix_marker_keepout_um 0.25
 set fix_marker_rounds 2
+
+# Width of the trunk's pieces shorter than 641 nm, which may not be twice the minimum
+# (64 nm, the trunk's rule): 96 nm, three times it
+set fix_wide_width {M6 0.096 M7 0.096}
