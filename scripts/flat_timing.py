@@ -92,7 +92,7 @@ foreach library $libraries {{
     }}
     set text [read $channel]
     close $channel
-    set count [regsub -all -line {{^[ \t]*when : "\(ENA\) \+ \(!ENA \* SE\)";[ \t]*$}} $text "" text]
+    set count [regsub -all -line {{^[ \t]*when : "\\(ENA\\) \\+ \\(!ENA \\* SE\\)";[ \t]*$}} $text "" text]
     if {{$count}} {{
         set library [file join $unconditioned [file rootname [file tail $library]].lib]
         set channel [open $library w]
@@ -162,7 +162,7 @@ set section ""
 set unannotated {{}}
 set unloaded 0
 foreach line [split $annotation "\n"] {{
-    if {{[regexp {{^Found (\d+) (partially )?unannotated drivers}} $line -> count part]}} {{
+    if {{[regexp {{^Found (\\d+) (partially )?unannotated drivers}} $line -> count part]}} {{
         set section [expr {{$part eq "" ? "none" : "partly"}}]
         continue
     }}
