@@ -147,7 +147,10 @@ top's own registers lie within 66.4 ps; the spread runs from the transmit
 hub's queue entries (464.0 ps) to registers of the final slices' new
 fast-retransmit queue (``u_rtxq``, 563.0 ps), which the fix stage's leaf trim
 does not see, since it reads only the top's own registers
-(``doc/weaknesses.rst``).
+(``doc/weaknesses.rst``). On the build of run ``final-reset-pulse``, laid out
+again after the top's port reset changed, the same spread reached 103.4 ps
+at SS, over the limit, from the top's own registers at 460.4 ps to the
+final slices' queue at 563.8 ps (``runs/reset_pulse.rst``).
 
 The figures above are those of the clean rebuild (runs ``clean-rebuild`` and
 ``final-clean-rebuild``), in which the final slice's ECO ended at +0.002 ns

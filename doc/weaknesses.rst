@@ -132,6 +132,27 @@ what is closed and open; this page keeps the longer notes.
   ``flow.mk``), and that run ended with no marker in its third session. The
   ECO keeps its same-session retry, since a change to ``flow/eco.tcl`` sets
   every level's stages running again.
+- The top's trunk rule (``flow/pds_top/cts.tcl``) draws M6 and M7 at 64 nm,
+  twice the minimum width. The kit allows that width only on a piece at least
+  641 nm long (rules M6.W.3 and M7.W.3 of its DRC deck), and where the trunk
+  steps between tracks the router leaves shorter ones. The first top of run
+  ``reset-pulse`` had three after its ECO (160, 304 and 316 nm on M6, on
+  ``clock_trunk_1_net`` and ``clock_trunk_2_net``), and sign-off's DRC, which
+  runs on a fifth of the die's windows, found two of them. The final top had
+  none. The fix stage now gives such a net a copy of its rule at 96 nm on those
+  layers and routes it again (``flow/fix.tcl``), and stops if a short piece is
+  left after its route. The tree's own rule stays at 64 nm, since a change to
+  ``cts.tcl`` sets both tops running again from their clock tree. Earlier
+  builds' DRC reports showed no such marker, and their trunks were not
+  searched for short pieces.
+- The final top's mutant 6 survives: bit 1 of the final slice's count of
+  room promised in its fast retransmit queue (``held_fast`` in
+  ``pds_slice_arb``) held at 1 where it is added up. The arbiter then sees two
+  or three of the queue's 16 entries fewer free, which shows only when the
+  queue is within three entries of full as an op that can write it waits, and
+  no bench run tells it apart. A run that holds ``rtx_req_ready`` low through
+  a burst of trimmed NACKs until the queue fills would be the test for it, and
+  is not written yet.
 - The fix stage's leaf trim reads the top's own registers without the derates
   that the flat clock check applies, so its spread reads about 6% under the flat
   figure, and it sees only the top's own registers, not the partitions'. Its

@@ -1,5 +1,5 @@
-Port reset after a core reset pulse between clock edges: 66090de and 486a6bd
-=============================================================================
+Port reset after a core reset pulse between clock edges: 66090de to c67617a
+===========================================================================
 
 Runs ``reset-pulse`` (first revision) and ``final-reset-pulse`` (final
 revision).
@@ -114,20 +114,138 @@ Result
   session from the ECO's result, with the named cells' nets routed again.
   The third session met no error and ended with no marker: +0.062 ns of
   setup, hold +0.003 ns on the flow's view, 18,248 cells, signal slew at most
-  285.5 ps, and the top's own registers from 417.6 to 503.8 ps at SS. Its
-  GDS was streamed and its picture taken (``runs/pds_top_route.png``).
+  285.5 ps, and the top's own registers from 417.6 to 503.8 ps at SS.
 - Final top, from synthesis, on the first top's floorplan: the route ended
   with no marker, and both ECO passes too, the first at +0.060 ns and the
-  second at +0.058 ns with 17,867 cells. Its fix stage was running when this
-  record was written.
+  second at +0.058 ns with 17,867 cells. Its fix stage (flow of 486a6bd)
+  gave three early leaves of the transmit hub's slice 0 queue one pad buffer
+  each, routed 32 nets again, met no pin without an access point, and went
+  from 181 markers through 173 and 175 to 2 and then none by its fifth
+  iteration: +0.055 ns, hold +0.006 ns, 17,883 cells, the top's own registers
+  from 429.3 to 519.0 ps at SS.
 - ``pds_pathmon_final``, the layout of run ``final-random-spread``: SIGNOFF
-  PASS, 29 checks, in a plain run at 66090de.
+  PASS, 30 checks with ``record``, at 19154e3. An earlier run of it had
+  stopped unfinished, and the final top's first sign-off attempt failed its
+  ``ir`` check for want of that run's report.
+- Final top, sign-off at 19154e3 with ``--record``: SIGNOFF OPEN, 29 checks
+  passed and ``goals`` open on the two event-rate goals that
+  ``signoff/pending`` lists. Setup +0.055 ns, hold +0.0065 ns, 225.99 mW,
+  99.6% of lines and 98.8% of branches, 28 of 30 and 19 of 20 mutants.
+
+Short wide pieces on the first top's trunk
+------------------------------------------
+
+The first top's ``--record`` sign-off at 19154e3 (layout of 486a6bd) passed
+27 checks and failed ``drc``::
+
+   FAIL  drc          3 of 4 items passed, 3845 s
+        fail rule/M6.W.3: 4 of 'M6 vertical width may not be an even integer
+        multiple of its minimum width' at (217.00, 124.37) in pds_top,
+        (216.69, 124.37) in pds_top, (214.44, 124.50) in pds_top and 1 more
+
+The four edges are the ends of two M6 pieces of ``clock_trunk_2_net``, 304
+and 316 nm long, where the trunk steps between tracks in the column channel.
+The trunk's rule (``flow/pds_top/cts.tcl``) draws M6 and M7 at 64 nm, twice
+the minimum, which the kit allows only on a piece of at least 641 nm. The
+ECO's result held a third such piece, 160 nm on ``clock_trunk_1_net`` at the
+west edge, in a window that the deck did not run on. The final top held none.
+
+Since c67617a the fix stage looks for such pieces on every net of a wide
+rule, gives the net a copy of its rule at 96 nm on M6 and M7, three times the
+minimum, routes it again with the rest, and stops if a piece is left. On the
+first top it found the three pieces and moved ``clock_trunk_1_net`` and
+``clock_trunk_2_net`` to the new rule::
+
+   fix: clock_trunk_1_net, rule clock_trunk, M6 piece 64 nm wide and 160 nm long at (3.916, 123.568)
+   fix: clock_trunk_2_net, rule clock_trunk, M6 piece 64 nm wide and 304 nm long at (214.444, 124.464)
+   fix: clock_trunk_2_net, rule clock_trunk, M6 piece 64 nm wide and 316 nm long at (216.688, 124.336)
+   fix: rule clock_trunk_odd, widths M6 0.096 M7 0.096, spacings M5 0.048 M6 0.064 M7 0.064
+
+Its router stopped on the same two scan enables as at 486a6bd, and the third
+session ended with no marker (360, 172, 165, 44, 4, 4, 0 over its
+iterations) and no short piece. The wider trunk moved the top's own registers
+about 2 ps earlier, and the stage's hold, repaired before the route on the
+ECO's wires, reads -0.001 ns at FF in the flow's view on the input
+``tx_evt_data[47]`` against its port budget::
+
+   stage           setup      hold (flow)   own registers at SS   markers
+   fix, 486a6bd    +0.062 ns  +0.003 ns     417.6 to 503.8 ps     0
+   fix, c67617a    +0.070 ns  -0.001 ns     415.4 to 501.9 ps     0
+
+Sign-off's hold is the arbiter, and it reads the change otherwise. The
+``--record`` run on the layout of c67617a (at 19154e3 with the new fix stage
+in the build) gives SIGNOFF OPEN, 28 checks passed and ``goals`` open on the
+two event-rate goals, with ``drc`` passing on the same 250 windows::
+
+   check            486a6bd layout                c67617a layout
+   slack            setup +0.035, hold +0.0044    setup +0.042, hold +0.0042 ns
+   drc              fail, 4 M6.W.3 edges          pass
+   clocks           pass                          pass, port skew 44.3 ps at SS
+   ir               pass                          0.969% VDD, 0.960% VSS of 1%
+
+The rest matches the earlier run: 99.6% of lines and 98.7% of branches, 29
+of 30 and 19 of 20 mutants, 225.02 mW. The layout picture
+(``runs/pds_top_route.png``) is of this layout.
+
+The trunk's own rule stays at 64 nm, since a change to ``cts.tcl`` sets both
+tops running again from their clock tree. The final top's layout is that of
+486a6bd's fix stage. The new step, run by hand on its ECO's result, finds no
+short piece, so the stage at c67617a does the same work on it, but make will
+run it again since its script changed.
+
+Own checks
+----------
+
+Both revisions' own checks ran on this build, the first revision's on the
+first top of c67617a (``make -k own-checks scan-shift xprop``, then
+``make ir-sum``), the final revision's on the final top of 486a6bd
+(``make -k own-checks-final``). Every one passed except flat clock skew at
+SS, which fails on both::
+
+   figure                          first revision      final revision
+   flat setup, worst               +12.1 ps            +4.9 ps
+   flat hold, worst                +2.7 ps             +4.5 ps
+   flat insertion at SS            547.5 ps            563.8 ps
+   flat skew at SS                 102.0 ps (MISS)     103.4 ps (MISS)
+   flat skew at TT, FF             92.7, 88.4 ps       85.6, 75.7 ps
+   IR sum, worst                   2.08% VSS u_slice2  1.69% VSS u_pathmon
+   scan shift, four-state reset    pass                pass
+   layout figures                  pass                pass
+   macros against first revision   -                   5 of 5 unchanged
+
+The partitions' and the top's feed points, written again from the first
+top's layout (``make feed-points top-feed-points``), came out unchanged.
+
+The latest sinks are in the slices (the first revision's tracker macros at
+547.5 ps, the final slices' fast retransmit queue at 563.8 ps) and the
+earliest in the top's transmit hub queues (445.4 and 460.4 ps)::
+
+   MISS core_clk skew 102.04 ps is over 100 ps
+   core_clk latest 547.45 ps at u_slice2/u_tracker_ram.u_macro/clk
+   core_clk earliest 445.41 ps at u_tx_hub.g_slice[2].u_queue.g_entry[0].value[32]$_DFF_P_/CLK
+
+The fix stage's leaf trim pads leaves of the top's own tree that lie more
+than 90 ps before the top's own latest register, 501.9 ps and 519.0 ps in
+its view. The slices' latest lie later than that, so the window that the trim
+keeps is not the window that the flat check measures. On the e167a6c build
+the trim had left the first revision at 92.7 ps. Counting the partitions'
+latest sinks in the window (their clock pin's arrival plus the greatest
+internal latency that their views record) is the mend; it changes the fix
+stage of both tops, which then need their sign-off and own checks again.
 
 Not run
 -------
 
-The first top's ``--record`` sign-off was running when this record was
-written, and the final top had no fixed layout yet. So neither top has a
-sign-off at 66090de or later, and the own checks of both revisions (flat
-timing and clocks, the IR sum, feed points, scan shift, four-state reset,
-macro comparison) were not run on this build.
+- The partition-aware leaf trim above, and with it a top whose flat skew
+  meets 100 ps at SS on this build.
+- The final top's fix stage at c67617a. Its layout is that of 486a6bd's
+  stage; the new step, run by hand on its ECO's result, finds no short wide
+  piece. Make will run the stage again, since its script changed, and the
+  final top's sign-off would then be run again on the result.
+- ``--release`` runs of the tops, which can't pass while the event-rate
+  goals are open, and ``make throughput-seeds`` at 74789ff (seed 1 gives
+  1,584 and 1,586 events per kcycle in sign-off, as at c7d0091).
+- The trunk's rule at 96 nm in ``cts.tcl`` itself, which would run both tops
+  again from their clock tree.
+- ``make handoff`` on this build; the hand-off views in the README are those
+  of the e167a6c build.

@@ -324,3 +324,5 @@ grt_repair,pds_top,final-reset-pulse,66090de,-0.034,-18.210,0.004,0,,2779.2,1768
 route,pds_top,final-reset-pulse,66090de,-0.034,-18.210,0.004,0,0,2779.2,17688,4.6
 eco1,pds_top,final-reset-pulse,66090de,0.060,0.000,0.006,,0,2787.6,17752,4.6
 final,pds_top,final-reset-pulse,66090de,0.058,0.000,0.006,,0,2815.8,17867,4.6
+fix,pds_top,final-reset-pulse,486a6bd,0.055,0.000,0.006,,0,2817.0,17883,4.6
+fix,pds_top,reset-pulse,c67617a,0.070,0.000,-0.001,,0,2847.7,18248,4.7

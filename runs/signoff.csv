@@ -71,40 +71,40 @@ pds_slice_final,synth_cells,22845
 pds_slice_final,timed_endpoints,18522
 pds_slice_final,utilisation_of_free_core_pct,53.6231
 pds_slice_final,wire_length_um,169695
-pds_top,bench_cycles,13226
-pds_top,bench_events_per_kcycle,1692
+pds_top,bench_cycles,13188
+pds_top,bench_events_per_kcycle,1584
 pds_top,bench_nack_latency_cycles,8
-pds_top,bench_slice_min_events_per_kcycle,423
+pds_top,bench_slice_min_events_per_kcycle,392
 pds_top,bench_walk_under_load_cycles,75
-pds_top,cell_area_um2,2847.33
+pds_top,cell_area_um2,2847.74
 pds_top,core_area_um2,120471
 pds_top,die_area_um2,122067
 pds_top,excepted_endpoints,400
 pds_top,exceptions,17
-pds_top,hold_slack_ns,0.00589
+pds_top,hold_slack_ns,0.004178
 pds_top,max_delays_ns,7.352
 pds_top,period_ns,1.176
-pds_top,power_mw,225.241
-pds_top,setup_slack_ns,0.026464
-pds_top,synth_cells,12609
+pds_top,power_mw,225.018
+pds_top,setup_slack_ns,0.041711
+pds_top,synth_cells,12591
 pds_top,timed_endpoints,17465
-pds_top,wire_length_um,267406
-pds_top_final,bench_cycles,13265
-pds_top_final,bench_events_per_kcycle,1691
+pds_top,wire_length_um,270061
+pds_top_final,bench_cycles,13301
+pds_top_final,bench_events_per_kcycle,1586
 pds_top_final,bench_nack_latency_cycles,9
-pds_top_final,bench_slice_min_events_per_kcycle,422
+pds_top_final,bench_slice_min_events_per_kcycle,387
 pds_top_final,bench_trimmed_nack_latency_cycles,9
 pds_top_final,bench_walk_under_load_cycles,75
-pds_top_final,cell_area_um2,2810.09
+pds_top_final,cell_area_um2,2817
 pds_top_final,core_area_um2,120471
 pds_top_final,die_area_um2,122067
 pds_top_final,excepted_endpoints,400
 pds_top_final,exceptions,17
-pds_top_final,hold_slack_ns,0.007053
+pds_top_final,hold_slack_ns,0.006534
 pds_top_final,max_delays_ns,7.352
 pds_top_final,period_ns,1.176
-pds_top_final,power_mw,226.333
-pds_top_final,setup_slack_ns,0.061976
-pds_top_final,synth_cells,12642
+pds_top_final,power_mw,225.987
+pds_top_final,setup_slack_ns,0.05502
+pds_top_final,synth_cells,12660
 pds_top_final,timed_endpoints,17465
-pds_top_final,wire_length_um,264137
+pds_top_final,wire_length_um,264145

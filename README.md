@@ -15,7 +15,7 @@ the output merges and the AHB-Lite registers.
 ![Top level of the first revision: path monitor in the west column, the four slices around the central channel, the event pins in the mouths of the column channel](runs/pds_top_route.png)
 
 The first revision's top after its route, ECO and fix stage (run
-`reset-pulse`, fix stage at 486a6bd), with the partitions drawn as their
+`reset-pulse`, fix stage at c67617a), with the partitions drawn as their
 abstracts. The top's own
 cells sit in the west column and the central channel, and the event pins and
 their port stages in the mouths of the channel between the slice columns.
@@ -23,29 +23,31 @@ Each partition's own picture is in `runs/`.
 
 ## Status
 
-At this commit the partitions of both revisions are signed off, and the two
-tops are not. Commit 74789ff changed the top's reset of its port registers
-(`runs/reset_pulse.rst`), so both tops were laid out again from synthesis,
-and their last sign-off, below, is of the RTL before that change.
-The tops also miss the event rate when each event's slice is drawn at random
-(Open). Those two goals are listed in `signoff/pending`, so the tops'
-sign-off can give SIGNOFF OPEN at best. Release 1.0 is not tagged (Open).
+At this commit the partitions of both revisions are signed off, and both
+tops give SIGNOFF OPEN: every check passes except `goals`, where the two
+event-rate goals that `signoff/pending` lists stay open (Open). Both
+revisions also miss their flat clock skew at SS on this build, 102.0 ps and
+103.4 ps against 100 ps, an own check that sign-off does not make (Open).
+Release 1.0 is not tagged (Open).
 
 The latest build (runs `reset-pulse` and `final-reset-pulse`,
-`runs/reset_pulse.rst`) ran at 66090de, whose partition RTL, constraints and
-flow equal c7d0091's. The first revision's slice and path monitor give
-SIGNOFF PASS (29 checks each) with the figures recorded at c7d0091, the
-final slice's `--record` run gives SIGNOFF PASS (29 checks), and the final
-path monitor, on the layout of run `final-random-spread`, gives SIGNOFF PASS
-(29 checks). The first top's layout ended with no router marker and +0.062 ns
-after its fix stage, which since 486a6bd runs again in a new session where
-its router stops on a pin without an access point. When this commit was
-written, the first top's `--record` sign-off was running and the final top
-was in its fix stage, so neither top has a sign-off with the changed port
-reset. The tops' figures in the tables below come from the e167a6c build,
-whose top RTL is 74789ff's parent.
+`runs/reset_pulse.rst`) carries the top's port reset of 74789ff. Its
+partition RTL, constraints and flow equal c7d0091's, and both tops were laid
+out again from synthesis. The first top's fix stage ran at c67617a, which
+routes the clock trunk's too-short wide pieces at 96 nm, since sign-off's DRC
+had failed on two of them in the layout of 486a6bd. The final top's fix stage
+ran at 486a6bd; the step added since finds no such piece in it, but make will
+run that stage again, since its script changed. The sign-off runs of this
+build ran at 19154e3 with that fix stage in place:
 
-The build before it (runs `random-spread` and `final-random-spread`,
+- first revision: slice and path monitor SIGNOFF PASS (29 checks each, with
+  the figures recorded at c7d0091), top SIGNOFF OPEN (28 passed,
+  `--record`);
+- final revision: slice SIGNOFF PASS (29 checks, `--record`), path monitor
+  SIGNOFF PASS (30 checks, on the layout of run `final-random-spread`), top
+  SIGNOFF OPEN (29 passed, `--record`).
+
+The build before (runs `random-spread` and `final-random-spread`,
 `runs/random_spread_signoff.rst`) ran at c7d0091 after the bench's workload
 changed, and the first revision's slice and path monitor and the final path
 monitor passed their `--record` runs there. The build before that (runs
@@ -67,8 +69,8 @@ view (10% derate). Sign-off's recorded figures are in `runs/signoff.csv`.
 | Level | First revision | Final revision (trimmed-NACK drop) |
 |---|---|---|
 | `pds_slice` | SIGNOFF PASS (29 checks), 48.7%, 66090de build; `--release` PASS (29, e167a6c build) | SIGNOFF PASS (29 checks), 53.6%, 66090de build; `--release` PASS (30, e167a6c build) |
-| `pds_pathmon` | SIGNOFF PASS (29 checks), 46.4%, 66090de build; `--release` PASS (29, e167a6c build) | SIGNOFF PASS (29 checks), 45.8%, 66090de build; `--release` PASS (30, e167a6c build) |
-| `pds_top` | not signed off with the port reset change (layout at 486a6bd with no marker, sign-off not finished); SIGNOFF PASS (29 checks) and `--release` PASS (30) on the e167a6c build, before the change | not signed off with the port reset change (layout in its fix stage); `--release` PASS (31) on the e167a6c build, before the change |
+| `pds_pathmon` | SIGNOFF PASS (29 checks), 46.4%, 66090de build; `--release` PASS (29, e167a6c build) | SIGNOFF PASS (30 checks), 45.8%, 66090de build; `--release` PASS (30, e167a6c build) |
+| `pds_top` | SIGNOFF OPEN (28 passed; open: the event-rate goals), 66090de build with the fix stage of c67617a; SIGNOFF PASS (29) and `--release` PASS (30) on the e167a6c build, before the port reset change | SIGNOFF OPEN (29 passed; open: the event-rate goals), 66090de build; `--release` PASS (31) on the e167a6c build, before the change |
 
 ## Targets and measured results
 
@@ -77,21 +79,21 @@ view (10% derate). Sign-off's recorded figures are in `runs/signoff.csv`.
 | Events accepted, both ports | at least 1,600 per kcycle | missed: 1,584 at seed 1, 1,570 to 1,605 over seeds 1 to 20 with each event's slice drawn at random (1,691 to 1,693 with exact shares) | missed: 1,586, and 1,556 to 1,613 (1,690 to 1,693 with exact shares) |
 | Events of the lowest slice | at least 400 per kcycle | missed: 392, and 380 to 398 (422 or 423 with exact shares) | missed: 387, and 370 to 394 (422 or 423 with exact shares) |
 | NACK to retransmit request | at most 9 cycles | 8 | 9 (NACK and trimmed NACK) |
-| RTL coverage | at least 90% of lines and branches | slice 100% and 99.2%, path monitor 100% and 98.5%, top 99.6% and 98.7% | top 99.6% and 99.0%; slice and path monitor met (their sign-off runs) |
+| RTL coverage | at least 90% of lines and branches | slice 100% and 99.2%, path monitor 100% and 98.5%, top 99.6% and 98.7% | top 99.6% and 98.8%; slice and path monitor met (their sign-off runs) |
 | Mutants caught (all, control) | 26 of 30, 14 of 20 | slice 26 and 20, path monitor 29 and 19, top 29 and 19 | top 28 and 19; slice and path monitor met |
-| Setup at SS, signed off | at least 0 | slice +0.009 ns, path monitor +0.084 ns, top +0.026 ns (e167a6c build) | slice +0.002 ns (66090de build), path monitor +0.037 ns, top +0.062 ns (e167a6c build) |
-| Hold, every corner, signed off | at least 0 | slice +0.011 ns, path monitor +0.003 ns, top +0.006 ns (e167a6c build) | slice +0.005 ns (66090de build), path monitor +0.013 ns, top +0.007 ns (e167a6c build) |
-| Port register skew at the top | at most 58.8 ps (5% of the period) | 30.6 ps | 28.6 ps |
-| Flat setup and hold through the hierarchy | at least 0 | met in `func` and `shift` at SS, TT and FF (worst +12.2 ps setup, +5.9 ps hold) | met likewise (run `final-clean-signoff-2`; worst +4.9 ps setup, +5.5 ps hold on the build before it) |
-| Flat `core_clk` insertion, SS | at most 590 ps | 572.6 ps | 551.9 ps |
-| Flat clock skew, every corner | at most 100 ps | 92.7 ps at SS, 81.3 ps at TT, 77.1 ps at FF | 93.1 ps at SS, 76.7 ps at TT, 67.3 ps at FF |
+| Setup at SS, signed off | at least 0 | slice +0.009 ns, path monitor +0.084 ns, top +0.042 ns (66090de build) | slice +0.002 ns, path monitor +0.037 ns, top +0.055 ns (66090de build) |
+| Hold, every corner, signed off | at least 0 | slice +0.011 ns, path monitor +0.003 ns, top +0.004 ns (66090de build) | slice +0.005 ns, path monitor +0.013 ns, top +0.006 ns (66090de build) |
+| Port register skew at the top | at most 58.8 ps (5% of the period) | 44.3 ps at SS (66090de build) | 41.9 ps at SS (66090de build) |
+| Flat setup and hold through the hierarchy | at least 0 | met in `func` and `shift` at SS, TT and FF (66090de build; worst +12.1 ps setup, +2.7 ps hold) | met likewise (66090de build; worst +4.9 ps setup, +4.5 ps hold) |
+| Flat `core_clk` insertion, SS | at most 590 ps | 547.5 ps (66090de build) | 563.8 ps (66090de build) |
+| Flat clock skew, every corner | at most 100 ps | missed at SS: 102.0 ps; 92.7 ps at TT, 88.4 ps at FF (66090de build) | missed at SS: 103.4 ps; 85.6 ps at TT, 75.7 ps at FF (66090de build) |
 | Slew | at most 0.32 ns | met at every level | met at every level |
 | DRC, LVS, router markers | clean | clean at every level | clean at every level (sign-off's checkers) |
-| Static IR drop | 3% per rail in all (1% top, 2% partition) | worst sum 2.09% on VSS at `u_slice2` (`make ir-sum`); top 0.97% of its 1% share, fed at the chip's M8 straps every 10 um | worst sum 1.69% on VSS at `u_pathmon`; top 0.97% of its 1% share, fed likewise |
+| Static IR drop | 3% per rail in all (1% top, 2% partition) | worst sum 2.08% on VSS at `u_slice2` (`make ir-sum`, 66090de build); top 0.97% of its 1% share, fed at the chip's M8 straps every 10 um | worst sum 1.69% on VSS at `u_pathmon`; top 0.97% of its 1% share, fed likewise (66090de build) |
 | Die area | slice 12,500, path monitor 5,950, top 125,000 um2 | 12,195, 5,919 and 122,067 um2 | same outlines (`frozen`) |
 | Partition utilization, plan's definition | slice 54%, path monitor 52% | 48.7% and 46.4% | 53.6% and 45.8% |
-| SLVT share of cells | at most 32% | slice 9.0%, path monitor 24.0%, top 11.7% | slice 10.7%, path monitor 17.6%, top 13.7% (flow's figures) |
-| Scan shift through every chain | every chain shifts | slice 4 of 908, path monitor 4 of 316 and 317, top 24 chains | every chain shifts, partitions and the top's 24 chains (run `final-clean-signoff-2`) |
+| SLVT share of cells | at most 32% | slice 9.0%, path monitor 24.0%, top 12.7% | slice 10.7%, path monitor 17.6%, top 11.6% (flow's figures) |
+| Scan shift through every chain | every chain shifts | slice 4 of 908, path monitor 4 of 316 and 317, top 24 chains | every chain shifts, partitions and the top's 24 chains (66090de build) |
 | Four-state reset | no control output unknown | none unknown | none unknown (`make xprop-final`) |
 
 ## Closed and open
@@ -108,6 +110,16 @@ Closed at this commit (details in `runs/reset_pulse.rst`,
   `tests/cases/bench_faults.json` keeps the old reset as a fault that it must
   catch. The `hclk` limit of 120 MHz stands, since the state it rests on
   takes the partitions' reset, which did not change.
+- Both tops with the changed port reset give SIGNOFF OPEN: every check but
+  the pending event-rate goals passes (`drc`, `lvs`, `routing`, `slack`,
+  `clocks`, `ir`, `coverage` and `mutants` among them).
+- The top's clock trunk no longer keeps wide pieces that the kit forbids:
+  the trunk's rule draws M6 and M7 at 64 nm, twice the minimum, which the kit
+  allows only on pieces of at least 641 nm (rules M6.W.3 and M7.W.3), and
+  sign-off's DRC failed the first top of 486a6bd on two shorter ones. Since
+  c67617a the fix stage routes a net with such a piece again at 96 nm and
+  stops if one is left; the first top's third such piece lay in a window that
+  the deck did not run on.
 - The fix stage of the top no longer keeps a stopped route's markers: where
   its router stops on a pin without an access point, it runs again in a new
   session from the ECO's result (486a6bd). On the first top the same-session
@@ -124,15 +136,11 @@ Closed at this commit (details in `runs/reset_pulse.rst`,
   when it has nothing to fix (71fd526). Before that change, its router, run
   over the ECO's clean routing, made the markers that the earlier builds
   listed (165; 404 on the b4ecd58 build).
-- Flat clock skew is met at every corner on both revisions. The fourth
-  attempt closed it: the fix stage pads the early leaves of the top's own
-  tree on the routed wires (window 90 ps). That moved the first revision
-  from 105.2 ps to 92.7 ps at SS. The three earlier attempts are recorded in
-  `runs/clean_rebuild.rst`.
 - Flat timing, the IR sum, scan shift, four-state reset and the layout
-  figures pass on both revisions of the e167a6c build. The final revision's macros sit where the
-  first revision's do (`make compare-macros-LEVEL`), and its outlines and
-  pins are frozen.
+  figures pass on both revisions of the 66090de build, except the flat
+  clock skew at SS (Open). The final revision's macros sit
+  where the first revision's do (`make compare-macros-LEVEL`), and its
+  outlines and pins are frozen.
 - Hand-off views of both revisions (`make handoff`): GDS, LEF, Liberty at SS,
   TT and FF, netlist, SPEF by corner and SDC by mode of every level, into
   `build/handoff/`, built on the e167a6c build (`make handoff-first` and
@@ -143,12 +151,28 @@ Closed at this commit (details in `runs/reset_pulse.rst`,
 
 Open:
 
-- The tops of both revisions with the changed port reset: the first top's
-  layout is done (no marker, +0.062 ns) and its `--record` sign-off was
-  running when this commit was written; the final top was in its fix stage.
-  Neither has been signed off with the change. Their own checks (flat timing
-  and clocks, the IR sum, feed points, scan shift, four-state reset, macro
-  comparison) wait for them.
+- Flat clock skew at SS is over 100 ps on both revisions of the 66090de
+  build: 102.0 ps on the first (92.7 ps at TT, 88.4 ps at FF) and 103.4 ps on the final
+  (85.6 ps at TT, 75.7 ps at FF). The latest sinks are in the slices (the
+  first revision's tracker macros at 547.5 ps, the final slices' fast
+  retransmit queue at 563.8 ps), the earliest in the top's transmit hub
+  queues (445.4 and 460.4 ps). The fix stage's leaf trim pads the top's
+  leaves within 90 ps of the top's own latest register only, which is
+  earlier than the slices' latest (501.9 and 519.0 ps in its view). On
+  earlier builds the same trim had brought the first revision from 105.2 ps
+  to 92.7 ps (`runs/routed_trim.rst`) and left the final at 93.1 ps (run
+  `final-clean-signoff-2`). The mend is to count the partitions' latest
+  sinks (their clock pin's arrival plus the greatest internal latency in
+  their views) in the trim's window, then run both tops' fix stage, sign-off
+  and own checks again.
+- The trunk's rule in `flow/pds_top/cts.tcl` still draws M6 and M7 at 64 nm;
+  the fix stage mends the short pieces afterwards. Moving the rule to 96 nm
+  sets both tops running again from their clock tree, so it waits for their
+  next layout run.
+- The final top's mutant 6 (`held_fast` in the final slice's arbiter)
+  survives: it shows only when the fast retransmit queue is within three
+  entries of full, and no bench run tells it apart (`doc/weaknesses.rst`).
+  A run that fills that queue is not written.
 - The block misses its event-rate targets when each event's slice is drawn
   at random with equal shares, as connection numbers spread real traffic:
   1,570 to 1,605 events per kcycle in all and 380 to 398 for the lowest
