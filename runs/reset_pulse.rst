@@ -172,9 +172,8 @@ ECO's wires, reads -0.001 ns at FF in the flow's view on the input
    fix, 486a6bd    +0.062 ns  +0.003 ns     417.6 to 503.8 ps     0
    fix, c67617a    +0.070 ns  -0.001 ns     415.4 to 501.9 ps     0
 
-Sign-off's hold is the arbiter, and it reads the change otherwise. The
-``--record`` run on the layout of c67617a (at 19154e3 with the new fix stage
-in the build) gives SIGNOFF OPEN, 28 checks passed and ``goals`` open on the
+Sign-off times hold on its own extraction, and there it stays positive. Its
+``--record`` run on the layout of c67617a gives SIGNOFF OPEN, 28 checks passed and ``goals`` open on the
 two event-rate goals, with ``drc`` passing on the same 250 windows::
 
    check            486a6bd layout                c67617a layout
@@ -227,8 +226,8 @@ earliest in the top's transmit hub queues (445.4 and 460.4 ps)::
 The fix stage's leaf trim pads leaves of the top's own tree that lie more
 than 90 ps before the top's own latest register, 501.9 ps and 519.0 ps in
 its view. The slices' latest lie later than that, so the window that the trim
-keeps is not the window that the flat check measures. On the e167a6c build
-the trim had left the first revision at 92.7 ps. Counting the partitions'
+keeps is not the window that the flat check measures. On earlier builds
+the trim had left the first revision at 92.7 ps (run ``routed-trim``). Counting the partitions'
 latest sinks in the window (their clock pin's arrival plus the greatest
 internal latency that their views record) is the mend; it changes the fix
 stage of both tops, which then need their sign-off and own checks again.
